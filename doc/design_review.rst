@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed by reviewers who had only the requirements and the
+plan, and who worked concrete cases through it. A second review of the plan
+added the cases R2-1 to R2-4. Each row gives the failing case, its severity,
+the fix (or the reason for none) and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 28 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Band 0 with an opaque black first row: pixel 0 matches the cleared
+       left register and pixel 1 the cleared history at d = W, so a copy
+       reaches before the first decoded pixel.
+     - high
+     - A comparator, the left one included, is enabled only while
+       d <= position (specification, "Comparators and runs").
+     - tests/cases DR-1 images (W = 8 and 1440, H = 1 and 6), decode
+       test; top bench run ``test=dr1``
+   * - DR-2
+     - Two pixels four apart hash to one bank; a stall that froze every
+       stage made the same read meet the same write-back again, forever.
+     - high
+     - A write-back uses any free cycle of its bank in its four-cycle
+       window and wins only in its last cycle, completing during the
+       one-cycle stall.
+     - assertion in ``kwle_hash`` (one-cycle stall, write-back within four
+       cycles); engine bench; watchdog in every run
+   * - DR-3
+     - Band sizes counted code lengths only (a length-100 copy has 5 extra
+       bits), and a one-symbol alphabet was given one bit.
+     - high
+     - Size = count x (code length + extra bits); one used symbol gets
+       length 0 and a one-symbol simple code.
+     - band offsets against the bits packed in pass two (top bench); opaque
+       screenshot and long-copy cases decoded
+   * - DR-4
+     - A way's first history read at d = 2,048 came after the new pair had
+       been written into the same slot.
+     - high
+     - Pixels are written to the banks only after the compare stage; the
+       newest L pixels come from a flop window.
+     - DR-4 cases (d = 2,040 to 2,048; W = 2,048 alternating rows); top
+       bench run ``test=dr4``
+   * - DR-5
+     - H = 19 left a band with no rows and no tlast; at W = 8 one output word
+       held several bands and was overwritten at each seam.
+     - high
+     - Bands of floor(b*H/6) rows; an empty band is done at once with size 0;
+       shared words are merged by address and written once.
+     - H = 1 to 30 cases; top bench run ``test=dr5``
+   * - DR-6
+     - Eight 16.72 um macros in one row do not fit a 125 um engine.
+     - high
+     - Four facing pairs; outline derived with the macros placed.
+     - engine floorplan run; floorplan check script
+   * - DR-7
+     - A 35 um spine is lower than an upright 256x64 and its buses fill M4
+       and M6 to 87%.
+     - high
+     - Spine of about 55 um, die about 424 x 283 um.
+     - top floorplan; global route of the top
+   * - DR-8
+     - Head-of-line blocking on the shared stream with two-beat buffers
+       gave 3.93 pixels a cycle.
+     - high
+     - One-beat band rotation, four-beat ``inbuf``, at most 0.40 lost cycles
+       a pixel in an engine's worst band.
+     - model throughput study (runs/); workload run ``FIGURE
+       pixels_per_cycle``
+   * - DR-9
+     - Hold repair at the 1,157 macro inputs adds 2,300 to 5,800 buffers.
+     - medium
+     - Synthesized engine aims at about 22,000 cells; macros' clock pins on
+       the register tree.
+     - placed cell counts in the runs table
+   * - DR-10
+     - The cell ceiling (50,000 and 32,000) is twice the estimate.
+     - medium
+     - Not changed: the ceiling only catches a runaway netlist. The planned
+       sizes are compared in the README at every synthesis.
+     - synthesis cell report
+   * - R2-1
+     - Where runs keep failing, each pixel's bucket brings up to four new
+       distances, each needing a history word at once: about 2.1 cycles a
+       pixel on the busiest bank.
+     - high
+     - Each way holds a 12-bit position and a 4-bit pair tag; a candidate
+       reads the history only when its tag matches.
+     - model cycle estimate on photo-like and text bands; engine bench
+   * - R2-2
+     - A core reset in the middle of a write burst leaves the NoC port
+       expecting the rest of the burst.
+     - high
+     - The writer issues an address only with all its beats held;
+       ``CTRL.ABORT`` completes open bursts and reports ``IDLE``; the
+       interface requires ``rst_n`` only when idle or together with the NoC
+       port and the DMA.
+     - top bench runs ``test=abort`` and ``test=reset_core``
+   * - R2-3
+     - The asynchronous assertion of reset reaches synchronous-reset flops
+       at an arbitrary point in the period.
+     - high
+     - The synchronizer's output passes two more plain flops, so both edges
+       are timed; the minimum reset length covers them.
+     - ``kwle_reset_sync``; timing of the reset nets in sign-off; reset runs
+       at the minimum length
+   * - R2-4
+     - Nothing kept the kit update within the 4% ECO limit.
+     - high
+     - The banned cells are left out of synthesis and every later
+       optimization of the frozen design; their count is reported from the
+       first synthesis.
+     - synthesis banned-cell report; timing with the raised capacitance
+       (not run yet)

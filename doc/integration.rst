@@ -52,8 +52,9 @@ Software sequence
 1. Write ``WIDTH``, ``HEIGHT``, ``OUT_ADDR_LO`` and ``_HI`` (16-byte aligned),
    ``LEAD_BITS``, ``LEAD_DATA0`` to ``3``, ``AXI_ATTR`` and ``IRQ_ENABLE``.
 2. Write ``CTRL.START1`` and start the DMA's first pass.
-3. On the pass-one interrupt, read ``CODED_BITS`` and write the RIFF and
-   VP8L sizes into the file header in memory.
+3. On the pass-one interrupt, read ``CODED_BITS``, write the RIFF size into
+   the file's first 16 bytes in memory and the VP8L chunk size, which lies in
+   the lead-in, into ``LEAD_DATA``.
 4. Write ``CTRL.START2`` and start the DMA's second pass.
 5. On the done interrupt the file is complete.
 

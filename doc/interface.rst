@@ -130,7 +130,8 @@ write                               outcome
 ==================================  =======================================================================
 ``START1`` while idle               clears ``PASS1_DONE``, ``DONE`` and the error bits, captures the
                                     configuration and starts pass one; ``BUSY`` = 1
-``START2`` with ``PASS1_DONE`` = 1  starts pass two; ``BUSY`` = 1, ``PASS1_DONE`` = 0
+``START2`` with ``PASS1_DONE`` = 1  captures ``LEAD_DATA0`` to ``3`` and starts pass two; ``BUSY`` = 1,
+                                    ``PASS1_DONE`` = 0
 ``START1`` or ``START2`` otherwise  refused with ``apb_pslverr``
 (busy, core in reset, or
 ``START2`` without pass one)
@@ -143,7 +144,9 @@ while ``BUSY`` = 1
 ==================================  =======================================================================
 
 The configuration registers are read by the core only when a start command
-arrives, so a later write never reaches a running pass.
+arrives, so a later write never reaches a running pass. ``START1`` takes all
+of them; ``START2`` takes only ``LEAD_DATA0`` to ``3``, which software rewrites
+between the passes once it knows the VP8L chunk size.
 
 ``IDLE`` is 1 when the core is out of reset, not busy, and no burst or write
 response is outstanding.
@@ -164,9 +167,10 @@ Results
 
 ``CODED_BITS``, ``HEADER_BITS`` and ``BAND_BITS0`` to ``5`` are valid from pass
 one done until the next ``START1``. Software writes the RIFF and VP8L headers
-from them. The file length in bytes is
-``16 * (OUT_ADDR - file start) / 16 + ceil(CODED_BITS / 8)``, where the file
-starts 16-byte aligned.
+from them: the VP8L chunk ends ``ceil(CODED_BITS / 8)`` bytes after
+``OUT_ADDR``, and RIFF adds one pad byte when the chunk's size is odd. The part
+of the headers that lies in the lead-in is written to ``LEAD_DATA`` before
+``START2``.
 
 Status crossing
 ~~~~~~~~~~~~~~~

@@ -121,8 +121,9 @@ entry ``k`` in bits ``16k+15:16k``, newest in entry 0. An entry is
 
 For pixel ``i`` the bucket is read, giving entries ``e_0`` to ``e_{WAYS-1}``,
 and written back as ``{tag(i), i[11:0]}, e_0, ..., e_{WAYS-2}``. Entries above
-``WAYS`` stay zero. The last pixel of the sub-stream neither reads nor writes a
-bucket.
+``WAYS`` stay zero. A cleared entry is an ordinary entry with tag 0 and
+position 0, not an empty one. The last pixel of the sub-stream neither reads
+nor writes a bucket, and none of its candidates is valid.
 
 The candidate distance of entry ``k`` is
 ``d_k = (i[11:0] - e_k.position) mod 4096``. The candidate is valid when
@@ -320,7 +321,9 @@ Header
 ~~~~~~
 
 The stream from ``OUT_ADDR`` is: the lead-in (``LEAD_BITS`` bits from the
-``LEAD_DATA`` registers), the colour cache field (bit 1, then the value 7 in 4
+``LEAD_DATA`` registers, whose length is fixed at the start of pass one and
+whose contents are taken at the start of pass two, because they hold the VP8L
+chunk size), the colour cache field (bit 1, then the value 7 in 4
 bits), the meta prefix field (bit 0), the five prefix codes in the order green,
 red, blue, alpha, distance, and then the bands' data, band 0 first. Values are
 written low bit first.
@@ -352,7 +355,9 @@ Output and the writer
 ---------------------
 
 The output is a sequence of segments: the lead-in with the header, then the
-six bands. A 128-bit word can hold parts of several segments. The top knows
+six bands. A 128-bit word can hold parts of several segments. The header's
+words are written after pass one, except word 0, which holds the lead-in and
+is written in pass two. The top knows
 every segment's start and length after pass one, so it knows how many parts
 each word has. A word with one part is written as soon as that part arrives.
 A word with several parts is collected by word address in a merge table and

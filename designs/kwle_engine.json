@@ -1,0 +1,72 @@
+{
+ "top": "kwle_engine",
+ "files": [
+  "rtl/kwle_tables_pkg.sv",
+  "rtl/kwle_sram_256x64.sv",
+  "rtl/kwle_rf_128x64.sv",
+  "rtl/kwle_rf_64x64.sv",
+  "rtl/kwle_clock_gate.sv",
+  "rtl/kwle_sync.sv",
+  "rtl/kwle_inbuf.sv",
+  "rtl/kwle_hash.sv",
+  "rtl/kwle_history.sv",
+  "rtl/kwle_match.sv",
+  "rtl/kwle_cache.sv",
+  "rtl/kwle_symbol.sv",
+  "rtl/kwle_stats.sv",
+  "rtl/kwle_pack.sv",
+  "rtl/kwle_ctrl.sv",
+  "rtl/kwle_engine.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.943,
+   "target_ns": 0.943
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "kwle_engine_tb",
+  "files": [
+   "tb/macros/fakeregfile_128x64.v",
+   "tb/macros/fakeregfile_64x64.v",
+   "tb/kwle_engine_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/main.cpp",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_128x64",
+  "fakeregfile_64x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/kwle_engine.tcl",
+  "sdc": [
+   "constraints/kwle_engine.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_pixels_per_cycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}

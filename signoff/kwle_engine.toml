@@ -1,0 +1,27 @@
+# Engine sign-off: the block hardened once and placed six times
+include = "signoff/kwle_engine.limits.toml"
+design = "designs/kwle_engine.json"
+
+[files]
+synth = "build/kwle_engine/synth/kwle_engine.v"
+def = "build/kwle_engine/final/kwle_engine.def"
+gds = "build/kwle_engine/final/kwle_engine.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kwle_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kwle_engine.sdc"]

@@ -275,8 +275,10 @@ bucket read and a write-back on one bank           the read wins unless the writ
 bucket read of a bucket with a write-back          the read takes the newest in-flight value from the bypass
 in flight
 history write and a prefetch on one bank           the write wins; the prefetch goes in the next free cycle
-two prefetches on one bank                         the stream whose register holds fewer words wins, ties to
-                                                   the lower slot
+two history reads on one bank                      a stream missing its current word first, then one missing its
+                                                   next word, then the first word of a way's new candidate, then
+                                                   other prefetches; ties to the lower slot. Requests for one
+                                                   word share a read
 two histogram updates of one word                  both count; the second takes the first's result by bypass
 colour cache write and read of one entry in        the read sees the earlier pixel's write
 successive pixels

@@ -132,3 +132,35 @@ clean-engine:
 	rm -rf $(E)
 clean-top:
 	rm -rf $(T)
+
+# Continuous integration: sign-off of the sources and benches at both levels,
+# the model and its decode test, the engine's flow through placement with its
+# checks, and the early sign-off of both levels.
+CI_OUT := $(BUILD)/ci
+VENV := $(BUILD)/venv
+
+.PHONY: ci ci-signoff ci-model ci-early model cases
+ci: ci-signoff ci-model ci-flow ci-early
+
+ci-signoff:
+	signoff run signoff/kwle_engine.toml --only lock,design,bench --out $(CI_OUT)/engine
+	signoff run signoff/kwle_top.toml --only lock,design,bench --out $(CI_OUT)/top
+
+$(VENV)/bin/python:
+	$(PYTHON) -m venv $(VENV)
+	$(VENV)/bin/pip install --quiet pillow
+
+model:
+	$(MAKE) -C model BUILD_DIR=$(abspath $(BUILD))/model
+
+# The committed expected outputs must be what the model writes now.
+cases: model
+	$(PYTHON) tests/gen_cases.py --model $(abspath $(BUILD))/model/kwle_model
+	git diff --exit-code --stat -- tests/cases
+
+ci-model: cases $(VENV)/bin/python
+	$(VENV)/bin/python tests/decode_test.py
+
+ci-early: $(E)/4_place.odb $(T)/synth.v
+	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def
+	signoff run signoff/kwle_top.toml --early $(T)/synth.v

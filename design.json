@@ -76,7 +76,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/kwle_top.tcl",
+  "config": "Makefile",
   "sdc": [
    "constraints/kwle_top.sdc"
   ]

@@ -56,7 +56,7 @@
  ],
  "platform": "asap7",
  "flow": {
-  "config": "flow/kwle_engine.tcl",
+  "config": "Makefile",
   "sdc": [
    "constraints/kwle_engine.sdc"
   ]

@@ -25,3 +25,12 @@ sdc = ["constraints/kwle_engine.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kwle_engine.sdc"]
+
+# Engine ports are registered at both ends; the spine slice's register and
+# wire take 40% of the period outside the engine.
+[[timing.port]]
+name = "*"
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

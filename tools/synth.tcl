@@ -65,7 +65,8 @@ if {$level eq "kwle_top"} {
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort high
+# The inner stages guide the equivalence check of the placed netlist.
+synthesize -effort high -stages $results/stages
 
 # Results
 file mkdir $results

@@ -88,7 +88,8 @@ Registers
 ---------
 
 All registers are 32 bits at word addresses. Reads of unused addresses return
-0 without an error. A write to an unused address, a write with ``pstrb`` other
+0 without an error, and writes to read-only registers are ignored without an
+error. A write to an unused address, a write with ``pstrb`` other
 than 4'hf, and a write that the table below refuses complete with
 ``apb_pslverr`` = 1 and change nothing. Every transfer takes one wait state
 (``apb_pready`` is 1 in the second access cycle), except while ``presetn`` is
@@ -137,8 +138,11 @@ write                               outcome
 ``START2`` without pass one)
 ``ABORT``                           the stream stops being taken, engines are cleared, open bursts and
                                     their responses complete, then ``BUSY`` = 0 and ``IDLE`` = 1; no
-                                    interrupt. Ignored while idle
-two command bits in one write       refused with ``apb_pslverr``
+                                    interrupt. During the code build it takes effect when the build
+                                    ends. Ignored while idle
+two command bits in one write, or  refused with ``apb_pslverr``
+a command while the previous one
+is still crossing to the core
 write to ``WIDTH`` .. ``AXI_ATTR``  refused with ``apb_pslverr``; the configuration is stable while busy
 while ``BUSY`` = 1
 ==================================  =======================================================================
@@ -178,7 +182,7 @@ Status crossing
 Commands cross from ``pclk`` to ``clk`` with a four-phase request and
 acknowledge handshake. Status and results are copied from ``clk`` to ``pclk``
 with a second handshake whenever they change, so a read returns a value that
-was true in the core at most about four ``pclk`` cycles earlier. An APB write
+was true in the core at most eight ``pclk`` cycles earlier. An APB write
 and a core-side status update may meet in the same cycle: the status copy
 never overwrites a configuration register, and the W1C rule above decides
 ``IRQ_STATUS``.
@@ -193,7 +197,7 @@ Both resets are asynchronous, active low and must stay asserted for at least
 reset                    outcome
 =======================  ==================================================================================
 ``rst_n`` alone          every core register, the engines and the core side of both handshakes are cleared;
-                         ``s_axis_tready`` and ``m_axi_awvalid``, ``m_axi_wvalid`` are 0 from the second
+                         ``s_axis_tready``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are 0 from the third
                          ``clk`` edge of the reset; ``STATUS`` shows ``CORE_RESET`` within 4 ``pclk`` cycles;
                          configuration registers keep their values; a command in flight is dropped and not
                          carried out after the reset ends; commands are refused until ``CORE_RESET`` is 0

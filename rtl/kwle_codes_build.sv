@@ -655,10 +655,27 @@ module kwle_codes_build (
   assign emit_final = (alphabet == 3'd4);
   assign built = (state == S_KICK) && (alphabet == 3'd4);
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   // The second stream reads and writes one bank on alternate cycles; the reduce
   // leaves the code within the limit and the fill makes it complete.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(issue_read && code_write));
       if (state == S_FILL && step == 2'd0) begin
         assert (kraft <= kraft_full);

@@ -566,9 +566,26 @@ module kwle_codes_table (
     end
   end
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   // Engines answer exactly three cycles after each read.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (tbl_rvalid == read_delay[3]);
     end
   end

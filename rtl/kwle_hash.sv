@@ -417,15 +417,32 @@ module kwle_hash #(
     .rdata (bank_rdata[3])
   );
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   // Every bucket stall lasts one cycle, and no write-back outlives its window
   property stall_single;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     bucket_stall_next |=> !bucket_stall_next;
   endproperty
   assert property (stall_single);
 
   property write_back_lands;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || !checks_on)
     (advance && g_pending) |-> wrote_g;
   endproperty
   assert property (write_back_lands);

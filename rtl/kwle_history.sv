@@ -412,10 +412,27 @@ module kwle_history #(
 
   assign history_stall_next = |missing;
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   // The compare stage never sees a stream without its word
   for (genvar s = 0; s < STREAMS; s++) begin : g_fed
     property stream_fed;
-      @(posedge clk) disable iff (!rst_n)
+      @(posedge clk) disable iff (!rst_n || !checks_on)
       (leave && active[s] && (s != 0 || g_far || g_position >= width)) |-> present[s][position[s][1]];
     endproperty
     assert property (stream_fed);

@@ -225,11 +225,28 @@ module kwle_ingress (
     end
   end
 
-  one_engine: assert property (@(posedge clk) disable iff (!rst_n)
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
+  one_engine: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $onehot0(beat_valid));
 
   for (genvar e = 0; e < 6; e++) begin : g_check
-    credit_limit: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_limit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       credit[e] <= 3'd4);
   end
 

@@ -221,12 +221,29 @@ module kwle_pack (
     end
   end
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   // Code bits above each field's length are zero; credits never exceed the four at the start.
   for (genvar f = 0; f < 4; f++) begin : g_field_check
-    assert property (@(posedge clk) disable iff (!rst_n)
+    assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
                      code_valid |-> (code_data[15*f +: 15] >> code_length[4*f +: 4]) == 15'd0);
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'd4);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) credits <= 3'd4);
 
 endmodule

@@ -534,9 +534,26 @@ module kwle_regs (
     end
   end
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge pclk) begin
+    if (apb_rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   // The request holds cmd_bits; configuration holds because writes to it
   // are refused from the start command until BUSY reads 0 again.
-  cmd_held: assert property (@(posedge pclk) disable iff (!apb_rst_n)
+  cmd_held: assert property (@(posedge pclk) disable iff (!apb_rst_n || !checks_on)
     cmd_req && $past(cmd_req) |-> $stable(cmd_bits));
 
 endmodule

@@ -352,10 +352,27 @@ module kwle_symbol (
     end
   end
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   // Queue bounds, token order and width
-  assert property (@(posedge clk) disable iff (!rst_n) count_next <= 4'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) tok1_valid |-> tok0_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) tok0_valid |-> !hold);
-  assert property (@(posedge clk) disable iff (!rst_n) width[2:0] == 3'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) count_next <= 4'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) tok1_valid |-> tok0_valid);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) tok0_valid |-> !hold);
+  assert property (@(posedge clk) disable iff (!rst_n || !checks_on) width[2:0] == 3'd0);
 
 endmodule

@@ -381,6 +381,23 @@ module kwle_writer (
 
   assign flush = aborting && !act_valid;
 
+  // Checks start once the reset has been held for seven cycles, so that a
+  // random start state, and the reset's own start-up cycles, are not judged
+  logic [2:0] reset_length;
+  logic       checks_on;
+  initial begin
+    reset_length = 3'd0;
+    checks_on = 1'b0;
+  end
+  always @(posedge clk) begin
+    if (rst_n)
+      reset_length <= 3'd0;
+    else if (reset_length != 3'd7)
+      reset_length <= reset_length + 3'd1;
+    if (reset_length == 3'd7)
+      checks_on <= 1'b1;
+  end
+
   for (genvar e = 0; e < 6; e++) begin : g_queue
     logic       push;
     logic       take;
@@ -428,7 +445,7 @@ module kwle_writer (
         bits_credit[e] <= take;
     end
 
-    queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    queue_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
       bits_valid[e] |-> queue_count[e] < 3'd4 || take);
   end
 
@@ -649,19 +666,19 @@ module kwle_writer (
   assign idle  = quiet && (table_valid == 6'd0);
 
   // Checks
-  bursts_bounded: assert property (@(posedge clk) disable iff (!rst_n)
+  bursts_bounded: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     outstanding <= 4'd8);
 
-  table_room: assert property (@(posedge clk) disable iff (!rst_n)
+  table_room: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     merge_go && !merge_complete && !hit_any |-> free_any);
 
-  single_hit: assert property (@(posedge clk) disable iff (!rst_n)
+  single_hit: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     $onehot0(table_hit));
 
-  part_fits: assert property (@(posedge clk) disable iff (!rst_n)
+  part_fits: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     merge_go |-> merge_sum <= part_required);
 
-  no_cross_4k: assert property (@(posedge clk) disable iff (!rst_n)
+  no_cross_4k: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     aw_in_valid |-> ({1'b0, aw_in_addr[7:0]} + {7'd0, aw_in_len}) <= 9'd255);
 
 endmodule

@@ -50,8 +50,6 @@
  "bench": {
   "top": "kwle_top_tb",
   "files": [
-   "tb/macros/fakeregfile_128x64.v",
-   "tb/macros/fakeregfile_64x64.v",
    "tb/kwle_apb_requester.sv",
    "tb/kwle_stream_source.sv",
    "tb/kwle_noc_memory.sv",
@@ -63,7 +61,18 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=dr1 +seed=11",
+   "+test=dr3 +seed=12",
+   "+test=dr4 +seed=13",
+   "+test=dr5 +seed=14",
+   "+test=regs +seed=15",
+   "+test=reset_core +seed=16",
+   "+test=reset_apb +seed=17",
+   "+test=reset_both +seed=18 +verilator+rand+reset+2 +verilator+seed+18",
+   "+test=reset_cdc +seed=19",
+   "+test=abort +seed=20",
+   "+test=stream_errors +seed=21"
   ]
  },
  "spec": "doc/specification.rst",

@@ -34,8 +34,6 @@
  "bench": {
   "top": "kwle_engine_tb",
   "files": [
-   "tb/macros/fakeregfile_128x64.v",
-   "tb/macros/fakeregfile_64x64.v",
    "tb/kwle_engine_tb.sv"
   ],
   "inc": [],
@@ -44,7 +42,16 @@
   ],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=bands +case=workload_1440x24",
+   "+test=wide +seed=2",
+   "+test=bands +case=dr3_long_copies +seed=3",
+   "+test=screens +seed=4",
+   "+test=dr1 +seed=5",
+   "+test=dr5 +seed=6",
+   "+test=small +seed=7",
+   "+test=stalls +seed=8",
+   "+test=tables +seed=9",
+   "+test=reset +seed=10"
   ]
  },
  "spec": "doc/specification.rst",

@@ -189,7 +189,15 @@ module kwle_codes_header (
   assign pack_final = (state == H_FLUSH) && !fill[5] && !hdr_valid && !sealed;
   assign take = accept && (state == H_SYMBOLS);
   assign lead_rest = lead_bits[4:0];
-  assign lead_slot = lead_data[32 * lead_bits[6:5] +: 32] & ((32'd1 << lead_rest) - 32'd1);
+  always_comb begin
+    case (lead_bits[6:5])
+      2'd0:    lead_slot = lead_data[31:0];
+      2'd1:    lead_slot = lead_data[63:32];
+      2'd2:    lead_slot = lead_data[95:64];
+      default: lead_slot = lead_data[127:96];
+    endcase
+    lead_slot = lead_slot & ((32'd1 << lead_rest) - 32'd1);
+  end
 
   always_comb begin
     gather_next = gather;
@@ -237,7 +245,12 @@ module kwle_codes_header (
         end
       end
       if (drain) begin
-        hdr_data[32 * slot +: 32] <= gather[31:0];
+        case (slot)
+          2'd0:    hdr_data[31:0] <= gather[31:0];
+          2'd1:    hdr_data[63:32] <= gather[31:0];
+          2'd2:    hdr_data[95:64] <= gather[31:0];
+          default: hdr_data[127:96] <= gather[31:0];
+        endcase
         slot <= slot + 2'd1;
         if (slot == 2'd3) begin
           hdr_valid <= 1'b1;
@@ -246,13 +259,12 @@ module kwle_codes_header (
         end
       end
       if (pack_final) begin
-        for (int s = 0; s < 4; s++) begin
-          if (2'(s) == slot) begin
-            hdr_data[32 * s +: 32] <= gather[31:0];
-          end else if (2'(s) > slot) begin
-            hdr_data[32 * s +: 32] <= '0;
-          end
-        end
+        case (slot)
+          2'd0:    hdr_data <= {96'd0, gather[31:0]};
+          2'd1:    hdr_data <= {64'd0, gather[31:0], hdr_data[31:0]};
+          2'd2:    hdr_data <= {32'd0, gather[31:0], hdr_data[63:0]};
+          default: hdr_data <= {gather[31:0], hdr_data[95:0]};
+        endcase
         slot <= '0;
         fill <= '0;
         gather <= '0;

@@ -32,3 +32,9 @@ sdc = ["constraints/kwle_top.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/kwle_top.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after placement"

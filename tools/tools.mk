@@ -4,4 +4,8 @@ SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 PNR := laypnr -exit
 VIEWER := openroad -no_init -exit
-TOOL_VERSIONS := gatesyn --version; laypnr -version; openroad -version
+TOOL_VERSIONS := gatesyn --version; laypnr -version; openroad -version; poppy --version
+
+# Simulator: @FILES@ is a file list, @TOP@ the bench's top module, @SEED@ the seed
+SIM := poppy sim --threads 4 --build-threads 4 --seed @SEED@ -f @FILES@ --top @TOP@
+SIM_NETLIST := $(SIM) -nospecify --timescale 1ns/1ps

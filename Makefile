@@ -1,4 +1,4 @@
-# Kerman-WLE build: synthesis and layout up to global placement, for the engine and the top.
+# Kerman-WLE build: synthesis and layout to GDS, and the engine's views, for the engine and the top.
 # Each stage is redone when the content of its inputs changes (scripts/content_stamp.py).
 
 include tools/tools.mk
@@ -20,6 +20,13 @@ MACRO_LIBS := $(foreach m,$(MACROS),$(LIB_DIR)/$(m).lib)
 KIT_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach v,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(v)_1x_220121a.lef) \
 	$(foreach m,$(MACROS),$(PLATFORM)/lef/$(m).lef)
 KIT := $(CELL_LIBS) $(MACRO_LIBS) $(KIT_LEFS) $(PLATFORM)/setRC.tcl $(PLATFORM)/openRoad/make_tracks.tcl
+CORNER_LIBS := $(foreach c,TT FF,$(foreach v,$(FLAVOURS),$(LIB_DIR)/asap7sc7p5t_SEQ_$(v)_$(c)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(v)_$(c)_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(v)_$(c)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(v)_$(c)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_$(v)_$(c)_nldm_211120.lib.gz))
+KIT_GDS := $(foreach v,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(v)_220121a.gds)
+LAYER_MAP := $(PLATFORM)/KLayout/asap7.lyt
+CLOSING := flow/corners.tcl flow/closing.tcl $(CORNER_LIBS) $(PLATFORM)/rcx_patterns.rules
+KLAYOUT ?= klayout -zz
 
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_ORDERED := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
@@ -30,12 +37,17 @@ KIT_DIR := $(BUILD)/kit
 BANNED := $(KIT_DIR)/banned_cells.txt
 E := $(BUILD)/kwle_engine
 T := $(BUILD)/kwle_top
+ENGINE_VIEWS := $(E)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E)/views/kwle_engine_$(c).lib)
 
 .PHONY: FORCE kit synth-engine floorplan-engine scan-engine pdn-engine place-engine views-engine check-engine \
-	synth-top floorplan-top scan-top pdn-top place-top check-top pictures ci-flow versions clean-engine clean-top
+	cts-engine route-engine final-engine gds-engine picture-engine engine \
+	synth-top floorplan-top scan-top pdn-top place-top check-top cts-top route-top final-top gds-top picture-top top \
+	pictures ci-flow versions clean-engine clean-top flat-timing flat-inputs-engine flat-inputs-top check-targets
 .DELETE_ON_ERROR:
 
-ci-flow: place-engine check-engine
+ci-flow: place-engine check-engine equiv-engine
+
+include tools/equiv.mk
 
 # Kit update: banned cells from the Liberty
 $(KIT_DIR)/banned.sha: FORCE
@@ -60,19 +72,19 @@ $(E)/synth.v: $(E)/synth.sha $(E)/sources.f $(BANNED)
 		-o $(E)/synth_mix.txt $@
 synth-engine: $(E)/synth.v
 
-$(T)/synth.sha: FORCE $(T)/sources.f $(BANNED) $(E)/views/kwle_engine.lib
+$(T)/synth.sha: FORCE $(T)/sources.f $(BANNED) $(E)/views/kwle_engine_SS.lib
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk constraints/kwle_top.sdc $(T)/sources.f $(RTL_ORDERED) \
-		$(BANNED) $(KIT) $(E)/views/kwle_engine.lib --setting "threads $(THREADS)"
-$(T)/synth.v: $(T)/synth.sha $(T)/sources.f $(BANNED) $(E)/views/kwle_engine.lib
+		$(BANNED) $(KIT) $(E)/views/kwle_engine_SS.lib --setting "threads $(THREADS)"
+$(T)/synth.v: $(T)/synth.sha $(T)/sources.f $(BANNED) $(E)/views/kwle_engine_SS.lib
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_top $(T) $(T)/sources.f constraints/kwle_top.sdc $(BANNED) \
-		$(E)/views/kwle_engine.lib > $(T)/synth.log 2>&1 || { tail -20 $(T)/synth.log; exit 1; }
+		$(E)/views/kwle_engine_SS.lib > $(T)/synth.log 2>&1 || { tail -20 $(T)/synth.log; exit 1; }
 	$(PYTHON) scripts/kit_cells.py report --banned $(BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_top \
 		--block kwle_engine -o $(T)/synth_mix.txt $@
 synth-top: $(T)/synth.v
 
-# Layout stages: floorplan, scan swap, power grid, global placement
+# Layout stages: floorplan, scan swap, power grid, global placement, clock tree, routing, fill
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) BANNED_CELLS=$(abspath $(BANNED)) \
-	ENGINE_LEF=$(abspath $(E)/views/kwle_engine.lef) ENGINE_LIB=$(abspath $(E)/views/kwle_engine.lib)
+	ENGINE_LEF=$(abspath $(E)/views/kwle_engine.lef) ENGINE_LIB=$(abspath $(E)/views/kwle_engine_SS.lib)
 
 # stage(level, directory, stage, script, sourced scripts, inputs)
 define stage
@@ -87,28 +99,85 @@ $(eval $(call stage,kwle_engine,$(E),1_floorplan,flow/floorplan_engine.tcl,flow/
 $(eval $(call stage,kwle_engine,$(E),2_scan,flow/scan_swap.tcl,,$(E)/1_floorplan.odb))
 $(eval $(call stage,kwle_engine,$(E),3_pdn,flow/pdn_engine.tcl,,$(E)/2_scan.odb))
 $(eval $(call stage,kwle_engine,$(E),4_place,flow/place.tcl,flow/scan_stitch.tcl,$(E)/3_pdn.odb))
+$(eval $(call stage,kwle_engine,$(E),5_cts,flow/cts.tcl,flow/macros.tcl $(CLOSING),$(E)/4_place.odb))
+$(eval $(call stage,kwle_engine,$(E),6_route,flow/route.tcl,$(CLOSING),$(E)/5_cts.odb))
+$(eval $(call stage,kwle_engine,$(E),7_final,flow/finish.tcl,$(CLOSING),$(E)/6_route.odb))
 $(eval $(call stage,kwle_top,$(T),1_floorplan,flow/floorplan_top.tcl,flow/spares.tcl,$(T)/synth.v $(E)/views/kwle_engine.lef))
 $(eval $(call stage,kwle_top,$(T),2_scan,flow/scan_swap.tcl,,$(T)/1_floorplan.odb))
 $(eval $(call stage,kwle_top,$(T),3_pdn,flow/pdn_top.tcl,,$(T)/2_scan.odb))
 $(eval $(call stage,kwle_top,$(T),4_place,flow/place.tcl,flow/scan_stitch.tcl flow/top_pins.tcl,$(T)/3_pdn.odb))
+$(eval $(call stage,kwle_top,$(T),5_cts,flow/cts.tcl,flow/macros.tcl $(CLOSING),$(T)/4_place.odb $(ENGINE_VIEWS)))
+$(eval $(call stage,kwle_top,$(T),6_route,flow/route.tcl,$(CLOSING),$(T)/5_cts.odb $(ENGINE_VIEWS)))
+$(eval $(call stage,kwle_top,$(T),7_final,flow/finish.tcl,$(CLOSING),$(T)/6_route.odb $(ENGINE_VIEWS)))
 
-# Engine views for the top
-$(E)/views.sha: FORCE $(E)/4_place.odb
-	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) constraints/kwle_engine.sdc $(E)/4_place.odb
-$(E)/views/kwle_engine.lib $(E)/views/kwle_engine.lef &: $(E)/views.sha $(E)/4_place.odb
-	$(LAYOUT_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(E)) $(PNR) flow/views.tcl > $(E)/views.log 2>&1 \
-		|| { tail -20 $(E)/views.log; exit 1; }
+# The final stage also writes final/LEVEL.odb, .def and .v
+$(E)/final/kwle_engine.odb $(E)/final/kwle_engine.def: $(E)/7_final.odb ;
+$(T)/final/kwle_top.odb $(T)/final/kwle_top.def: $(T)/7_final.odb ;
+
+# GDS: the final DEF streamed with the platform's layer map, with the kit's cells merged, and at the top
+# the engine's GDS. The register files and SRAMs have no layout in the kit and stay black boxes.
+# stream(level, directory, LEF views, GDS files)
+define stream
+$(2)/gds.sha: FORCE $(2)/final/$(1).def $(4)
+	@$$(STAMP) $$@ flow/stream.py $(2)/final/$(1).def $(3) $(4) $$(LAYER_MAP)
+$(2)/final/$(1).gds: $(2)/gds.sha $(2)/final/$(1).def $(4)
+	$$(KLAYOUT) -r flow/stream.py -rd TECH=$$(LAYER_MAP) -rd LEFS="$(abspath $(3))" \
+		-rd GDS="$(abspath $(4))" -rd DEF=$(2)/final/$(1).def -rd TOP=$(1) -rd OUT=$$@ -rd ALLOW_EMPTY='fake.*' \
+		> $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
+endef
+$(eval $(call stream,kwle_engine,$(E),$(KIT_LEFS),$(KIT_GDS)))
+$(eval $(call stream,kwle_top,$(T),$(KIT_LEFS) $(E)/views/kwle_engine.lef,$(KIT_GDS) $(E)/final/kwle_engine.gds))
+
+# Sign-off reads each level's synthesized netlist as synth/LEVEL.v
+$(E)/synth/kwle_engine.v: $(E)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(T)/synth/kwle_top.v: $(T)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Picture of the final layout
+$(E)/final/kwle_engine.png: $(E)/final/kwle_engine.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ $(VIEWER) flow/picture.tcl > $(E)/final/picture.log 2>&1 \
+		|| { tail -20 $(E)/final/picture.log; exit 1; }
+$(T)/final/kwle_top.png: $(T)/final/kwle_top.def flow/picture.tcl $(E)/views/kwle_engine.lef
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ ENGINE_LEF=$(abspath $(E)/views/kwle_engine.lef) $(VIEWER) flow/picture.tcl \
+		> $(T)/final/picture.log 2>&1 || { tail -20 $(T)/final/picture.log; exit 1; }
+
+# Engine views for the top, from the routed engine: the abstract, and a timing model for each corner, each
+# written in a session with that corner alone
+$(E)/views.sha: FORCE $(E)/final/kwle_engine.odb
+	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) $(CLOSING) constraints/kwle_engine.sdc $(E)/final/kwle_engine.odb \
+		$(KIT) --setting "threads $(THREADS)"
+$(ENGINE_VIEWS) &: $(E)/views.sha $(E)/final/kwle_engine.odb
+	@mkdir -p $(E)/views
+	for corner in SS TT FF; do \
+		$(LAYOUT_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(E)) CORNER=$$corner $(PNR) flow/views.tcl \
+			> $(E)/views_$$corner.log 2>&1 || { tail -20 $(E)/views_$$corner.log; exit 1; }; \
+	done
 
 synth-engine: $(E)/synth.v
 floorplan-engine: $(E)/1_floorplan.odb
 scan-engine: $(E)/2_scan.odb
 pdn-engine: $(E)/3_pdn.odb
 place-engine: $(E)/4_place.odb
-views-engine: $(E)/views/kwle_engine.lib
+cts-engine: $(E)/5_cts.odb
+route-engine: $(E)/6_route.odb
+final-engine: $(E)/7_final.odb
+gds-engine: $(E)/final/kwle_engine.gds
+views-engine: $(ENGINE_VIEWS)
+picture-engine: $(E)/final/kwle_engine.png
+engine: gds-engine views-engine picture-engine $(E)/synth/kwle_engine.v
 floorplan-top: $(T)/1_floorplan.odb
 scan-top: $(T)/2_scan.odb
 pdn-top: $(T)/3_pdn.odb
 place-top: $(T)/4_place.odb
+cts-top: $(T)/5_cts.odb
+route-top: $(T)/6_route.odb
+final-top: $(T)/7_final.odb
+gds-top: $(T)/final/kwle_top.gds
+picture-top: $(T)/final/kwle_top.png
+top: gds-top picture-top $(T)/synth/kwle_top.v
 
 # Floorplan and scan checks on the placed DEF
 check-engine: $(E)/4_place.odb
@@ -116,6 +185,82 @@ check-engine: $(E)/4_place.odb
 check-top: $(T)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level kwle_top --build $(T) --platform $(PLATFORM) \
 		--engine-lef $(E)/views/kwle_engine.lef --engine-chains $(E)/chains.txt
+
+# Scan shift through every chain of the final netlists, in the kit's cell models made for all three
+# thresholds; and no unknown control output after the resets, on the RTL
+SCAN_ENGINE_NETLIST ?= $(E)/final/kwle_engine.v
+SCAN_TOP_NETLIST ?= $(T)/final/kwle_top.v
+SCAN_DIR ?= $(BUILD)/scan_sim
+XCHECK_DIR ?= $(BUILD)/xcheck
+XCHECK_REPLACE ?=
+XCHECK_ENGINE_NETLIST ?= $(E)/synth.v
+XCHECK_TOP_NETLIST ?= $(T)/synth.v
+SEED ?= 1
+CELL_MODELS := $(PLATFORM)/verilog/stdcell
+
+.PHONY: scan-sim xcheck xcheck-netlist
+scan-sim:
+	@status=0; \
+	$(PYTHON) scripts/scan_sim.py --level engine --engine-netlist $(SCAN_ENGINE_NETLIST) --engine-chains $(E)/chains.txt \
+		--kit $(CELL_MODELS) --work $(SCAN_DIR)/engine --sim '$(SIM_NETLIST)' --seed $(SEED) || status=1; \
+	$(PYTHON) scripts/scan_sim.py --level top --engine-netlist $(SCAN_ENGINE_NETLIST) --engine-chains $(E)/chains.txt \
+		--top-netlist $(SCAN_TOP_NETLIST) --top-chains $(T)/chains.txt \
+		--kit $(CELL_MODELS) --work $(SCAN_DIR)/top --sim '$(SIM_NETLIST)' --seed $(SEED) || status=1; \
+	exit $$status
+
+xcheck:
+	@status=0; \
+	for level in engine top; do \
+		$(PYTHON) scripts/xcheck.py --level $$level --work $(XCHECK_DIR)/rtl --sim '$(SIM)' --seed $(SEED) \
+			$(addprefix --replace ,$(XCHECK_REPLACE)) || status=1; \
+	done; \
+	exit $$status
+
+# The same on the synthesized netlists, in the kit's cell models
+xcheck-netlist:
+	@status=0; \
+	$(PYTHON) scripts/xcheck.py --level engine --engine-netlist $(XCHECK_ENGINE_NETLIST) --kit $(CELL_MODELS) \
+		--work $(XCHECK_DIR)/netlist --sim '$(SIM_NETLIST)' --seed $(SEED) || status=1; \
+	$(PYTHON) scripts/xcheck.py --level top --engine-netlist $(XCHECK_ENGINE_NETLIST) --top-netlist $(XCHECK_TOP_NETLIST) \
+		--kit $(CELL_MODELS) --work $(XCHECK_DIR)/netlist --sim '$(SIM_NETLIST)' --seed $(SEED) || status=1; \
+	exit $$status
+
+# Flat timing: the top linked with the six engines' own netlists, each engine's parasitics read for its
+# instance, setup and hold in each mode at SS and FF. Each level's folder is laid out as sign-off writes
+# it (layout/final.v, parasitics/CORNER.spef).
+FLAT := $(BUILD)/flat
+ENGINE_SIGNOFF ?= $(BUILD)/signoff/kwle_engine
+TOP_SIGNOFF ?= $(BUILD)/signoff/kwle_top
+flat-timing:
+	@mkdir -p $(FLAT)/timing
+	@status=0; \
+	for mode in func shift; do for corner in SS FF; do \
+		run=$(FLAT)/timing/$${mode}_$$corner; \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) \
+			ENGINE_OUT=$(ENGINE_SIGNOFF) REPORT=$$run.txt $(PNR) scripts/flat_timing.tcl > $$run.log 2>&1 || status=1; \
+		grep -E '^(pass|FAIL) ' $$run.log || { tail -5 $$run.log; status=1; }; \
+	done; done; \
+	exit $$status
+
+# A level's netlist and parasitics from its layout database, laid out as sign-off's, for flat timing
+# before sign-off has run on it: extracted where routed, else estimated from the placement
+ENGINE_DATABASE ?= $(E)/final/kwle_engine.odb
+TOP_DATABASE ?= $(T)/final/kwle_top.odb
+flat-inputs-engine:
+	@mkdir -p $(FLAT)
+	$(LAYOUT_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(E)) DATABASE=$(ENGINE_DATABASE) OUT=$(FLAT)/kwle_engine \
+		$(PNR) scripts/flat_inputs.tcl > $(FLAT)/kwle_engine_inputs.log 2>&1 || { tail -20 $(FLAT)/kwle_engine_inputs.log; exit 1; }
+flat-inputs-top:
+	@mkdir -p $(FLAT)
+	$(LAYOUT_ENV) LEVEL=kwle_top BUILD_DIR=$(abspath $(T)) DATABASE=$(TOP_DATABASE) OUT=$(FLAT)/kwle_top \
+		$(PNR) scripts/flat_inputs.tcl > $(FLAT)/kwle_top_inputs.log 2>&1 || { tail -20 $(FLAT)/kwle_top_inputs.log; exit 1; }
+
+# Targets that sign-off does not measure, on the final layouts of both levels
+ENGINE_LAYOUT ?= $(E)/final/kwle_engine.def
+TOP_LAYOUT ?= $(T)/final/kwle_top.def
+check-targets:
+	$(PYTHON) scripts/check_targets.py --engine-def $(ENGINE_LAYOUT) --engine-floorplan $(E)/2_scan.def \
+		--top-def $(TOP_LAYOUT) --engine-lef $(E)/views/kwle_engine.lef --platform $(PLATFORM) --banned $(BANNED)
 
 # Pictures of each checkpoint
 pictures:
@@ -143,8 +288,8 @@ VENV := $(BUILD)/venv
 ci: ci-signoff ci-model ci-flow ci-early
 
 ci-signoff:
-	signoff run signoff/kwle_engine.toml --only lock,design,bench --out $(CI_OUT)/engine
-	signoff run signoff/kwle_top.toml --only lock,design,bench --out $(CI_OUT)/top
+	signoff run signoff/kwle_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine
+	signoff run signoff/kwle_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
 
 $(VENV)/bin/python:
 	$(PYTHON) -m venv $(VENV)

@@ -92,9 +92,57 @@ proc find_macros {pattern} {
 }
 
 proc place_block {inst x y orient} {
+  if {[[$inst getMaster] isBlock]} { set x [pin_track_x $inst $x $orient] }
   $inst setOrient $orient
   $inst setLocation [to_dbu $x] [to_dbu $y]
   $inst setPlacementStatus FIRM
+}
+
+# The register files have their pins on M4 at one side edge, 24 nm from the ends of their own supply bars,
+# and no M4 obstruction over that strip. Where an M5 track crossed a pin, the router put its via there, and
+# the via's M4 met a bar (439 markers at two register files). Such a macro moves by up to four sites, to
+# where its pins' centres lie farthest from the M5 tracks.
+proc pin_track_x {inst x orient} {
+  set master [$inst getMaster]
+  set tech [[ord::get_db] getTech]
+  set m4 [$tech findLayer M4]
+  set width [to_um [$master getWidth]]
+  set centre ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set box [$mterm getBBox]
+    set pin_low [to_um [$box xMin]]
+    set pin_high [to_um [$box xMax]]
+    set centre [expr {($pin_low + $pin_high) / 2}]
+    break
+  }
+  if {$centre eq "" || ($pin_low > 0 && $pin_high < $width)} { return $x }
+  set covered 0
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne $m4} continue
+    if {$pin_low == 0 && [to_um [$box xMin]] < $pin_high} { set covered 1 }
+    if {$pin_low > 0 && [to_um [$box xMax]] > $pin_low} { set covered 1 }
+  }
+  if {$covered} { return $x }
+  if {$orient in {MY R180}} { set centre [expr {$width - $centre}] }
+  set grid [[block] findTrackGrid [$tech findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin lines pitch
+  set origin [to_um $origin]
+  set pitch [to_um $pitch]
+  set site 0.054
+  set best $x
+  set best_distance -1.0
+  foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+    set candidate [expr {(round($x / $site) + $step) * $site}]
+    set offset [expr {fmod($candidate + $centre - $origin, $pitch)}]
+    if {$offset < 0} { set offset [expr {$offset + $pitch}] }
+    set distance [expr {min($offset, $pitch - $offset)}]
+    if {$distance > $best_distance + 1e-6} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
 }
 
 proc settings_file {name} {

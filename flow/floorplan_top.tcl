@@ -22,9 +22,12 @@ for {set index 0} {$index < 6} {incr index} {
   set inst [[block] findInst u_engine_$index]
   if {$inst eq "NULL"} { error "no instance u_engine_$index" }
   set column [expr {$index % 3}]
-  # Channels are rounded down to the site, so that none exceeds its limit
-  set step [expr {floor(($engine_width + $top_channel) / 0.054 + 1e-6) * 0.054}]
-  set x [expr {ceil($top_edge / 0.054) * 0.054 + $column * $step}]
+  # Places are whole multiples of the site (54 nm) and the M5 track pitch (48 nm), so that the engines' M5
+  # pins lie on the top's tracks; the router found no way into 1,130 pins of the middle engines otherwise.
+  # Channels are rounded down, so that none exceeds its limit.
+  set grid 0.432
+  set step [expr {floor(($engine_width + $top_channel) / $grid + 1e-6) * $grid}]
+  set x [expr {ceil($top_edge / $grid) * $grid + $column * $step}]
   if {$index < 3} {
     place_block $inst $x $north_y MX
   } else {
@@ -34,7 +37,10 @@ for {set index 0} {$index < 6} {incr index} {
 set spine_bottom [expr {$south_y + $engine_height}]
 set spine_top $north_y
 
-# The top's SRAMs: two facing pairs in the spine, either side of the centre where ingress and writer sit
+# The top's SRAMs: two facing pairs side by side at the spine's west end. Either side of the centre, where
+# ingress and writer sit, they stood in the way of the east-west buses between the outer engines and the
+# centre, and global routing overflowed by some 79,000 tracks. With a pair at each end the code logic could
+# not stand near both, and paths to the far pair missed setup by 45 ps.
 set banks [find_macros {u_codes[./]u_bank_[0-3][./]u_macro}]
 if {[llength $banks] != 4} { error "u_codes: found [llength $banks] banks, expected 4" }
 set ram [[ord::get_db] findMaster fakeram_256x64]
@@ -42,8 +48,7 @@ set ram_width [to_um [$ram getWidth]]
 set ram_height [to_um [$ram getHeight]]
 set pair_width [expr {2 * $ram_width + $ram_channel}]
 set ram_y [expr {round(($spine_bottom + $spine_top - $ram_height) / 2 / 0.048) * 0.048}]
-set centre [expr {$die_width / 2}]
-set pair_x [list [expr {$centre - 40 - $pair_width}] [expr {$centre + 40}]]
+set pair_x [list [expr {$core_margin + $top_edge}] [expr {$core_margin + $top_edge + $pair_width + $ram_channel}]]
 foreach {first second} $banks x $pair_x {
   place_block $first [expr {round($x / 0.054) * 0.054}] $ram_y MY
   place_block $second [expr {round(($x + $ram_width + $ram_channel) / 0.054) * 0.054}] $ram_y R0

@@ -1,13 +1,18 @@
 # Top pins: stream and write ports on the south edge, between the M7 corridors; APB, interrupt, scan,
-# clocks and resets on the west edge, beside the spine
+# clocks and resets on the west edge, beside the spine, but the scan ports of the eastern engines (2 and 5)
+# on the east edge. From the west edge their paths missed setup by 45 ps in func mode, where the engine's
+# timing model still checks its scan inputs.
 
 set die [[block] getDieArea]
 set south {}
 set west {}
+set east {}
 foreach port [get_ports *] {
   set name [get_name $port]
   if {[string match s_axis_* $name] || [string match m_axi_* $name]} {
     lappend south $port
+  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain / $engine_chains in {2 5}} {
+    lappend east $port
   } else {
     lappend west $port
   }
@@ -24,6 +29,7 @@ foreach inst [[block] getInsts] {
   }
 }
 set_io_pin_constraint -region left:[to_um $spine_low]-[to_um $spine_high] -pin_names $west
+set_io_pin_constraint -region right:[to_um $spine_low]-[to_um $spine_high] -pin_names $east
 set_io_pin_constraint -region bottom:* -pin_names $south
 
 # Keep pins out of the corridors' columns

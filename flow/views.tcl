@@ -1,9 +1,18 @@
-# Views of the placed engine for the top: abstract LEF and a timing model at SS
+# Views of the routed engine for the top: timing model of one corner (CORNER), and with SS the abstract LEF
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] corners.tcl]
+set corner $::env(CORNER)
 # The top counts its own driver, so the view leaves out the SDC's driving cells.
 set SDC_VIEW 1
-load_stage $build/4_place.odb
-estimate_parasitics -placement
+# One corner a session: with several loaded, every view took the slow corner's clock-to-output.
+load_corners $build/final/$level.odb [list $corner]
+
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 file mkdir $build/views
-write_timing_model -library_name ${level}_ss $build/views/$level.lib
-write_abstract_lef $build/views/$level.lef
+write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.lib
+lassign [corner_slack $corner max] setup
+lassign [corner_slack $corner min] hold
+puts "view $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps inside the block"
+# The abstract blocks M1 to M6 over the whole block: the top routes over the engines on M7 alone, and its
+# global router found no room between the engine's own shapes.
+if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $build/views/$level.lef }

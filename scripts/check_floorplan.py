@@ -179,6 +179,53 @@ def pin_side(component, masters):
     return side
 
 
+def engine_utilization(design, masters, settings):
+    """Standard-cell area, taps included and fill left out, over the core less the macros."""
+    x0, y0, x1, y1 = design["die"]
+    margin = settings["core_margin"]
+    core = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
+    cell_area = 0.0
+    macro_area = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+        elif "SPACER" not in master["class"] and not component["master"].startswith(("FILLER", "DECAP")):
+            cell_area += area
+    return cell_area / (core - macro_area), cell_area, core - macro_area
+
+
+def pins_off_north(design):
+    """Signal pin count, and the pins that are not on the north (spine) edge."""
+    y1 = design["die"][3]
+    signals = [name for name, pin in design["pins"].items() if not pin["special"]]
+    return len(signals), sorted(name for name in signals if abs(design["pins"][name]["y"] - y1) >= 0.5)
+
+
+def row_channels(design, masters, north, south):
+    """Gaps between neighbouring engines of each row, west to east."""
+    channels = {}
+    for row, label in ((north, "north"), (south, "south")):
+        boxes = sorted(box(design["components"][name], masters) for name in row)
+        channels[label] = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
+    return channels
+
+
+def misplaced_ports(design):
+    """Stream and write ports off the south edge, APB and scan ports off the west edge."""
+    x0, y0 = design["die"][:2]
+    wrong = []
+    for name, pin in design["pins"].items():
+        if pin["special"]:
+            continue
+        if name.startswith(("s_axis_", "m_axi_")) and abs(pin["y"] - y0) > 0.5:
+            wrong.append(name)
+        if name.startswith(("apb_", "scan_")) and abs(pin["x"] - x0) > 0.5:
+            wrong.append(name)
+    return wrong
+
+
 class Report:
     def __init__(self):
         self.failures = 0
@@ -386,19 +433,9 @@ def check_engine(report, design, masters, settings):
               if masters[component["master"]]["class"].startswith("BLOCK")}
     report.check(len(macros) == 15, f"engine macros: {len(macros)} of 15")
     x0, y0, x1, y1 = design["die"]
-    margin = settings["core_margin"]
-    core = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin)
-    macro_area = sum(masters[component["master"]]["size"][0] * masters[component["master"]]["size"][1]
-                     for component in macros.values())
-    cell_area = 0.0
-    for name, component in design["components"].items():
-        master = masters[component["master"]]
-        if name in macros or "SPACER" in master["class"] or component["master"].startswith(("FILLER", "DECAP")):
-            continue
-        cell_area += master["size"][0] * master["size"][1]
-    utilization = cell_area / (core - macro_area)
+    utilization, cell_area, free_area = engine_utilization(design, masters, settings)
     report.check(UTILIZATION_LOW <= utilization <= UTILIZATION_HIGH,
-                 f"utilization {100 * utilization:.1f}% of core less macros ({cell_area:.0f} / {core - macro_area:.0f} um2;"
+                 f"utilization {100 * utilization:.1f}% of core less macros ({cell_area:.0f} / {free_area:.0f} um2;"
                  f" target {100 * settings['engine_utilization']:.0f}%, {100 * UTILIZATION_LOW:.0f} to "
                  f"{100 * UTILIZATION_HIGH:.0f}%)")
     report.check(True, f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um")
@@ -419,17 +456,9 @@ def check_engine(report, design, masters, settings):
     tops = [box(macros[name], masters)[3] for name in spine_files]
     report.check(len(spine_files) == 6 and min(tops) > y0 + (y1 - y0) / 2,
                  f"register files of stats in the spine half of the engine ({len(spine_files)} found)")
-    sides = {}
-    for name, pin in design["pins"].items():
-        if pin["special"]:
-            continue
-        if abs(pin["y"] - y1) < 0.5:
-            sides[name] = "north"
-        else:
-            sides[name] = "other"
-    off = sorted(name for name, side in sides.items() if side != "north")
-    report.check(bool(sides) and not off,
-                 f"pins on the spine edge (north): {len(sides) - len(off)} of {len(sides)} ({' '.join(off[:5]) or 'all'})")
+    signals, off = pins_off_north(design)
+    report.check(signals > 0 and not off,
+                 f"pins on the spine edge (north): {signals - len(off)} of {signals} ({' '.join(off[:5]) or 'all'})")
     layer_limit = LAYERS.index(settings["engine_top_layer"])
     pin_layers = {layer for pin in design["pins"].values() if not pin["special"] for layer in pin["layers"]}
     high = sorted(layer for layer in pin_layers | design["routed_layers"] if LAYERS.index(layer) > layer_limit)
@@ -458,9 +487,7 @@ def check_top(report, design, masters, settings, engine_chains):
                  f"north row mirrored (FS): {' '.join(design['components'][name]['orient'] for name in north)}")
     report.check(all(design["components"][name]["orient"] == "N" for name in south) and len(south) == 3,
                  f"south row upright (N): {' '.join(design['components'][name]['orient'] for name in south)}")
-    for row, label in ((north, "north"), (south, "south")):
-        boxes = sorted(box(design["components"][name], masters) for name in row)
-        gaps = [right[0] - left[2] for left, right in zip(boxes, boxes[1:])]
+    for label, gaps in row_channels(design, masters, north, south).items():
         report.check(all(0 <= gap <= settings["top_channel"] + 1e-6 for gap in gaps),
                      f"{label} row channels {' '.join(f'{gap:.2f}' for gap in gaps)} um (at most {settings['top_channel']})")
     engine_sides = [pin_side(design["components"][name], masters) for name in engines]
@@ -475,14 +502,7 @@ def check_top(report, design, masters, settings, engine_chains):
     report.check(inside, "top 256x64 macros in the spine")
     facing_pairs(report, design, masters, rams, settings["ram_channel"], "top 256x64")
     check_halos(report, design, masters, set(rams), settings["macro_halo"])
-    wrong = []
-    for name, pin in design["pins"].items():
-        if pin["special"]:
-            continue
-        if name.startswith(("s_axis_", "m_axi_")) and abs(pin["y"] - y0) > 0.5:
-            wrong.append(name)
-        if name.startswith(("apb_", "scan_")) and abs(pin["x"] - x0) > 0.5:
-            wrong.append(name)
+    wrong = misplaced_ports(design)
     report.check(not wrong, f"stream and write ports south, APB and scan west ({len(wrong)} wrong: {' '.join(wrong[:5])})")
     layer_limit = LAYERS.index(settings["top_top_layer"])
     pin_layers = {layer for pin in design["pins"].values() if not pin["special"] for layer in pin["layers"]}

@@ -1,0 +1,19 @@
+# Clock tree, routing and finish settings, in ps where a time
+
+# Tree: skew bound, in ps
+set cts_max_skew 25
+
+# Repair aims: setup after the tree, hold at every step
+# Flat timing at the top reads hold inside a block a few ps worse than the block alone.
+set cts_setup_margin 10
+set hold_margin 10
+
+# Global route: share of each layer's tracks held back, setup aim of its repair, and the least worst
+# setup slack at SS with which detailed routing may start. The top's spine carries the engines' buses and
+# needs more of its tracks.
+array set route_adjustment {kwle_engine 0.25 kwle_top 0.15}
+set route_setup_margin 5
+set route_gate_wns -20
+
+# Buffer that drives each macro's clock pins from beside the leaf buffers
+set macro_clock_buffer BUFx8_ASAP7_75t_L

@@ -215,7 +215,16 @@ module kwle_pack (
 
   always_ff @(posedge clk) begin
     if (load) begin
-      bits_data  <= oldest_slot ? ring[255:128] : ring[127:0];
+      bits_data <= oldest_slot ? ring[255:128] : ring[127:0];
+    end
+  end
+
+  // Word flags are ports of their own, so they are never unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bits_first <= 1'b0;
+      bits_last  <= 1'b0;
+    end else if (load) begin
       bits_first <= first;
       bits_last  <= last_word;
     end

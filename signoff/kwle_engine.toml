@@ -2,10 +2,14 @@
 include = "signoff/kwle_engine.limits.toml"
 design = "designs/kwle_engine.json"
 
+# Build folder; another one is given with -D build=FOLDER
+[vars]
+build = "build"
+
 [files]
-synth = "build/kwle_engine/synth/kwle_engine.v"
-def = "build/kwle_engine/final/kwle_engine.def"
-gds = "build/kwle_engine/final/kwle_engine.gds"
+synth = "$build/kwle_engine/synth/kwle_engine.v"
+def = "$build/kwle_engine/final/kwle_engine.def"
+gds = "$build/kwle_engine/final/kwle_engine.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,12 +1,16 @@
 # Top sign-off: the spine logic with the six engines as hardened blocks
 include = "signoff/kwle_top.limits.toml"
 design = "design.json"
+
+# Build folder; another one is given with -D build=FOLDER
+[vars]
+build = "build"
 patience = 4
 
 [files]
-synth = "build/kwle_top/synth/kwle_top.v"
-def = "build/kwle_top/final/kwle_top.def"
-gds = "build/kwle_top/final/kwle_top.gds"
+synth = "$build/kwle_top/synth/kwle_top.v"
+def = "$build/kwle_top/final/kwle_top.def"
+gds = "$build/kwle_top/final/kwle_top.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -21,9 +25,9 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "kwle_engine"
-lef = "build/kwle_engine/views/kwle_engine.lef"
-gds = "build/kwle_engine/final/kwle_engine.gds"
-lib = { slow = "build/kwle_engine/views/kwle_engine_SS.lib", fast = "build/kwle_engine/views/kwle_engine_FF.lib", typical = "build/kwle_engine/views/kwle_engine_TT.lib" }
+lef = "$build/kwle_engine/views/kwle_engine.lef"
+gds = "$build/kwle_engine/final/kwle_engine.gds"
+lib = { slow = "$build/kwle_engine/views/kwle_engine_SS.lib", fast = "$build/kwle_engine/views/kwle_engine_FF.lib", typical = "$build/kwle_engine/views/kwle_engine_TT.lib" }
 
 [[mode]]
 name = "func"

@@ -168,6 +168,61 @@ def long_copies(rng):
     return canvas
 
 
+def skewed_values(rng, count):
+    """Channel values of which at most one of each pair 2k, 2k+1 occurs, with geometric weights."""
+    pairs = rng.sample(range(128), count)
+    values = [2 * k + (n % 2) for n, k in enumerate(pairs)]
+    weights = [0.8 ** n for n in range(count)]
+    return values, weights
+
+
+def bucket_repeats(rng):
+    """Matches that only the buckets find, in every band of a 128 x 24 image.
+
+    The background is noise whose channels take few values, each without its pair partner, so
+    that the histogram words hold large counts in one half only. Each band then gets segments
+    copied from random distances 9 to 2,000 within its own sub-stream (never 1 or W) and
+    repeated words; half of the words share their first two pixels, so that their pair fills
+    more than the four ways of its bucket.
+    """
+    width, height = 128, 24
+    channels = [skewed_values(rng, 8)] + [skewed_values(rng, 16) for _ in range(3)]
+
+    def pixel():
+        a, r, g, b = (rng.choices(values, weights)[0] for values, weights in channels)
+        return argb(a, r, g, b)
+
+    canvas = Canvas(width, height)
+    canvas.pixels = [pixel() for _ in range(width * height)]
+    words = [[pixel() for _ in range(rng.randrange(5, 13))] for _ in range(12)]
+    for word in words[6:]:
+        word[:2] = words[0][:2]
+
+    for band in range(6):
+        first = band * height // 6
+        end = (band + 1) * height // 6 * width
+        stream_start = (first - min(-(-2048 // width), first)) * width
+        position = first * width + rng.randrange(0, 20)
+        while position < end - 45:
+            if rng.random() < 0.6:
+                length = rng.randrange(6, 41)
+                reach = min(2000, position - stream_start)
+                if reach < 9:
+                    position += length
+                    continue
+                distance = rng.randrange(9, reach + 1)
+                if distance == width:
+                    distance -= 1
+                for k in range(length):
+                    canvas.pixels[position + k] = canvas.pixels[position + k - distance]
+            else:
+                word = rng.choice(words)
+                length = len(word)
+                canvas.pixels[position:position + length] = word
+            position += length + rng.randrange(2, 16)
+    return canvas
+
+
 def cases():
     out = []
 
@@ -192,6 +247,9 @@ def cases():
     # DR-4 distances near 2048
     add("dr4_far_candidates", far_candidates(random.Random("dr4_far_candidates")))
     add("dr4_alternating_rows", alternating_rows(random.Random("dr4_alternating_rows")))
+
+    # Bucket candidates in every band
+    add("buckets_w128_h24", bucket_repeats(random.Random("buckets_w128_h24")))
 
     # DR-5 heights 1 to 30, empty bands and shared words
     for height in range(1, 31):

@@ -228,7 +228,8 @@ each engine's inputs from registers of its own slice in the spine.
 port                      dir    description
 ========================  =====  ============================================================================
 ``clk``                   in
-``rst_n``                 in     synchronous reset, active low, at least 4 cycles
+``rst_n``                 in     synchronous reset, active low, at least 4 cycles; registered once, so
+                                 the outputs are 0 from the reset's second clock edge
 ``cfg_width[11:0]``       in     W; stable from ``cfg_start`` to ``done``
 ``cfg_pass``              in     0 pass one (count), 1 pass two (code)
 ``cfg_bit_phase[6:0]``    in     pass two: the band's first bit within its first output word

@@ -17,11 +17,12 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Macros: their M4 supply bars meet M5 straps at four times the core's
-# density, since the core's straps alone left 1.37% of drop at the register
-# files against the engine's 1.0% share
+# Macros: their M4 supply bars meet M5 straps at twice the core's density,
+# since the core's straps alone left 1.37% of drop at the register files
+# against the engine's 1.0% share; at four times the router could no longer
+# reach some register-file pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
-add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 0.300
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.650
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 

@@ -12,3 +12,21 @@ e8,kwle_engine,6_route,,,,0,693,,,pin centres on M5 tracks; dropped
 e9,kwle_engine,7_final,25.4,0.0,9.4,0,0,4443.6,29140,pin centres midway between M5 tracks; kept
 e10,kwle_engine,gds+views,17.3,0.0,6.6,0,0,4422.4,29025,make engine with port buffers; final extracted figures; engine_final.rst
 s1,kwle_engine,signoff,28.3,0.0,6.2,0,0,4422.4,29025,whole sign-off of e10: FAIL on bench build / equiv / rtl / power / ir / record; all layout and timing checks pass; engine_signoff.rst
+t1,kwle_top,6_route (global),,,,GRT-0116,,7944.4,51516,SRAMs beside the centre; 3476 nets over 3026 tracks; top_spine_routing.rst
+t2,kwle_top,6_route (global),-404,,,23990,,,,t1 with adjustment 0.10; before repair
+t3,kwle_top,6_route (global),-340,,,9520,,,,t1 with adjustment 0.0; before repair
+t4,kwle_top,6_route (global),-359,,,78932,,,,engine abstract with occupied layers blocked
+t5,kwle_top,6_route (global),-45,,,2032,,,,SRAM pairs at both spine ends; before repair
+t6,kwle_top,6_route (global),-40,,,103,,,,t5 with adjustment 0.15; before repair
+t8,kwle_top,6_route (global),-45.5,-1520.6,10.0,0,,9402.7,67820,stopped at the route gate: scan ports and far SRAM pair
+t9,kwle_top,6_route (detailed),36.4,0.0,10.0,0,DRT-0073,9015.2,64575,both pairs at the west end; engines off the M5 grid
+t10,kwle_top,6_route (detailed),-6.4,-6.4,10.0,0,6348,8967.4,64225,engines on 0.432 um grid; not converging; dropped
+t11,kwle_top,6_route,28.4,0.0,9.1,0,0,9351.2,67866,pairs at both ends + east scan ports + engine grid; kept
+e11,kwle_engine,6_route,23.6,0.0,10.1,0,3,,,new netlist (22001 cells); knot at u_stats.u_alpha pin edge
+e12,kwle_engine,6_route,,,,0,1,,,two further detailed_route calls with other seeds
+e13,kwle_engine,6_route,,,,0,3,,,finish_route after detailed_route; mended none
+e14,kwle_engine,gds+views,40.3,0.0,7.1,0,0,4420.6,28958,marker nets routed again with a new seed; final extracted figures
+ir1,kwle_engine,signoff ir,,,,,,,,e10 layout: static drop 1.37% VDD / 1.23% VSS at the colour-cache register file against 1.0%; engine_ir.rst
+ir2,kwle_engine,6_route,,,,0,3,,,macro M5 straps at 1.35 um: 3 router markers at a register-file pin; dropped; engine_ir.rst
+ir3,kwle_engine,6_route,,,,0,1,,,core M5 straps at 2.7 um instead: 1 router marker; dropped; engine_ir.rst
+ir4,kwle_engine,gds,16.8,0.0,,0,0,,,macro M5 straps at 2.7 um: drop 0.91%, kept; engine_ir.rst

@@ -1,0 +1,147 @@
+# Flat timing of the top with the engines' own netlists and parasitics, one mode and one corner a session
+
+set repository [file dirname [file dirname [file normalize [info script]]]]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set corner $::env(CORNER)
+set mode $::env(SIGNOFF_MODE)
+set top_out $::env(TOP_OUT)
+set engine_out $::env(ENGINE_OUT)
+set report $::env(REPORT)
+set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3 u_engine_4 u_engine_5}
+if {[info exists ::env(THREADS)] && [info commands set_thread_count] ne ""} { set_thread_count $::env(THREADS) }
+if {$corner ni {SS FF}} { error "CORNER $corner: expected SS or FF" }
+
+proc fail {text} {
+  puts "FAIL  $text"
+  exit 1
+}
+
+# A file that is there and holds the section named
+proc input {path {section ""}} {
+  if {![file isfile $path] || [file size $path] == 0} { fail "missing $path" }
+  if {$section eq ""} { return $path }
+  set handle [open $path]
+  set tail ""
+  while {![eof $handle]} {
+    set chunk $tail[read $handle 4000000]
+    if {[string first $section $chunk] >= 0} {
+      close $handle
+      return $path
+    }
+    set tail [string range $chunk end-[string length $section] end]
+  }
+  close $handle
+  fail "$path has no $section"
+}
+
+set top_netlist [input $top_out/layout/final.v "module kwle_top"]
+set engine_netlist [input $engine_out/layout/final.v "module kwle_engine"]
+set top_spef [input $top_out/parasitics/$corner.spef "*D_NET"]
+set engine_spef [input $engine_out/parasitics/$corner.spef "*D_NET"]
+
+# Liberty of the corner: cells of the three flavours and the typical-only macros
+set lib_dir $platform/lib/NLDM
+foreach flavour {LVT RVT SLVT} {
+  read_liberty [input $lib_dir/asap7sc7p5t_SEQ_${flavour}_${corner}_nldm_220123.lib]
+  foreach group {INVBUF_%s_%s_nldm_220122 SIMPLE_%s_%s_nldm_211120 AO_%s_%s_nldm_211120 OA_%s_%s_nldm_211120} {
+    read_liberty [input $lib_dir/asap7sc7p5t_[format $group $flavour $corner].lib.gz]
+  }
+}
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} { read_liberty [input $lib_dir/$macro.lib] }
+
+# Both netlists, linked flat
+read_verilog $engine_netlist
+read_verilog $top_netlist
+if {[catch {link_design kwle_top} message]} { fail "kwle_top does not link: $message" }
+foreach engine $engines {
+  set cell [get_cells -quiet $engine]
+  if {[llength $cell] != 1 || [get_property $cell ref_name] ne "kwle_engine"} { fail "no engine instance $engine" }
+}
+
+# Parasitics: the top's, then the engine's for each instance
+read_spef $top_spef
+foreach engine $engines { read_spef -path $engine $engine_spef }
+
+# Constraints of the mode, with the tree built. The port budgets count from the mean clock arrival at the
+# top's own registers, as in the top's sign-off, where the engines are macros. Each engine's clock input is
+# cut inside while the constraints are read, so that the engines' registers stay out of that mean.
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+set roots {}
+foreach engine $engines {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet $engine/clk] -filter "direction == input"]
+  if {![llength $loads]} { fail "$engine/clk drives nothing" }
+  lappend roots {*}$loads
+}
+set_disable_timing $roots
+read_sdc [input $repository/constraints/kwle_top.sdc]
+unset_disable_timing $roots
+set_propagated_clock [all_clocks]
+foreach clock {clk pclk} {
+  if {[llength [get_clocks -quiet $clock]] != 1} { fail "no clock $clock after the constraints" }
+}
+
+# The engines' register files have a typical view only. The engine's constraints give their arcs 10% either
+# way, and the top's constraints hold no register file, so the engine's derate is applied here.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+
+# Loaded nets without parasitics on a timed path: tie cells and nets held by case analysis don't count
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> drivers]} { fail "no driver count in the annotation report" }
+set unannotated {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} continue
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} { set pin [get_ports -quiet $name] }
+  if {![llength $pin]} { fail "unannotated driver $name not found" }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net] || $net eq "NULL" || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} continue
+  if {[get_property $pin slack_max] eq "INF" && [get_property $pin slack_min] eq "INF"} continue
+  lappend unannotated $name
+}
+set handle [open $report.annotation w]
+puts $handle $annotation
+close $handle
+
+# Worst slack and total negative slack, in ps
+set figures {}
+foreach side {max min} name {setup hold} {
+  set worst [worst_slack -$side]
+  set total [total_negative_slack -$side]
+  if {![string is double -strict $worst] || ![string is double -strict $total]} {
+    fail "$name: no slack ($worst, $total)"
+  }
+  lappend figures $name $worst $total
+}
+
+# Paths
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $report.setup
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_clock_expanded -digits 1 > $report.hold
+report_clock_skew > $report.clock
+report_clock_skew -hold >> $report.clock
+
+# Figures and verdict
+set handle [open $report w]
+puts $handle "mode $mode"
+puts $handle "corner $corner"
+puts $handle "top [file normalize $top_out]"
+puts $handle "engine [file normalize $engine_out]"
+puts $handle "unannotated_drivers $drivers"
+puts $handle "unannotated_timed [llength $unannotated]"
+set failed 0
+foreach {name worst total} $figures {
+  puts $handle "${name}_worst_ps [format %.1f $worst]"
+  puts $handle "${name}_tns_ps [format %.1f $total]"
+  set verdict [expr {$worst < 0 || $total < 0 ? "FAIL" : "pass"}]
+  if {$verdict eq "FAIL"} { incr failed }
+  puts "$verdict  $mode $corner $name: worst [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+}
+if {[llength $unannotated]} {
+  incr failed
+  puts "FAIL  $mode $corner: [llength $unannotated] timed drivers without parasitics, such as [lrange $unannotated 0 4]"
+}
+puts $handle "verdict [expr {$failed ? "FAIL" : "PASS"}]"
+close $handle
+if {$failed} { exit 1 }

@@ -3,8 +3,8 @@
 # Tree: skew bound, in ps
 set cts_max_skew 25
 
-# Repair aims: setup after the tree, hold at every step
-# Flat timing at the top reads hold inside a block a few ps worse than the block alone.
+# Repair aims: setup after the tree, hold at every step. The hold margin also covers flat timing at the top,
+# which can read hold inside a block a few ps worse than the block alone.
 set cts_setup_margin 10
 set hold_margin 10
 
@@ -14,6 +14,10 @@ set hold_margin 10
 array set route_adjustment {kwle_engine 0.25 kwle_top 0.15}
 set route_setup_margin 5
 set route_gate_wns -20
+
+# Detailed route: rounds of routing again the nets at a few markers left, and the most markers for them
+set route_retries 3
+set route_mend_markers 50
 
 # Buffer that drives each macro's clock pins from beside the leaf buffers
 set macro_clock_buffer BUFx8_ASAP7_75t_L

@@ -39,14 +39,18 @@ proc load_corners {odb corners {tree_built 1}} {
   read_db $odb
   timing_setup
   if {$tree_built} { set_propagated_clock [all_clocks] }
-  free_shift_enable
+  free_test_ports
 }
 
-# The SDC holds scan_en low in func mode. Layout stages time it free, so that hold repair also covers the
-# shift paths from each flop's QN into the next flop's SI, which only sign-off's shift mode would see.
-proc free_shift_enable {} {
-  set port [get_ports -quiet scan_en]
-  if {[llength $port]} { unset_case_analysis $port }
+# The SDC holds scan_en and scan_mode low in func mode. Layout stages time them free, so that repairs also
+# cover what only sign-off's shift mode would see: hold on the shift paths from each flop's QN into the next
+# flop's SI, and at the top the resets driven straight from rst_n past their synchronizers, which missed
+# their 943 ps bound by 304 ps when left untimed.
+proc free_test_ports {} {
+  foreach name {scan_en scan_mode} {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} { unset_case_analysis $port }
+  }
 }
 
 # Worst slack and total negative slack of one corner, in ps
@@ -112,4 +116,18 @@ proc drc_markers {report} {
   set count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
   return $count
+}
+
+# Signal nets named at the markers of a router report
+proc marker_nets {report} {
+  set nets {}
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      if {$name ni {VDD VSS}} { lappend nets $name }
+    }
+  }
+  close $handle
+  return [lsort -unique $nets]
 }

@@ -29,7 +29,7 @@ hang_macro_clock_pins $macro_pins $macro_clock_buffer
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-free_shift_enable
+free_test_ports
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew

@@ -37,10 +37,10 @@ for {set index 0} {$index < 6} {incr index} {
 set spine_bottom [expr {$south_y + $engine_height}]
 set spine_top $north_y
 
-# The top's SRAMs: two facing pairs side by side at the spine's west end. Either side of the centre, where
-# ingress and writer sit, they stood in the way of the east-west buses between the outer engines and the
-# centre, and global routing overflowed by some 79,000 tracks. With a pair at each end the code logic could
-# not stand near both, and paths to the far pair missed setup by 45 ps.
+# The top's SRAMs: two facing pairs, one at each end of the spine. Either side of the centre, where ingress
+# and writer sit, they stood in the way of the east-west buses between the outer engines and the centre, and
+# global routing overflowed by some 79,000 tracks. Side by side at the west end, the buses crowded over them
+# and detailed routing left 6,348 markers.
 set banks [find_macros {u_codes[./]u_bank_[0-3][./]u_macro}]
 if {[llength $banks] != 4} { error "u_codes: found [llength $banks] banks, expected 4" }
 set ram [[ord::get_db] findMaster fakeram_256x64]
@@ -48,7 +48,7 @@ set ram_width [to_um [$ram getWidth]]
 set ram_height [to_um [$ram getHeight]]
 set pair_width [expr {2 * $ram_width + $ram_channel}]
 set ram_y [expr {round(($spine_bottom + $spine_top - $ram_height) / 2 / 0.048) * 0.048}]
-set pair_x [list [expr {$core_margin + $top_edge}] [expr {$core_margin + $top_edge + $pair_width + $ram_channel}]]
+set pair_x [list [expr {$core_margin + $top_edge}] [expr {$die_width - $core_margin - $top_edge - $pair_width}]]
 foreach {first second} $banks x $pair_x {
   place_block $first [expr {round($x / 0.054) * 0.054}] $ram_y MY
   place_block $second [expr {round(($x + $ram_width + $ram_channel) / 0.054) * 0.054}] $ram_y R0

@@ -46,8 +46,24 @@ if {$antennas > 0} { repair_antennas "" -jumper_only }
 
 file delete -force $build/6_route_drc.rpt
 detailed_route -output_drc $build/6_route_drc.rpt -verbose 1
-set antennas [check_antennas -report_file $build/6_antenna.rpt]
 set markers [drc_markers $build/6_route_drc.rpt]
+
+# A few knots left beside macro pins, which further calls and finish_route did not untie: the nets at the
+# markers lose their wires and are routed again, each round with its own seed.
+for {set round 1} {$round <= $route_retries && $markers > 0 && $markers <= $route_mend_markers} {incr round} {
+  set nets [marker_nets $build/6_route_drc.rpt]
+  puts "detailed route: $markers markers on [llength $nets] nets, round $round"
+  global_route -start_incremental
+  foreach name $nets {
+    set net [[block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental
+  file delete -force $build/6_route_drc.rpt
+  detailed_route -output_drc $build/6_route_drc.rpt -verbose 1 -or_seed $round
+  set markers [drc_markers $build/6_route_drc.rpt]
+}
+set antennas [check_antennas -report_file $build/6_antenna.rpt]
 puts "detailed route: $markers markers, $antennas antenna violations"
 
 # The database and DEF are written before extraction, which drops the router's patches.

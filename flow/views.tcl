@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] corners.tcl]
 set corner $::env(CORNER)
 # The top counts its own driver, so the view leaves out the SDC's driving cells.
 set SDC_VIEW 1
-# One corner a session: with several loaded, every view took the slow corner's clock-to-output.
+# One corner a session: with several loaded, every view would get the slow corner's clock-to-output.
 load_corners $build/final/$level.odb [list $corner]
 
 extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
@@ -13,6 +13,6 @@ write_timing_model -library_name ${level}_$corner $build/views/${level}_$corner.
 lassign [corner_slack $corner max] setup
 lassign [corner_slack $corner min] hold
 puts "view $corner: setup [format %.1f $setup] ps, hold [format %.1f $hold] ps inside the block"
-# The abstract blocks M1 to M6 over the whole block: the top routes over the engines on M7 alone, and its
-# global router found no room between the engine's own shapes.
+# The abstract blocks M1 to M6 over the whole block, so that the top routes over the engines on M7 alone.
+# The default abstract left gaps between the engine's shapes, which the top's global router took for room.
 if {$corner eq "SS"} { write_abstract_lef -bloat_occupied_layers $build/views/$level.lef }

@@ -59,3 +59,21 @@ farthest from the M5 tracks; no via then fits on a pin, and the router
 reaches each pin with an M4 stub from outside. The SRAMs, whose obstruction
 covers their pins, stay where they were. The register files moved by at most
 0.108 um; the outline is unchanged.
+
+Knots left after a netlist change
+---------------------------------
+
+In a later run (synthesis's netlist of 22,001 cells, while the macros' M5
+straps were being changed for the static drop; see Engine static drop) the
+same placement rule left three markers at ``u_stats.u_alpha`` (an M4 wire
+of one net met a VSS bar at the pin edge). Two more calls of ``detailed_route`` with other seeds left
+one marker (a V5 cut spacing at the same pin edge), and ``finish_route``
+mended none. ``flow/route.tcl`` now takes the nets named at up to 50
+markers, removes their wires and routes them again, with a new seed in each
+of up to three rounds; the first round left 0 markers (run e14).
+
+.. code-block:: text
+
+   [WARNING DRT-9910] 3 violations are left after 8 rounds; this layout does not close.
+   detailed route: 3 markers on 1 nets, round 1
+   detailed route: 0 markers, 0 antenna violations

@@ -5,8 +5,42 @@ Engine sign-off, whole run
 
    signoff run signoff/kwle_engine.toml --out build/signoff_engine_full
 
-On the layout of run e10 (``build/kwle_engine/final``). The run took about
-six minutes and 10 GB at most.
+Run s2 (last)
+-------------
+
+On the layout of run e15 (``build/kwle_engine/final``), about six minutes.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kwle_engine (not signed off): 27 passed; failed: record;
+     not applicable: frozen, antenna, rebuilt, levels, goals, faults
+   figures: synth_cells=22001 die_area_um2=15254 core_area_um2=14988
+     cell_area_um2=4458.3 wire_length_um=2.6612e+05 power_mw=96.494
+     period_ns=0.943 setup_slack_ns=0.030864 hold_slack_ns=0.00884
+   ERROR record: runs/signoff.csv has no row for kwle_engine: run once with
+     --record, and commit it
+
+Every check but ``record`` passed, bench, equivalence, rtl, gate
+simulation, power and drop among them.
+
+======  ==========  ==========
+corner  setup ns    hold ns
+======  ==========  ==========
+SS      0.031       0.025
+TT      0.227       0.015
+FF      0.310       0.009
+======  ==========  ==========
+
+Shift mode: setup +5.557 ns at SS, hold +0.009 ns at FF. Clock latency
+0.199 ns, skew 0.018 ns, clock slew 28.6 ps, port skew 0.011 ns. Static
+drop 0.912% against the engine's limit of 1.0%, at 96.5 mW. 0 router and
+0 DRC markers.
+
+Run s1 (first)
+--------------
+
+On the layout of run e10, with the netlist and configuration of that time.
+The run took about six minutes and 10 GB at most.
 
 Verdict
 -------

@@ -22,7 +22,7 @@ t8,kwle_top,6_route (global),-45.5,-1520.6,10.0,0,,9402.7,67820,stopped at the r
 t9,kwle_top,6_route (detailed),36.4,0.0,10.0,0,DRT-0073,9015.2,64575,both pairs at the west end; engines off the M5 grid
 t10,kwle_top,6_route (detailed),-6.4,-6.4,10.0,0,6348,8967.4,64225,engines on 0.432 um grid; not converging; dropped
 t11,kwle_top,6_route,28.4,0.0,9.1,0,0,9351.2,67866,pairs at both ends + east scan ports + engine grid; kept
-e11,kwle_engine,6_route,23.6,0.0,10.1,0,3,,,new netlist (22001 cells); knot at u_stats.u_alpha pin edge
+e11,kwle_engine,6_route,23.6,0.0,10.1,0,3,,,new netlist (22001 cells) and macro grid in change; knot at u_stats.u_alpha pin edge
 e12,kwle_engine,6_route,,,,0,1,,,two further detailed_route calls with other seeds
 e13,kwle_engine,6_route,,,,0,3,,,finish_route after detailed_route; mended none
 e14,kwle_engine,gds+views,40.3,0.0,7.1,0,0,4420.6,28958,marker nets routed again with a new seed; final extracted figures
@@ -30,3 +30,9 @@ ir1,kwle_engine,signoff ir,,,,,,,,e10 layout: static drop 1.37% VDD / 1.23% VSS 
 ir2,kwle_engine,6_route,,,,0,3,,,macro M5 straps at 1.35 um: 3 router markers at a register-file pin; dropped; engine_ir.rst
 ir3,kwle_engine,6_route,,,,0,1,,,core M5 straps at 2.7 um instead: 1 router marker; dropped; engine_ir.rst
 ir4,kwle_engine,gds,16.8,0.0,,0,0,,,macro M5 straps at 2.7 um: drop 0.91%, kept; engine_ir.rst
+e15,kwle_engine,gds+views,16.8,0.0,9.0,0,0,4458.3,29497,last make engine (scan_mode free in the stages; no change for the engine); engine_final.rst
+s2,kwle_engine,signoff,30.9,0.0,8.8,0,0,4458.3,29497,whole sign-off of e15: FAIL on record alone (27 passed); engine_signoff.rst
+t12,kwle_top,gds,22.1,0.0,9.6,0,0,9263.9,66511,t11 in the flow with engine e14; top_spine_routing.rst
+st1,kwle_top,signoff slack+electrical,-303.7,,9.4,,,,,shift-mode reset bound missed (2270 endpoints); top_signoff_timing.rst
+t13,kwle_top,gds,42.5,0.0,9.0,0,0,9337.8,67689,scan_mode timed free in the stages; engine e15
+st2,kwle_top,signoff slack+electrical,49.0,0.0,9.1,,,,,slack and electrical pass on t13; top_signoff_timing.rst

@@ -507,13 +507,22 @@ wires at the busiest cut, so it is about 55 um tall, and the die is about
 424 x 283 um. These figures are recomputed from the first synthesis with the
 macros placed.
 
+At RTL freeze the synthesized engine has 3,405 um2 of cells and 418 um2 more
+once its flops become scan flops. The four facing pairs of 256x64 SRAMs need
+at least 128.3 um of width; at 53% the engine's core is 134.1 x 111.8 um and
+its die 135.16 x 112.86 um (15,254 um2). Three engines, two channels of
+11.72 um and the edge margins give a die of 442.58 um, and two engine rows
+with a spine of 56.43 um give 294.03 um: 130,133 um2 at 1.51:1. Routing the
+first top showed that the spine's SRAMs must stand at its two ends, away from
+the east-west buses at its centre.
+
 Inside an engine the eight 256x64 macros stand upright in four facing pairs,
 so that two macros' pins (left edge, M4) share one channel. The history pairs
 stand next to the comparators and the bucket pairs beyond them, away from the
 spine edge. The register files sit near the spine edge next to ``stats`` and
-``pack``. The spine holds the top's four 256x64 macros near ``codes``, with
-``ingress`` and ``writer`` at the centre and per-engine slices opposite each
-engine.
+``pack``. The spine holds the top's four 256x64 macros in two pairs at its ends, with
+``codes`` beside them, ``ingress`` and ``writer`` at the centre and
+per-engine slices opposite each engine.
 
 The top routes signals up to M7 and keeps one third of the M7 tracks free for
 the camera and display buses, as routing blockages in north-south corridors

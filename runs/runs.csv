@@ -36,3 +36,4 @@ t12,kwle_top,gds,22.1,0.0,9.6,0,0,9263.9,66511,t11 in the flow with engine e14; 
 st1,kwle_top,signoff slack+electrical,-303.7,,9.4,,,,,shift-mode reset bound missed (2270 endpoints); top_signoff_timing.rst
 t13,kwle_top,gds,42.5,0.0,9.0,0,0,9337.8,67689,scan_mode timed free in the stages; engine e15
 st2,kwle_top,signoff slack+electrical,49.0,0.0,9.1,,,,,slack and electrical pass on t13; top_signoff_timing.rst
+s3,kwle_engine,signoff,30.9,0.0,8.8,0,0,4458.3,29497,whole sign-off of e15 with --record: SIGNOFF PASS; engine_signoff_pass.rst

@@ -44,12 +44,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after placement"
 
 # Port budgets that the specification leaves to the block: scan ports in
-# every mode, 40% of the period outside as at the engines' ports, and the
-# functional ports in shift mode at their functional figures.
+# every mode, and the functional ports in shift mode at their functional
+# figures. Scan ports get 10% of the period outside the block: in func mode
+# scan_en is held low and they are static, and in shift mode the tester
+# drives them at 10 ns.
 [[timing.port]]
 name = "scan_*"
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
+input_pct = [0.0, 10.0]
+output_pct = [0.0, 10.0]
 
 [[timing.port]]
 name = "s_axis_*"
@@ -73,3 +75,8 @@ output_ns = [0.0, 2.0]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# Outline at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 130134

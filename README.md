@@ -6,38 +6,42 @@ backward references, a 128-entry colour cache and length-limited canonical
 prefix codes, and writes a WebP lossless bitstream to memory through a 128-bit
 AXI4 write port. Six identical engines each code one row band; the top level
 feeds them from a 256-bit AXI4-Stream, merges their statistics, builds the
-codes and the header, and merges their output. Software programs it over APB4.
-The block is built on ASAP7 at 1.06 GHz (943 ps): six hardened engines on a
-spine, 94 SRAM macros.
+codes and the header, and merges their output words. Software programs it over
+APB4. The block is built on ASAP7 at 1.06 GHz (943 ps): six hardened engines on
+a spine, 94 SRAM macros.
 
-<img src="runs/pictures/kwle_engine_place.png" width="320" alt="engine after placement">
+<img src="runs/pictures/kwle_engine_routed.png" width="320" alt="routed engine">
 
-*The engine after placement (run engine-p1): the eight 256x64 SRAMs in facing
-pairs, history above and buckets below, register files at the north (spine)
-edge, where every pin lies.*
+*The routed engine (run e15): the eight 256x64 SRAMs in facing pairs, history
+above and buckets below, the register files at the north edge, which faces the
+spine and holds every pin.*
 
-**Status: not signed off.** RTL, model and both testbenches pass; both levels
-are synthesized and placed. Clock tree, routing, GDS and the whole sign-off
-run are open. Figures below come from commit `HEAD` of the runs named.
+**Status: not signed off.** The engine passes its whole sign-off (SIGNOFF
+PASS, run s3). The top reaches GDS with routing and timing clean, but its whole
+sign-off has not passed yet, and the kit update's ECO has not started. RTL
+freeze is commit `bcd2f13`. Figures below come from the runs named, on the
+RTL of that commit; the table in runs/runs.csv gives every run.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | engine placed: +42 ps worst slack (ideal clocks); top placed: -29.5 ps | engine-p1, top-p1 |
-| hold at FF | met | not run yet | |
+| core clock at SS, 0.63 V, 100 C | 943 ps | engine +30.9 ps setup (sign-off); top +42.5 ps (flow, extracted); flat func +22.1 ps | s3, t13, flat |
+| hold, also at FF | met | engine +8.8 ps; top +9.0 ps; flat +7.1 ps | s3, t13, flat |
 | throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | bench, model |
-| 1440x3200 screenshot | about 2.2 ms | 1.84 ms (model) | model |
-| engine cells | 25,000 placed (22,000 synthesized) | 21,985 synthesized, 23,899 placed | engine-p1 |
-| top cells (own logic) | 16,000 | 43,390 synthesized: **missed** | top-p1 |
+| 1440x3200 screenshot | about 2.2 ms | 1.84 ms (model's cycle estimate) | model |
+| engine cells | 25,000 placed | 22,001 synthesized, 29,497 placed: **missed**, 4,700 hold buffers | s3 |
+| top cells (own logic) | 16,000 placed | 43,390 synthesized, 67,689 placed: **missed** | t13 |
 | SRAM macros | 94 | 94 (6 x 15 + 4) | |
-| SLVT share | at most 28% | engine 3.5%, top 2.9% | engine-p1, top-p1 |
-| cells the kit update bans | none at freeze | 0 in both netlists | engine-p1, top-p1 |
-| engine utilization | 53% at RTL freeze | 53% floorplan, 54.7% placed | engine-p1 |
-| channels between engines | at most 12 um | 11.99 um | top-p1 |
-| outline | about 3:2 | die 442.4 x 294.0 um (1.50), engine 135.1 x 112.9 um | top-p1 |
-| static IR drop | 2.5% per rail | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| SLVT share | at most 28% | engine 5.7%, top 7.9% | targets |
+| cells the kit update bans | none | 0 at both levels | targets |
+| engine utilization | 53% at RTL freeze | 52.7% at the floorplan | targets |
+| channels between engines | at most 12 um | 11.72 um | targets |
+| outline | about 3:2 | die 442.58 x 294.03 um (1.51:1); engine 135.16 x 112.86 um | t13 |
+| static IR drop | 2.5% per rail, 1.0% in an engine | engine 0.91%; top not run | s3 |
+| DRC, LVS | clean | engine clean; top not run | s3 |
+| M7 reservation | one third of the tracks | being redrawn over the whole die height | |
+| pin sides | stream and write south, APB and scan west | being restored for two engines' scan ports | |
 | ECO for the kit update | at most 4% changed | not started | |
 
 ## Repository
@@ -47,32 +51,39 @@ run are open. Figures below come from commit `HEAD` of the runs named.
 | doc/ | specification, interface, integration notes, design review |
 | rtl/ | SystemVerilog, one module per file |
 | model/ | C++ reference model and the generated distance tables |
-| tb/ | top and engine testbenches, macro simulation models |
+| tb/ | top and engine testbenches, scan and reset benches, macro simulation models |
 | tests/ | test-case generator, cases with the model's expected outputs, decode test |
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts, one for each stage |
-| scripts/ | floorplan check, kit cell report, content stamps |
-| tools/ | the synthesis script and everything that names the team's tools (see tools/README.rst) |
+| scripts/ | floorplan, target, scan and reset checks, flat timing, kit cell report |
+| tools/ | the synthesis script and everything that names the team's tools (tools/README.rst) |
 | signoff/ | sign-off configurations, locked limits and the pending list |
 | runs/ | runs table, run records and layout pictures |
 
 ## Building
 
 The project needs the ASAP7 platform of OpenROAD-flow-scripts, the team's
-synthesis, layout, simulation and equivalence tools (tools/README.rst), the
-`signoff` command, Verilator, KLayout, g++ and Python 3 with venv.
+synthesis, layout, simulation and equivalence tools (see tools/README.rst),
+the `signoff` command, Verilator, OpenROAD, KLayout, g++ and Python 3 with
+venv (the decode test installs Pillow into build/venv).
 
 ```
-make ci              # the test command: sources and benches signed off, model and
-                     # decode test, engine flow to placement with its checks,
-                     # equivalence, early sign-off of both levels
-make place-engine    # or any stage: synth, floorplan, scan, pdn, place, cts, route, final, gds
-make place-top
-tests/run_bench.sh top      # the top bench's runs by hand
+make ci                  # the test command (below)
+make engine              # the engine to GDS and its views
+make top                 # the top to GDS
+make scan-sim xcheck     # scan shift through every chain; no unknown control output after reset
+make flat-timing check-targets
+signoff run signoff/kwle_engine.toml
+tests/run_bench.sh top   # the top bench's runs by hand
 ```
 
-`build/` holds every result and may be a link to a cache folder.
+`make ci` runs the sign-off of sources, benches and mutants at both levels,
+rebuilds the model's expected outputs and decodes every case with a standard
+WebP decoder, takes the engine through placement with the floorplan check and
+proves the placed netlist equal to the RTL, and runs the early sign-off of
+the engine's placed layout and the top's synthesized netlist. `build/` holds
+every result and may be a link to a cache folder.
 
 ## Open items
 
-Open items with their figures stand in signoff/pending.
+Every open item stands in signoff/pending with its figure and cause.

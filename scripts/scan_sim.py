@@ -111,7 +111,7 @@ def main():
         if scan != chained:
             fail(level, f"the {name} netlist has {scan} scan flops and its chains {chained}")
 
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     cells = work / "cells.v"
     models = subprocess.run([sys.executable, str(REPOSITORY / "scripts/cell_models.py"), "--kit", args.kit,

@@ -60,7 +60,7 @@ def main():
             fail(label, f"--replace {item}: expected NAME=FILE with an existing FILE")
         replacements[name] = copy
 
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
     if netlist:
         if replacements:

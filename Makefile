@@ -86,12 +86,16 @@ synth-top: $(T)/synth.v
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) BANNED_CELLS=$(abspath $(BANNED)) \
 	ENGINE_LEF=$(abspath $(E)/views/kwle_engine.lef) ENGINE_LIB=$(abspath $(E)/views/kwle_engine_SS.lib)
 
-# stage(level, directory, stage, script, sourced scripts, inputs)
+# Placement density of the top. At the flow's 0.65 the write data of the west SRAM pair missed setup by
+# 56 ps at global route; 0.55 and 0.75 both routed, 0.75 with more slack.
+TOP_PLACE_DENSITY ?= 0.75
+
+# stage(level, directory, stage, script, sourced scripts, inputs, settings given to the script)
 define stage
 $(2)/$(3).sha: FORCE $(6)
-	@$$(STAMP) $$@ $(4) $(5) $(FLOW_COMMON) constraints/$(1).sdc $(6) $$(BANNED) $$(KIT) --setting "threads $$(THREADS)"
+	@$$(STAMP) $$@ $(4) $(5) $(FLOW_COMMON) constraints/$(1).sdc $(6) $$(BANNED) $$(KIT) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
 $(2)/$(3).odb: $(2)/$(3).sha $(6)
-	$$(LAYOUT_ENV) LEVEL=$(1) BUILD_DIR=$$(abspath $(2)) NETLIST=$$(abspath $(2)/synth.v) \
+	$$(LAYOUT_ENV) $(7) LEVEL=$(1) BUILD_DIR=$$(abspath $(2)) NETLIST=$$(abspath $(2)/synth.v) \
 		$$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
 endef
 
@@ -102,10 +106,10 @@ $(eval $(call stage,kwle_engine,$(E),4_place,flow/place.tcl,flow/scan_stitch.tcl
 $(eval $(call stage,kwle_engine,$(E),5_cts,flow/cts.tcl,flow/macros.tcl $(CLOSING),$(E)/4_place.odb))
 $(eval $(call stage,kwle_engine,$(E),6_route,flow/route.tcl,$(CLOSING),$(E)/5_cts.odb))
 $(eval $(call stage,kwle_engine,$(E),7_final,flow/finish.tcl,$(CLOSING),$(E)/6_route.odb))
-$(eval $(call stage,kwle_top,$(T),1_floorplan,flow/floorplan_top.tcl,flow/spares.tcl,$(T)/synth.v $(E)/views/kwle_engine.lef))
+$(eval $(call stage,kwle_top,$(T),1_floorplan,flow/floorplan_top.tcl,flow/spares.tcl flow/top_pins.tcl,$(T)/synth.v $(E)/views/kwle_engine.lef))
 $(eval $(call stage,kwle_top,$(T),2_scan,flow/scan_swap.tcl,,$(T)/1_floorplan.odb))
 $(eval $(call stage,kwle_top,$(T),3_pdn,flow/pdn_top.tcl,,$(T)/2_scan.odb))
-$(eval $(call stage,kwle_top,$(T),4_place,flow/place.tcl,flow/scan_stitch.tcl flow/top_pins.tcl,$(T)/3_pdn.odb))
+$(eval $(call stage,kwle_top,$(T),4_place,flow/place.tcl,flow/scan_stitch.tcl flow/top_pins.tcl,$(T)/3_pdn.odb,PLACE_DENSITY=$(TOP_PLACE_DENSITY)))
 $(eval $(call stage,kwle_top,$(T),5_cts,flow/cts.tcl,flow/macros.tcl $(CLOSING),$(T)/4_place.odb $(ENGINE_VIEWS)))
 $(eval $(call stage,kwle_top,$(T),6_route,flow/route.tcl,$(CLOSING),$(T)/5_cts.odb $(ENGINE_VIEWS)))
 $(eval $(call stage,kwle_top,$(T),7_final,flow/finish.tcl,$(CLOSING),$(T)/6_route.odb $(ENGINE_VIEWS)))

@@ -526,7 +526,9 @@ per-engine slices opposite each engine.
 
 The top routes signals up to M7 and keeps one third of the M7 tracks free for
 the camera and display buses, as routing blockages in north-south corridors
-over the engines. M8 and M9 carry the top's power mesh, fed at points that
+over the whole die height, one in each gap between M7 strap pairs. Their
+widths are set track by track so that exactly a third of the tracks is
+blocked over every engine column and across the die. M8 and M9 carry the top's power mesh, fed at points that
 model the SoC's bump array. The static drop of 2.5% per rail is shared as 1.0%
 inside an engine and 1.5% at the top, with 1.6, 1.1 and 0.7 mW for each
 256x64, 128x64 and 64x64.

@@ -57,22 +57,144 @@ foreach {first second} $banks x $pair_x {
 tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# M7 corridors over the engines for the camera and display buses: in each strap period of M7, the middle
-# share between two straps stays free of the top's wires.
+# M7 corridors for the camera and display buses, from the south edge of the die to the north: one in the
+# middle of each gap between two M7 strap pairs, each over whole tracks. A strap period holds 168.75 tracks,
+# so the corridors differ by a few tracks in width: they are sized so that a third of the tracks over each
+# engine column, and of all tracks across the spine, is blocked (rounded up).
 set m7 [[[ord::get_db] getTech] findLayer M7]
-set corridor [expr {$corridor_share * $corridor_pitch}]
-set corridors 0
+set grid [[block] findTrackGrid $m7]
+if {[$grid getNumGridPatternsX] != 1} { error "M7: [$grid getNumGridPatternsX] track patterns, expected 1" }
+lassign [$grid getGridPatternX 0] track_origin track_count track_pitch
+set die [[block] getDieArea]
+
+# Tracks strictly inside an x range, as the first and last index
+proc tracks_inside {low high} {
+  global track_origin track_count track_pitch
+  set first [expr {max(0, int(floor(double($low - $track_origin) / $track_pitch)) + 1)}]
+  set last [expr {min($track_count - 1, int(ceil(double($high - $track_origin) / $track_pitch)) - 1)}]
+  return [list $first $last]
+}
+
+proc blocked_tracks {first last} {
+  global corridor_low corridor_high
+  set blocked 0
+  foreach slot [array names corridor_low] {
+    set overlap [expr {min($corridor_high($slot), $last) - max($corridor_low($slot), $first) + 1}]
+    if {$overlap > 0} { incr blocked $overlap }
+  }
+  return $blocked
+}
+
+# Engine columns: the north and south rows share them
+set columns {}
 foreach inst [[block] getInsts] {
   if {[[$inst getMaster] getName] ne "kwle_engine"} continue
   set box [$inst getBBox]
-  set left [expr {$core_margin + $m7_offset + $m7_width / 2 + $corridor_pitch / 2 - $corridor / 2}]
-  while {$left < [to_um [$box xMin]]} { set left [expr {$left + $corridor_pitch}] }
-  while {$left + $corridor <= [to_um [$box xMax]]} {
-    odb::dbObstruction_create [block] $m7 [to_dbu $left] [$box yMin] [to_dbu [expr {$left + $corridor}]] [$box yMax]
-    set left [expr {$left + $corridor_pitch}]
-    incr corridors
+  set column [tracks_inside [$box xMin] [$box xMax]]
+  if {$column ni $columns} { lappend columns $column }
+}
+if {[llength $columns] != 3} { error "engine columns: [llength $columns], expected 3" }
+
+proc in_column {track} {
+  global columns
+  foreach column $columns {
+    if {$track >= [lindex $column 0] && $track <= [lindex $column 1]} { return 1 }
+  }
+  return 0
+}
+
+# Slots: each starts as a third of a strap period, and may grow to half of one, well clear of the straps
+set period [expr {$corridor_pitch / [to_um $track_pitch]}]
+set start_width [expr {int(floor($corridor_share * $period))}]
+set half_limit [expr {int(floor($period / 4))}]
+set slots {}
+for {set slot -1} {1} {incr slot} {
+  set centre [expr {$core_margin + $m7_offset + $m7_width / 2 + $corridor_pitch / 2 + $slot * $corridor_pitch}]
+  set middle [expr {int(round(([to_dbu $centre] - $track_origin) / double($track_pitch)))}]
+  if {$middle >= $track_count} break
+  if {$middle < 0} continue
+  set low [expr {max(0, $middle - $start_width / 2)}]
+  set high [expr {min($track_count - 1, $middle - $start_width / 2 + $start_width - 1)}]
+  set corridor_middle($slot) $middle
+  set corridor_low($slot) $low
+  set corridor_high($slot) $high
+  lappend slots $slot
+}
+
+# Grow or shrink a slot by one track on the given side, within its limit and the die
+proc move_edge {slot side step} {
+  global corridor_middle corridor_low corridor_high half_limit track_count
+  if {$side eq "low"} {
+    set edge [expr {$corridor_low($slot) - $step}]
+    if {$edge < 0 || $corridor_middle($slot) - $edge > $half_limit || $edge > $corridor_high($slot)} { return 0 }
+    set corridor_low($slot) $edge
+  } else {
+    set edge [expr {$corridor_high($slot) + $step}]
+    if {$edge >= $track_count || $edge - $corridor_middle($slot) > $half_limit || $edge < $corridor_low($slot)} {
+      return 0
+    }
+    set corridor_high($slot) $edge
+  }
+  return 1
+}
+
+# Each column: its inner slots take the difference in turn, a track at a time, on alternate sides
+foreach column $columns {
+  lassign $column first last
+  set target [expr {int(ceil($corridor_share * ($last - $first + 1)))}]
+  set inner {}
+  foreach slot $slots {
+    set middle $corridor_middle($slot)
+    if {$middle - $half_limit >= $first && $middle + $half_limit <= $last} { lappend inner $slot }
+  }
+  set difference [expr {$target - [blocked_tracks $first $last]}]
+  set step [expr {$difference > 0 ? 1 : -1}]
+  for {set turn 0} {$difference != 0 && $turn < 100 * [llength $inner]} {incr turn} {
+    set slot [lindex $inner [expr {$turn % [llength $inner]}]]
+    set side [expr {($turn / [llength $inner]) % 2 ? "low" : "high"}]
+    if {[move_edge $slot $side $step]} { set difference [expr {$difference - $step}] }
+  }
+  if {[blocked_tracks $first $last] != $target} {
+    error "M7 corridors: [blocked_tracks $first $last] tracks blocked over tracks $first to $last, expected $target"
   }
 }
+
+# Across the spine: the channels and the die's margins make up the rest, on tracks outside the columns
+lassign [tracks_inside [$die xMin] [$die xMax]] first last
+set target [expr {int(ceil($corridor_share * ($last - $first + 1)))}]
+set difference [expr {$target - [blocked_tracks $first $last]}]
+set step [expr {$difference > 0 ? 1 : -1}]
+for {set turn 0} {$difference != 0 && $turn < 100 * [llength $slots]} {incr turn} {
+  set slot [lindex $slots [expr {$turn % [llength $slots]}]]
+  foreach side {low high} {
+    set track [expr {$side eq "low" ? ($step > 0 ? $corridor_low($slot) - 1 : $corridor_low($slot))
+                                    : ($step > 0 ? $corridor_high($slot) + 1 : $corridor_high($slot))}]
+    if {$difference != 0 && ![in_column $track] && [move_edge $slot $side $step]} {
+      set difference [expr {$difference - $step}]
+    }
+  }
+}
+if {[blocked_tracks $first $last] != $target} {
+  error "M7 corridors: [blocked_tracks $first $last] tracks blocked across the die, expected $target"
+}
+
+# Each corridor covers the wires of its tracks, from the south edge of the die to the north
+set half_wire [expr {[$m7 getWidth] / 2}]
+set corridors 0
+foreach slot $slots {
+  if {$corridor_low($slot) > $corridor_high($slot)} continue
+  set left [expr {$track_origin + $corridor_low($slot) * $track_pitch - $half_wire}]
+  set right [expr {$track_origin + $corridor_high($slot) * $track_pitch + $half_wire}]
+  odb::dbObstruction_create [block] $m7 [expr {max($left, [$die xMin])}] [$die yMin] \
+    [expr {min($right, [$die xMax])}] [$die yMax]
+  incr corridors
+}
+foreach column $columns {
+  lassign $column first last
+  puts "M7 tracks $first to $last: [blocked_tracks $first $last] of [expr {$last - $first + 1}] blocked"
+}
+lassign [tracks_inside [$die xMin] [$die xMax]] first last
+puts "M7 tracks across the die: [blocked_tracks $first $last] of [expr {$last - $first + 1}] blocked"
 puts "M7 corridors: $corridors"
 
 source [file join [file dirname [info script]] top_pins.tcl]

@@ -1,18 +1,13 @@
 # Top pins: stream and write ports on the south edge, between the M7 corridors; APB, interrupt, scan,
-# clocks and resets on the west edge, beside the spine, but the scan ports of the eastern engines (2 and 5)
-# on the east edge. From the west edge their paths missed setup by 45 ps in func mode, where the engine's
-# timing model still checks its scan inputs.
+# clocks and resets on the west edge, beside the spine
 
 set die [[block] getDieArea]
 set south {}
 set west {}
-set east {}
 foreach port [get_ports *] {
   set name [get_name $port]
   if {[string match s_axis_* $name] || [string match m_axi_* $name]} {
     lappend south $port
-  } elseif {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain] && $chain / $engine_chains in {2 5}} {
-    lappend east $port
   } else {
     lappend west $port
   }
@@ -29,7 +24,6 @@ foreach inst [[block] getInsts] {
   }
 }
 set_io_pin_constraint -region left:[to_um $spine_low]-[to_um $spine_high] -pin_names $west
-set_io_pin_constraint -region right:[to_um $spine_low]-[to_um $spine_high] -pin_names $east
 set_io_pin_constraint -region bottom:* -pin_names $south
 
 # Keep pins out of the corridors' columns
@@ -37,7 +31,6 @@ set exclude {}
 foreach obstruction [[block] getObstructions] {
   set box [$obstruction getBBox]
   if {[[$box getTechLayer] getName] ne "M7"} continue
-  if {[$box yMin] > [$die dy] / 2} continue
   lappend exclude -exclude bottom:[to_um [$box xMin]]-[to_um [$box xMax]]
 }
 place_pins -hor_layers $top_side_layer -ver_layers $top_pin_layer -corner_avoidance 2 -min_distance 0.128 {*}$exclude

@@ -37,3 +37,8 @@ st1,kwle_top,signoff slack+electrical,-303.7,,9.4,,,,,shift-mode reset bound mis
 t13,kwle_top,gds,42.5,0.0,9.0,0,0,9337.8,67689,scan_mode timed free in the stages; engine e15
 st2,kwle_top,signoff slack+electrical,49.0,0.0,9.1,,,,,slack and electrical pass on t13; top_signoff_timing.rst
 s3,kwle_engine,signoff,30.9,0.0,8.8,0,0,4458.3,29497,whole sign-off of e15 with --record: SIGNOFF PASS; engine_signoff_pass.rst
+t14,kwle_top,6_route (global),-56.1,,,0,,9539.9,70216,10% scan budget (new netlist 43493 cells); scan west; corridors over the whole die; stopped at the route gate: west SRAM pair write data; top_corridors_scan_west.rst
+t15,kwle_top,6_route (scratch),40.3,0.0,7.8,0,0,9348.4,67707,t14 floorplan with the netlist of t13: routed; corridors not the cause
+t16,kwle_top,6_route (scratch),19.6,0.0,7.9,0,0,9367.3,69209,t14 with placement density 0.55; +7.3 ps at global route
+t17,kwle_top,gds,37.8,0.0,9.1,0,0,9419.7,68905,t14 with placement density 0.75; M7 33.3% over each engine and the spine; 0 ports off their side; kept
+st3,kwle_top,signoff slack+electrical,52.0,0.0,9.2,,,,,slack and electrical pass on t17; scan ports from the west +163.7 ps; top_corridors_scan_west.rst

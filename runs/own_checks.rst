@@ -106,3 +106,14 @@ Not covered
   ``bits_data``, ``tbl_rdata`` outside a read and ``m_axi_awaddr`` are not.
 * The reset of one domain alone, and resets during traffic, are left to
   the functional benches.
+
+Final layouts
+-------------
+
+After the engine's word flags were given a reset, ``make xcheck`` and
+``make xcheck-netlist`` pass at both levels (engine: 427 clk cycles and two
+table reads; top: 647 clk and 118 pclk cycles). ``make scan-sim`` on the final
+netlists of runs e15 and t17 passes: 28 chains in 7,018 shift cycles, all
+5,735 scan flops of the engine and all 10,994 of the top on their chains, the
+longest chain 3,477 flops. The four flops left off the chains are the
+synchronizers' first two stages, which have an asynchronous reset.

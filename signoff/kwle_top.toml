@@ -80,3 +80,45 @@ output_ns = [0.0, 2.0]
 [[goal]]
 figure = "die_area_um2"
 max = 130134
+
+# Outputs that the write port's rules hold constant
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awlen[2]", "m_axi_awlen[3]", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "every burst starts on a 16-byte word and has at most four beats, so the address's low four bits and the length's upper six bits are 0"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.cmd_ack", "u_regs.cmd_req", "u_regs.stat_ack", "u_regs.stat_req"]
+reason = "levels of the two four-phase handshakes between pclk and clk, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_rst.u_core_sync.stage1", "u_rst.u_core_sync.stage2"]
+reason = "the core reset port, asserted asynchronously into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_rst.u_apb_sync.stage1", "u_rst.u_apb_sync.stage2"]
+reason = "the APB reset port, asserted asynchronously into its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_rst.u_apb_sync.delay2", "u_rst.u_core_sync.delay2"]
+reason = "each domain's reset reaches the other domain through a synchronizer, so that a command in flight is dropped and CORE_RESET is shown"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.width_reg", "u_regs.height_reg", "u_regs.out_addr_hi", "u_regs.out_addr_lo", "u_regs.lead_data_reg", "u_regs.lead_bits_reg", "u_regs.attr_cache", "u_regs.attr_prot", "u_regs.attr_qos", "u_regs.cmd_bits"]
+reason = "configuration and command bits are held while a command crosses and are taken in the core only once the synchronized request arrives; writes to them are refused while a command is in flight or the core is busy"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.snap_events", "u_regs.snap_fresh", "u_regs.snap_cycles", "u_regs.snap_status", "u_codes.u_header.header_bits", "u_codes.coded_bits", "u_codes.u_table.band_size"]
+reason = "status and results are held in the core while the status handshake crosses, and are copied in the pclk domain only once its synchronized request arrives"

@@ -176,3 +176,23 @@ Not done
 * The via shapes in the corridor check are squares of the wire's width at
   each via point. This finds a via in a corridor, but not a near miss at a
   corridor's edge.
+
+Flat timing on the signed-off parasitics
+----------------------------------------
+
+``make flat-timing`` on sign-off's own netlists and parasitics of the engine
+(run s3) and the top (run t17, its whole sign-off run), with the scan ports'
+10% budget and the reset paths repaired in shift mode:
+
+=====  ======  ===========  ==========
+mode   corner  setup worst  hold worst
+=====  ======  ===========  ==========
+func   SS      +22.0 ps     +25.3 ps
+func   FF      +211.5 ps    +8.9 ps
+shift  SS      +164.4 ps    +25.3 ps
+shift  FF      +507.7 ps    +8.9 ps
+=====  ======  ===========  ==========
+
+TNS is 0 in every session, so flat timing passes in both modes. Setup in
+func mode is 30 ps below the top's own figure, on paths that end inside the
+engines, which the top alone times only through the engine's view.

@@ -274,6 +274,21 @@ pictures:
 			$(VIEWER) flow/picture.tcl > $${stage%.def}.picture.log 2>&1 || exit 1; \
 	done
 
+# Static drop of the top on each rail against its share of the budget, the engines at their sign-off power
+# (IR_ENGINE_MW, IR_SRAM_MW, IR_LIMIT_PCT and IR_TAP_PITCH set other figures for the script)
+OPENROAD ?= openroad
+IR_OUT ?= $(T)/ir
+.PHONY: ir-top
+ir-top:
+	@mkdir -p $(IR_OUT)
+	@status=0; \
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) ENGINE_LEF=$(abspath $(E)/views/kwle_engine.lef) \
+		IR_LAYOUT=$(abspath $(TOP_LAYOUT)) IR_OUT=$(abspath $(IR_OUT)) \
+		$(OPENROAD) -no_init -threads $(THREADS) -exit scripts/ir_top.tcl > $(IR_OUT)/ir_top.log 2>&1 || status=1; \
+	grep -E '^(pass|FAIL) drop/' $(IR_OUT)/ir_top.log || { tail -5 $(IR_OUT)/ir_top.log; status=1; }; \
+	test "$$(grep -c '^pass drop/' $(IR_OUT)/ir_top.log)" = 2 || status=1; \
+	exit $$status
+
 versions:
 	@$(TOOL_VERSIONS)
 

@@ -10,38 +10,42 @@ codes and the header, and merges their output words. Software programs it over
 APB4. The block is built on ASAP7 at 1.06 GHz (943 ps): six hardened engines on
 a spine, 94 SRAM macros.
 
-<img src="runs/pictures/kwle_engine_routed.png" width="320" alt="routed engine">
+<img src="runs/pictures/kwle_top_routed.png" width="400" alt="routed top">
 
-*The routed engine (run e15): the eight 256x64 SRAMs in facing pairs, history
-above and buckets below, the register files at the north edge, which faces the
-spine and holds every pin.*
+*The routed block (run t17): two rows of three engines on the spine, the M8
+and M9 power mesh over them, stream and write ports on the south edge, APB
+and scan on the west. runs/pictures/kwle_engine_routed.png shows an engine.*
 
 **Status: not signed off.** The engine passes its whole sign-off (SIGNOFF
-PASS, run s3). The top reaches GDS with routing and timing clean, but its whole
-sign-off has not passed yet, and the kit update's ECO has not started. RTL
-freeze is commit `bcd2f13`. Figures below come from the runs named, on the
-RTL of that commit; the table in runs/runs.csv gives every run.
+PASS, run s3). The top reaches GDS and passes 25 checks of its whole
+sign-off (run st4), structure and crossings since as well; its power and
+drop checks cannot run (a tool fault on the locked power table, listed in
+signoff/pending), and the kit update's ECO has not started. RTL freeze is
+commit `bcd2f13`; the layouts and figures below come from that RTL and the
+runs named, whose rows stand in runs/runs.csv.
 
 ## Targets and measured results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | engine +30.9 ps setup (sign-off); top +42.5 ps (flow, extracted); flat func +22.1 ps | s3, t13, flat |
-| hold, also at FF | met | engine +8.8 ps; top +9.0 ps; flat +7.1 ps | s3, t13, flat |
+| core clock at SS, 0.63 V, 100 C | 943 ps | engine +30.9 ps, top +52.0 ps (sign-off); flat +22.0 ps | s3, st4, flat |
+| hold, also at FF | met | engine +8.8 ps, top +9.2 ps (sign-off); flat +8.9 ps | s3, st4, flat |
+| scan shift at 10 ns | met | top +164.4 ps setup flat; all 28 chains shift | flat, scan-sim |
 | throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | bench, model |
 | 1440x3200 screenshot | about 2.2 ms | 1.84 ms (model's cycle estimate) | model |
-| engine cells | 25,000 placed | 22,001 synthesized, 29,497 placed: **missed**, 4,700 hold buffers | s3 |
-| top cells (own logic) | 16,000 placed | 43,390 synthesized, 67,689 placed: **missed** | t13 |
+| engine cells | 25,000 placed | 22,001 synthesized, 29,497 placed: **missed** | s3 |
+| top cells (own logic) | 16,000 placed | 43,493 synthesized, 68,905 placed: **missed** | st4 |
 | SRAM macros | 94 | 94 (6 x 15 + 4) | |
 | SLVT share | at most 28% | engine 5.7%, top 7.9% | targets |
 | cells the kit update bans | none | 0 at both levels | targets |
 | engine utilization | 53% at RTL freeze | 52.7% at the floorplan | targets |
 | channels between engines | at most 12 um | 11.72 um | targets |
-| outline | about 3:2 | die 442.58 x 294.03 um (1.51:1); engine 135.16 x 112.86 um | t13 |
-| static IR drop | 2.5% per rail, 1.0% in an engine | engine 0.91%; top not run | s3 |
-| DRC, LVS | clean | engine clean; top not run | s3 |
-| M7 reservation | one third of the tracks | being redrawn over the whole die height | |
-| pin sides | stream and write south, APB and scan west | being restored for two engines' scan ports | |
+| outline | about 3:2 | die 442.58 x 294.03 um (1.51:1); engine 135.16 x 112.86 um | t17 |
+| M7 reservation | one third of the tracks | 33.3% over every engine and across the die | targets |
+| pin sides | stream and write south, APB and scan west | all 602 ports on their sides | targets |
+| static IR drop | 2.5% per rail, 1.0% in an engine | engine 0.91%; top 2.86% VDD, 2.25% VSS at default activity (own check): **missed** | s3, ir-top |
+| DRC, LVS | clean | clean at both levels | s3, st4 |
+| scan chains balanced within 10% | 28 chains | 564 to 3,477 flops: **missed** | check-top |
 | ECO for the kit update | at most 4% changed | not started | |
 
 ## Repository

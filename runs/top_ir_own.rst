@@ -14,14 +14,14 @@ Command
 
 ::
 
-   make ir-top IR_OUT=/var/cache/kwle/ir_top/final THREADS=2
+   make ir-top IR_OUT=/var/cache/kwle/ir_top/final2
 
 It reads ``build/kwle_top/final/kwle_top.def`` (``TOP_LAYOUT``), the
 engine's abstract and the TT views, writes ``ir_top.txt``, ``power.txt`` and
 ``VDD.voltage.csv``/``VSS.voltage.csv`` (each instance terminal) into
 ``IR_OUT``, and fails on a drop above the limit, on a missing input, on a
 voltage file line that does not parse, on a report without both rails, or
-on a non-zero exit. About six minutes and 4 GB; four threads at most.
+on a non-zero exit. About seven minutes and 4 GB; four threads at most.
 
 The final database was written by a newer OpenROAD than the installed one
 (schema 0.139 against 0.129) and cannot be read by it, so the check reads
@@ -35,7 +35,7 @@ Model
   ``set_layer_rc -resistance 0.01`` for M8 and M9 as sign-off takes them:
   0.01 kohm/um at the 40 nm minimum width, which the grid analysis reads as
   0.4 ohm a square. The flow's own ``timing_setup`` gives M8 and M9 the
-  extraction rules' 8.4e-3 and 8.9e-3, about 10 to 16% less.
+  extraction rules' 8.4e-3 and 8.9e-3, 11 to 16% less.
 - Feed points: the top's grid script defines no bump sites, so each net is
   fed, as sign-off feeds it, at its block pins: the 21 M9 straps of each
   net over their whole length.
@@ -54,38 +54,52 @@ Model
   transitions a clock cycle at every input with a duty of 0.5, propagated
   through the logic, clocks at the SDC's periods in func mode (scan enable
   held low), and wires extracted from the routed layout with the kit's
-  rules. Cells and SRAM Liberty power: 85.1 mW.
-- Total per rail: 664.6 mW, about 0.95 A.
+  rules and read back as SPEF. Cells and SRAM Liberty power: 112.0 mW
+  (85.1 mW without the wires).
+- Total per rail: 579 + 112.0 + 6.4 = 697.4 mW, about 1.0 A. The grid
+  analysis prints 685 mW, since it lists each SRAM at the added 1.6 mW
+  alone, but draws the current of both.
 
 Results
 -------
 
-==================================  ============  ============  ======
-run                                 VDD           VSS           result
-==================================  ============  ============  ======
-as above                            2.856%,       2.249%,       FAIL
-                                    19.99 mV      15.74 mV
-  of which at the engines' pins     1.58%,        1.31%,
-                                    11.05 mV      9.20 mV
-engines at 965 mW (bad input)       15.79%,       13.14%,       FAIL
-                                    110.50 mV     91.99 mV
-engines at 1 uW (diagnosis)         2.617%,       2.104%,       FAIL
-                                    18.32 mV      14.72 mV
-same as above, limit 5%             see below                   see below
-layout file missing                 --            --            FAIL
-==================================  ============  ============  ======
+======================================  ============  ============  ======
+run                                     VDD           VSS           result
+======================================  ============  ============  ======
+final2: as above                        3.319%,       2.614%,       FAIL
+                                        23.24 mV      18.29 mV
+  of which at the engines' pins         1.579%,       1.315%,
+                                        11.05 mV      9.21 mV
+run1: as above, wires not counted       2.856%,       2.249%,       FAIL
+                                        19.99 mV      15.74 mV
+x10: engines at 965 mW (bad input),     15.79%,       13.14%,       FAIL
+wires not counted                       110.50 mV     91.99 mV
+diag: engines at 1 uW, wires not        2.617%,       2.104%,       FAIL
+counted                                 18.32 mV      14.72 mV
+limit5: run1 with IR_LIMIT_PCT=5        2.856%        2.249%        pass
+missing: TOP_LAYOUT that does not       --            --            FAIL
+exist
+======================================  ============  ============  ======
+
+Each run's files are in a folder of its name under /var/cache/kwle/ir_top;
+run1, x10 and diag ran the script directly with the same settings as the
+make target and IR_ENGINE_MW for the engines. Runs run1, x10, diag and
+limit5 were made before the script read the
+extracted wires back (extraction alone does not reach the power report);
+their cell power is 85.1 mW. The bad input and the pass with a wider limit
+show that the check reads its figures and can pass; final2 is the result.
 
 The top fails its share on both rails. The worst point is in the spine, at
-about (235, 173) on VDD and (241, 167) on VSS: the code-building logic
+about (236, 173) on VDD and (241, 167) on VSS: the code-building logic
 there (``u_codes.u_table``) packs about 8,100 cells, 995 of them scan
 flops, into 40 x 36 um under the north row, against about 2,100 in a
 window of the same size further east. With the engines drawing almost
-nothing the drop there is still 2.6% on VDD, so it comes from the spine's
-own current through its local grid (M1 and M2 rails, M5 straps every
-5.4 um, M6 and M7 to the M8 and M9 mesh), which is the same across the
-spine. Over the engines the drop at their pins is 7 to 9 mV, and 11 mV on
-the east column's south-east corner, so the engines alone would use 1.6%
-of the 1.5% that the top holds.
+nothing the drop there is still 2.6% on VDD (diag), so it comes from the
+spine's own current through its local grid (M1 and M2 rails, M5 straps
+every 5.4 um, M6 and M7 to the M8 and M9 mesh), and that grid is the same
+along the spine. Over the engines the drop at their pins is 7 to 9 mV, and
+11 mV at the south-east engine's east edge, so the engines alone would use
+1.58% of the 1.5% that the top holds on VDD.
 
 What is left out
 ----------------
@@ -99,5 +113,5 @@ What is left out
 - The engines' drop inside themselves (0.91% at sign-off) is not added;
   the budget adds it to the top's share.
 - Static drop only: no current density, no dynamic drop, no decap.
-- The SRAMs' and register files' own power is the limits' figure, and
-  the register files are inside the engines' 96.5 mW.
+- The register files are inside the engines and inside their 96.5 mW;
+  the limits' 1.1 and 0.7 mW for them are not added again at the top.

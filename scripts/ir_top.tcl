@@ -26,7 +26,7 @@ foreach value [list $supply $engine_mw $sram_mw $limit_pct $tap_pitch] {
   if {![string is double -strict $value] || $value <= 0} { error "setting $value is not a positive number" }
 }
 file mkdir $out
-foreach name {VDD.voltage.csv VSS.voltage.csv power.txt ir_top.txt ir_taps.lef} { file delete $out/$name }
+foreach name {VDD.voltage.csv VSS.voltage.csv power.txt ir_top.txt ir_taps.lef kwle_top.spef} { file delete $out/$name }
 
 # Views and layout, and a tap cell for each rail: a 0.2 um square of M6 on the rail's pin
 read_corner_views {TT}
@@ -73,6 +73,9 @@ foreach name {VDD VSS} {
 # the logic, clocks at the SDC's periods, wires from the routed layout
 set_power_activity -input -activity 0.1 -duty 0.5
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Timing and power see the extracted wires only once read back as SPEF.
+write_spef $out/kwle_top.spef
+read_spef $out/kwle_top.spef
 
 set macros {}
 set engines {}
@@ -109,9 +112,10 @@ foreach inst $engines {
 
 # Engine current: taps on each supply pin of an engine, one every tap_pitch um along the pin, each drawing
 # its share by length. Current put on the engine instance itself would enter at the centre of each pin
-# and run along the engine's own M6 to the top's M7 straps, which read about 6% of drop on that M6 alone.
+# and run along the engine's own M6 to the top's M7 straps: 6% of drop, nearly all of it on that M6.
 set m6 [$tech findLayer M6]
 set tap_size [to_dbu 0.2]
+
 # A rectangle of the master in the die's coordinates
 proc place_rect {inst x_low y_low x_high y_high} {
   set master [$inst getMaster]
@@ -167,7 +171,6 @@ foreach inst $engines {
       set_pdnsim_inst_power -inst [$tap getName] -power [expr {$engine_mw * 1e-3 * $span / $length}]
       incr index
     }
-    set tap_count([$inst getName],$name) $index
     incr tap_total $index
   }
 }

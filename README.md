@@ -43,7 +43,7 @@ runs named, whose rows stand in runs/runs.csv.
 | outline | about 3:2 | die 442.58 x 294.03 um (1.51:1); engine 135.16 x 112.86 um | t17 |
 | M7 reservation | one third of the tracks | 33.3% over every engine and across the die | targets |
 | pin sides | stream and write south, APB and scan west | all 602 ports on their sides | targets |
-| static IR drop | 2.5% per rail, 1.0% in an engine | engine 0.91%; top 2.86% VDD, 2.25% VSS at default activity (own check): **missed** | s3, ir-top |
+| static IR drop | 2.5% per rail, 1.0% in an engine | engine 0.91%; top 3.32% VDD, 2.61% VSS at default activity (own check): **missed** | s3, ir-top |
 | DRC, LVS | clean | clean at both levels | s3, st4 |
 | scan chains balanced within 10% | 28 chains | 564 to 3,477 flops: **missed** | check-top |
 | ECO for the kit update | at most 4% changed | not started | |

@@ -43,3 +43,4 @@ t16,kwle_top,6_route (scratch),19.6,0.0,7.9,0,0,9367.3,69209,t14 with placement 
 t17,kwle_top,gds,37.8,0.0,9.1,0,0,9419.7,68905,t14 with placement density 0.75; M7 33.3% over each engine and the spine; 0 ports off their side; kept
 st3,kwle_top,signoff slack+electrical,52.0,0.0,9.2,,,,,slack and electrical pass on t17; scan ports from the west +163.7 ps; top_corridors_scan_west.rst
 st4,kwle_top,signoff,52.0,0.0,9.2,0,0,9419.7,68905,whole sign-off of t17: 25 passed; structure and crossings listed since; power and ir a tool fault; top_signoff.rst
+st5,kwle_top,signoff,52.0,0.0,9.2,0,0,9419.7,68905,whole sign-off of t17 with --record: SIGNOFF OPEN (power and ir a tool fault); top_signoff.rst

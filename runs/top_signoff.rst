@@ -39,3 +39,19 @@ Failing items and what followed
 
 Not judged by this run: timing inside the engines, which the flat timing
 script covers, and the drop, as above.
+
+Run st5
+-------
+
+``signoff run signoff/kwle_top.toml --record`` on the same layout, with the
+crossings, constant outputs and the pending rows in place, about 25 minutes:
+
+.. code-block:: text
+
+   SIGNOFF OPEN kwle_top (not signed off): 27 passed; open: power, ir;
+     not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but power and ir passes, among them drc, lvs, routing, slack in
+both modes at every corner, clocks, crossings, gate-level runs, mutants and
+the levels check against the engine's passing run. Its figures are recorded
+in runs/signoff.csv.

@@ -17,10 +17,10 @@ and M9 power mesh over them, stream and write ports on the south edge, APB
 and scan on the west. runs/pictures/kwle_engine_routed.png shows an engine.*
 
 **Status: not signed off.** The engine passes its whole sign-off (SIGNOFF
-PASS, run s3). The top reaches GDS and passes 25 checks of its whole
-sign-off (run st4), structure and crossings since as well; its power and
-drop checks cannot run (a tool fault on the locked power table, listed in
-signoff/pending), and the kit update's ECO has not started. RTL freeze is
+PASS, run s3). The top's whole sign-off gives SIGNOFF OPEN (run st5): 27
+checks pass, and power and drop cannot run, a tool fault on the locked power
+table that signoff/pending lists; the project's own drop check of the top
+misses its share. The kit update's ECO has not started. RTL freeze is
 commit `bcd2f13`; the layouts and figures below come from that RTL and the
 runs named, whose rows stand in runs/runs.csv.
 
@@ -28,13 +28,13 @@ runs named, whose rows stand in runs/runs.csv.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | engine +30.9 ps, top +52.0 ps (sign-off); flat +22.0 ps | s3, st4, flat |
-| hold, also at FF | met | engine +8.8 ps, top +9.2 ps (sign-off); flat +8.9 ps | s3, st4, flat |
+| core clock at SS, 0.63 V, 100 C | 943 ps | engine +30.9 ps, top +52.0 ps (sign-off); flat +22.0 ps | s3, st5, flat |
+| hold, also at FF | met | engine +8.8 ps, top +9.2 ps (sign-off); flat +8.9 ps | s3, st5, flat |
 | scan shift at 10 ns | met | top +164.4 ps setup flat; all 28 chains shift | flat, scan-sim |
 | throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | bench, model |
 | 1440x3200 screenshot | about 2.2 ms | 1.84 ms (model's cycle estimate) | model |
 | engine cells | 25,000 placed | 22,001 synthesized, 29,497 placed: **missed** | s3 |
-| top cells (own logic) | 16,000 placed | 43,493 synthesized, 68,905 placed: **missed** | st4 |
+| top cells (own logic) | 16,000 placed | 43,493 synthesized, 68,905 placed: **missed** | st5 |
 | SRAM macros | 94 | 94 (6 x 15 + 4) | |
 | SLVT share | at most 28% | engine 5.7%, top 7.9% | targets |
 | cells the kit update bans | none | 0 at both levels | targets |
@@ -44,7 +44,7 @@ runs named, whose rows stand in runs/runs.csv.
 | M7 reservation | one third of the tracks | 33.3% over every engine and across the die | targets |
 | pin sides | stream and write south, APB and scan west | all 602 ports on their sides | targets |
 | static IR drop | 2.5% per rail, 1.0% in an engine | engine 0.91%; top 3.32% VDD, 2.61% VSS at default activity (own check): **missed** | s3, ir-top |
-| DRC, LVS | clean | clean at both levels | s3, st4 |
+| DRC, LVS | clean | clean at both levels | s3, st5 |
 | scan chains balanced within 10% | 28 chains | 564 to 3,477 flops: **missed** | check-top |
 | ECO for the kit update | at most 4% changed | not started | |
 

@@ -386,13 +386,24 @@ IR_BUMP_MODEL_SIZE ?= 10
 ir-top-bumps:
 	$(MAKE) ir-top IR_OUT=$(T)/ir_bumps IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
 
-# The same drop check on the ECO's top, with each engine at no less than the ECO engine's sign-off power
-# (96.60 mW against the frozen engine's 96.44)
+# Sign-off's feed points for the same bump array, read from the top's M9 straps: bump-sources writes them into
+# the top's sign-off configurations' included file, check-sources fails when that file differs from them
+BUMP_SOURCES := signoff/kwle_top.sources.toml
+BUMP_SOURCES_ARGS = --pitch $(IR_BUMP_MODEL_PITCH) --size $(IR_BUMP_MODEL_SIZE) --source-name "the top's final DEF"
+.PHONY: bump-sources check-sources
+bump-sources: $(T)/final/kwle_top.def
+	$(PYTHON) scripts/bump_sources.py $(T)/final/kwle_top.def $(BUMP_SOURCES_ARGS) -o $(BUMP_SOURCES)
+check-sources:
+	$(PYTHON) scripts/bump_sources.py $(T)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
+	$(PYTHON) scripts/bump_sources.py $(ET)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
+
+# The same drop check on the ECO's top, fed from the same bump array, with each engine at no less than the ECO
+# engine's sign-off power (96.60 mW against the frozen engine's 96.44)
 IR_ENGINE_MW_ECO ?= 96.6
 .PHONY: ir-top-eco
 ir-top-eco:
 	$(MAKE) ir-top TOP_LAYOUT=$(ET)/final/kwle_top.def IR_ENGINE_LEF=$(EE)/views/kwle_engine.lef IR_OUT=$(ET)/ir \
-		IR_ENGINE_MW=$(IR_ENGINE_MW_ECO)
+		IR_ENGINE_MW=$(IR_ENGINE_MW_ECO) IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
 
 # Hand-off of both levels: in HANDOFF_OUT/LEVEL the GDS, abstract, timing model and parasitics of each
 # corner and netlist, in HANDOFF_OUT/constraints the SDC of each mode, and MANIFEST.txt. The layouts are
@@ -629,7 +640,8 @@ VENV := $(BUILD)/venv
 .PHONY: ci ci-signoff ci-model ci-early model cases
 ci: ci-signoff ci-model ci-flow ci-early ci-scripts
 
-# The views check on written cases: one set in order, and one whose fast view has the slow delays
+# The views check on written cases: one set in order, and one whose fast view has the slow delays; the feed
+# points on a written grid, and on one with a gap under a bump
 .PHONY: ci-scripts check-views
 ci-scripts:
 	$(call check_views,tests/cases/views_good,tiny)
@@ -637,6 +649,11 @@ ci-scripts:
 	$(call check_views,tests/cases/views_slow_ff,tiny) > $(CI_OUT)/views_slow_ff.txt; status=$$?; \
 		cat $(CI_OUT)/views_slow_ff.txt; test $$status = 1 \
 		&& grep -q '^FAIL views/tiny: 2 of 2 arcs not faster' $(CI_OUT)/views_slow_ff.txt
+	$(PYTHON) scripts/bump_sources.py tests/cases/bumps_grid.def --pitch 20 --size 8 --source-name "the case's grid" \
+		--check tests/cases/bumps_grid.toml
+	$(PYTHON) scripts/bump_sources.py tests/cases/bumps_gap.def --pitch 20 --size 8 > $(CI_OUT)/bumps_gap.txt; status=$$?; \
+		cat $(CI_OUT)/bumps_gap.txt; test $$status = 1 \
+		&& grep -q '^FAIL bump_sources: the VDD bump at (30.000, 30.000) lies over none' $(CI_OUT)/bumps_gap.txt
 
 # The engine's views as the top read them, frozen and after the ECO
 check-views:
@@ -667,15 +684,16 @@ ci-early: $(E)/4_place.odb $(T)/synth.v
 	signoff run signoff/kwle_top.toml --early $(T)/synth.v
 
 # The design's sign-off: both levels built to GDS and views and the kit update's ECO of both, the sign-off
-# command whole on each of the four, and the project's own checks, the top's static drop among them while
-# sign-off cannot judge it (signoff/pending), and the ECO's flat timing on its own parasitics. Every step
+# command whole on each of the four, and the project's own checks, the top's static drop with the engines'
+# current spread along their pins among them (signoff/pending), and the ECO's flat timing on its own
+# parasitics. Every step
 # runs, and the target fails if any of them failed. Thread counts are pinned so that a second run repeats
 # the first; SIGNOFF_RECORD=--record adds the verdicts to runs/.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
 SIGNOFF_LEVELS ?= kwle_engine kwle_top kwle_engine_eco kwle_top_eco
-SIGNOFF_STEPS ?= check-engine check-top check-views check-targets scan-sim xcheck xcheck-netlist flat-timing ir-top ir-top-bumps \
-	check-eco flat-timing-eco ir-top-eco
+SIGNOFF_STEPS ?= check-engine check-top check-views check-targets check-sources scan-sim xcheck xcheck-netlist flat-timing \
+	ir-top-bumps check-eco flat-timing-eco ir-top-eco
 .PHONY: signoff flat-timing-eco
 signoff:
 	$(MAKE) THREADS=4 engine

@@ -29,9 +29,11 @@ set top_pin_layer M7
 set top_side_layer M6
 set top_top_layer M7
 
-# M7 corridors over the engines: this share of the M7 tracks stays free for the camera and display buses
+# M7 corridors over the engines: this share of the M7 tracks stays free for the camera and display buses.
+# The M7 strap pairs repeat every fourteenth of the engines' step (146.88 um), so that one pair stands
+# centred on each engine's vertical centre line (m7_offset below).
 set corridor_share 0.3333
-set corridor_pitch 10.8
+set corridor_pitch 10.4914286
 
 # Tap distance, in um
 set tap_distance 25
@@ -47,6 +49,9 @@ set engine_chains 4
 set top_chains 8
 set chain_balance 0.10
 
-# Top power straps on M7, whose gaps hold the corridors
+# Top power straps on M7, whose gaps hold the corridors. The grid puts the VSS strap's centre line at the
+# core's edge plus m7_offset, and the VDD strap 0.8 um east of it: with this offset the pair's middle lies on
+# the engines' centre lines (73.629, 220.509 and 367.389 um), where each engine's M6 supply pins meet an M7
+# strap of their net 0.128 um from their centre (pdn_top.tcl checks it).
 set m7_width 0.544
-set m7_offset 2.0
+set m7_offset 9.7404

@@ -1,5 +1,6 @@
 # Top sign-off: the spine logic with the six engines as hardened blocks
-include = "signoff/kwle_top.limits.toml"
+# The top's limits, and the feed points of the modelled bump array (written by make bump-sources)
+include = ["signoff/kwle_top.limits.toml", "signoff/kwle_top.sources.toml"]
 design = "design.json"
 
 # Build folder; another one is given with -D build=FOLDER

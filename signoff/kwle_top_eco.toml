@@ -1,6 +1,7 @@
 # Top sign-off after the kit update's ECO: the frozen top repaired under the new cells and RC, with the
 # engines as the engine's ECO left them
-include = "signoff/kwle_top.limits.toml"
+# The top's limits, and the feed points of the modelled bump array (written by make bump-sources)
+include = ["signoff/kwle_top.limits.toml", "signoff/kwle_top.sources.toml"]
 design = "design.json"
 
 # Build folder; another one is given with -D build=FOLDER

@@ -70,16 +70,17 @@ Not checked
 - The SRAMs and register files. Their timing views are typical only, so
   paths through them at SS and FF are estimates, as sign-off's notes in the
   tables say. The update leaves their own views unchanged.
-- The top's static drop. Sign-off puts each engine's current at the centre of
-  each of its supply pins, so it cannot judge the drop at the top. The
-  project's own drop check of the top judges it instead, with each engine's
-  current spread along its pins: on the frozen top with each engine at
-  96.5 mW, and on the ECO's top with each engine at 96.6 mW, no less than
-  the ECO engine's sign-off power. It solves with the kit's resistances and
-  a default activity for the top's own cells, not sign-off's workload. The
-  pending list gives the entries for the frozen top and for the top after the
-  ECO. The check's figures are in the README, section Targets and measured
-  results.
+- The engines' points in the top's static drop. Sign-off feeds the top's mesh
+  at the modelled bump array and judges the top's own cells, but puts each
+  engine's current at the centre of each of its supply pins, so its figure at
+  the engines' points is not the engines' drop. The project's own drop check
+  of the top, with the same bump feed and each engine's current spread along
+  its pins, stands in: on the frozen top with each engine at 96.5 mW, and on
+  the ECO's top with each engine at 96.6 mW, no less than the ECO engine's
+  sign-off power. It solves with the kit's resistances and a default activity
+  for the top's own cells, not sign-off's workload. The pending list gives the
+  entries for the frozen top and for the top after the ECO. The figures are in
+  the README, section Targets and measured results.
 - The engines inside the top. The top's ECO and its sign-off time and trace
   each engine through its abstract and timing models, so their figures for
   paths into and out of an engine are estimates. The flat timing checks

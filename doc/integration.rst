@@ -81,21 +81,26 @@ block uses M1 to M7 for signals and leaves one third of the M7 tracks free in
 north-south corridors over the engines for the camera and display buses. M8
 and M9 carry its power mesh, which the SoC's bump array feeds. The static drop
 inside the block is at most 2.5% per rail, 1.0% of it inside an engine and
-1.5% at the top. The top's share is judged by the project's own drop check
-(``make ir-top``: 1.29% on VDD and 1.22% on VSS at the workload's engine
-power and the default activity of the top's cells); sign-off's drop check
-reads the engines' points at up to 3.62%, an artefact of its model of a
-hardened block's current, listed in the pending list.
+1.5% at the top.
 
-These figures count from the block's supply pins, the M9 straps, held at the
-supply along their whole length. The SoC's grid above the block must hold
-them so: fed only from bumps on the straps, the top's share is missed. With
-10 um bumps on a chequerboard (``VDD`` and ``VSS`` alternating) the top
-reads 1.43% on VDD at a 20 um pitch, 1.55% at 25 um, 1.70% at 30 um, 2.36%
-at 45 um and 3.74% at 60 um, against its 1.5% (runs, "Top static drop fed
-from a bump array"; ``make ir-top-bumps``). The worst points are the spine's
-code-building region and, at 60 um, the south-east engine in the die's
-corner. This is an open item of the block.
+No bump map is given, so the SoC's bump array is modelled as 10 um bumps on a
+30 um chequerboard over the M9 straps, ``VDD`` and ``VSS`` alternating, ``VDD``
+at the die's centre, and sign-off's drop check is fed at those bumps alone
+(67 ``VDD`` and 68 ``VSS`` bumps; the feed points stand in the top's sign-off
+configuration, written from its final DEF by ``make bump-sources``). With
+that feed, at the workload's power, the top's own cells read at most 1.29% on
+``VDD`` and 1.17% on ``VSS``. Sign-off reads the engines' points at up to
+2.25%: it puts each engine's current into the top's grid at the centre of each
+of the engine's M6 pins, an artefact of its model of a hardened block's
+current, listed in the pending list. The project's own drop check with the
+same feed and each engine's current spread along its pins (``make
+ir-top-bumps``, the top's cells at default activity, about 2.4 times their
+workload power) reads 1.03% on ``VDD`` and 1.06% on ``VSS``, the engines' pins
+0.81% (runs, "Top static drop: the spine's grid and the bump feed"). With the
+M9 straps held at the supply along their whole length the same check reads
+0.71% and 0.67%. A sparser bump array than the model's raises these figures
+and is not analysed; the SoC's grid and package above the bumps, bump
+resistance and dynamic drop are not analysed either.
 
 Hand-off views
 --------------
@@ -166,10 +171,12 @@ There is one domain, ``VDD`` and ``VSS``. The top's supply pins are on M9:
 straps 2.0 um wide running north to south over the whole block, a ``VDD`` and
 a ``VSS`` strap 1.0 um apart in every 6.0 um. Below them M8 straps of the
 same width and pitch run east to west, and M7 strap pairs 0.544 um wide, every
-10.8 um, carry the supply down to the engines and to the spine's M5 and M6
-straps and M1 and M2 rails. An engine's supply pins are M6 straps 0.288 um
-wide running east to west every 5.4 um, which the top's M7 straps meet through
-vias; the SRAMs' M4 supply bars meet M5 straps. In the top's abstract the
+10.4914 um (a fourteenth of the engines' step), carry the supply down to the
+engines and to the spine's M5 and M6 straps (every 2.7 um) and M1 and M2
+rails; one pair stands centred on each engine's vertical centre line. An
+engine's supply pins are M6 straps 0.288 um wide running east to west every
+5.4 um, which the top's M7 straps meet through vias; the SRAMs' M4 supply
+bars meet M5 straps. In the top's abstract the
 signal pins are on M7 at the south edge (stream and write port) and on M6 at
 the west edge (APB, interrupt, scan, clocks and resets); an engine's are on M5
 at its spine edge.
@@ -177,11 +184,11 @@ at its spine edge.
 M7 corridors
 ~~~~~~~~~~~~
 
-The top leaves 41 north-south corridors of M7 free for the camera and display
-buses, one in the middle of each gap between M7 strap pairs, every 10.8 um,
-3.42 to 3.81 um wide and over the whole height of the die. Together they hold
+The top leaves 42 north-south corridors of M7 free for the camera and display
+buses, one in the middle of each gap between M7 strap pairs, every 10.4914 um,
+3.10 to 3.55 um wide and over the whole height of the die. Together they hold
 a third of the M7 tracks over each engine column and across the die, and no
-pin of the top lies in them. The top's abstract leaves the 41 corridors open
+pin of the top lies in them. The top's abstract leaves the 42 corridors open
 on M7, taken from the M7 routing blockages of its final DEF, and blocks the
 rest of the layer.
 
@@ -238,34 +245,32 @@ Timing of the views
 Worst slack of each level inside it, as its timing models were written, in
 ps: the frozen design (``build/handoff``) and the design after the ECO
 (``build/handoff_eco``), from the hand-off of the clean sign-off build of
-commit ``b5b1cdc`` (runs s5 and st7, se1 and ste1). All are estimates: the
+commit ``9e8e122`` (runs s8 and st10, se4 and ste4). All are estimates: the
 SRAMs and register files are timed by typical-only views, and the top's
 figures also rest on the engines' timing models and abstracts.
 
 ======  ======  ============  ===========  =========  ==========
 design  corner  engine setup  engine hold  top setup  top hold
 ======  ======  ============  ===========  =========  ==========
-frozen  SS      18.5          27.1         28.8       3.7
-frozen  TT      223.1         17.4         189.2      -2.0
-frozen  FF      315.6         9.1          247.9      -3.1
-ECO     SS      12.1          27.1         23.7       7.5
-ECO     TT      215.7         17.9         179.6      1.7
-ECO     FF      308.9         10.4         238.6      -0.2
+frozen  SS      18.5          27.1         26.4       24.5
+frozen  TT      223.1         17.4         195.4      11.3
+frozen  FF      315.6         9.1          237.0      -2.1
+ECO     SS      12.1          27.1         20.2       27.2
+ECO     TT      215.7         17.9         187.0      13.4
+ECO     FF      308.9         10.4         227.1      -0.5
 ======  ======  ============  ===========  =========  ==========
 
 The model session times every input with an ideal transition, since the
-model leaves out the SDC's driving cell. The top's worst hold there, -3.1 ps
-at FF in the frozen design, is the path from ``scan_in[27]`` through one
-buffer into the first flop of its chain (``cfg_bit_phase_q[0][6]``, pin SI):
-the port's edge arrives about 10 ps sooner than behind the SDC's
-``BUFx4_ASAP7_75t_R``, with which sign-off meets hold at FF by 9.5 ps. The
-model carries this as the port's hold requirement: the SoC's scan driver and
-wire must give ``scan_in[27]`` at least 3.1 ps more than an ideal edge at FF.
-In that session at FF it is the only endpoint below zero; the next reads
-+1.4 ps (a scan input of the writer's queue) and the stream inputs into
-``u_ingress`` +2.1 ps and more (a probe of the frozen top's FF session, not
-kept in the repository). After the ECO the worst reads -0.2 ps, with the
-update's 10% more capacitance on the wires; its path was not read.
+model leaves out the SDC's driving cell, so an input's edge arrives about
+10 ps sooner than behind the SDC's ``BUFx4_ASAP7_75t_R``, with which
+sign-off meets hold at FF by 8.6 ps in the frozen top. The top's worst hold
+in that session, -2.1 ps at FF in the frozen design (-0.5 ps after the ECO),
+is carried by the model as a hold requirement on the port where it starts:
+the SoC's driver and wire must give that input at least as much more than an
+ideal edge at FF. The path of this hand-off's worst hold was not read; in
+the earlier frozen design's hand-off (commit ``b5b1cdc``) the worst, -3.1
+ps, was the path from ``scan_in[27]`` through one buffer into the first flop
+of its chain, and the stream inputs into ``u_ingress`` read +2.1 ps and more.
 ``MANIFEST.txt`` gives these figures for each hand-off.
 
 Open items
@@ -275,12 +280,13 @@ The engine is signed off, frozen and after the ECO. The top is not: its
 sign-off is open on the items below, each a row of signoff/pending with its
 figure and cause, and its release run fails on the first.
 
-* The top's static drop, frozen and after the ECO. Sign-off puts each
-  engine's current into the top's grid at the centre of each of the
-  engine's M6 supply pins and reads 3.62% (3.63% after the ECO) at the
-  engines' points, against the top's 1.5%; the top's own cells read 0.71%.
-  The project's own drop check, with each engine's current spread along
-  its pins, reads 1.29% on VDD and 1.22% on VSS, frozen and after the ECO.
+* The top's static drop, frozen and after the ECO. Fed at the modelled bump
+  array, sign-off reads the top's own cells at 1.29% on ``VDD`` and 1.17% on
+  ``VSS``, but it puts each engine's current into the top's grid at the
+  centre of each of the engine's M6 supply pins and reads 2.25% at the
+  engines' points, against the top's 1.5%. The project's own drop check,
+  with the same feed and each engine's current spread along its pins, reads
+  1.03% on ``VDD`` and 1.06% on ``VSS``, frozen and after the ECO.
 * The top after the ECO against its frozen layout: the ECO changed no cell
   at the top, so its final DEF is the frozen one, which sign-off's frozen
   check and its change goal will not compare with itself. The project's

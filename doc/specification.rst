@@ -548,15 +548,17 @@ The top routes signals up to M7 and keeps one third of the M7 tracks free for
 the camera and display buses, as routing blockages in north-south corridors
 over the whole die height, one in each gap between M7 strap pairs. Their
 widths are set track by track so that exactly a third of the tracks is
-blocked over every engine column and across the die. M8 and M9 carry the top's power mesh, straps 2.0 um wide every
-6.0 um on each layer, fed from the M9 straps, which are the block's supply
-pins. The static drop of 2.5% per rail is shared as 1.0%
-inside an engine and 1.5% at the top, with 1.6, 1.1 and 0.7 mW for each
-256x64, 128x64 and 64x64. Both shares are counted from the block's pins, with
-the SoC holding each M9 strap at the supply along its length. No bump map is
-given; the SoC's bump array is modelled as 10 um bumps on a 30 um
-chequerboard over the M9 straps, ``VDD`` and ``VSS`` alternating, and with
-that feed alone the top's share is missed (an open item).
+blocked over every engine column and across the die. The M7 strap pairs
+repeat every fourteenth of the engines' step, with a pair centred on each
+engine's vertical centre line. Below M7 the spine's grid has M5 and M6 straps
+every 2.7 um over the M1 and M2 rails. M8 and M9 carry the top's power mesh,
+straps 2.0 um wide every 6.0 um on each layer; the M9 straps are the block's
+supply pins. The static drop of 2.5% per rail is shared as 1.0% inside an
+engine and 1.5% at the top, with 1.6, 1.1 and 0.7 mW for each 256x64, 128x64
+and 64x64. No bump map is given: the SoC's bump array is modelled as 10 um
+bumps on a 30 um chequerboard over the M9 straps, ``VDD`` and ``VSS``
+alternating, and the top's share is counted with the mesh fed at those bumps
+alone. The engine's share is counted from its M6 pins.
 
 Budgets
 -------
@@ -585,5 +587,7 @@ setup repair (1,850), port buffers (570), the clock tree and spares (450).
 The top synthesizes to 42,700: the writer alone holds four 128-bit words
 for each engine and the merge table (about 18,900 cells synthesized), and
 the code builder 12,700. Its layout adds setup repair on the spine's buses
-(7,600), hold buffers on the engines' words into the writer's queues
-(2,700), the clock tree, port buffers and spares (1,000).
+(7,600), hold buffers, mostly on the engines' words into the writer's
+queues (1,500 in the layout frozen at the top's present grid; 2,700 in an
+earlier one), logic rebuilt by repair (1,100), the clock tree, port buffers
+and spares (1,000).

@@ -76,3 +76,18 @@ s7,kwle_engine,signoff,29.4,0.0,8.6,0,0,4367.2,28159,make signoff from a clean c
 st9,kwle_top,signoff,36.7,0.0,9.5,0,0,8175.6,54562,make signoff from a clean checkout of 2dae59f: SIGNOFF OPEN (29 passed; ir open: tool); DEF equal to st7's; ir-top-bumps fails (1.702%); signoff_clean.rst
 se3,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,make signoff from a clean checkout of 2dae59f: SIGNOFF PASS (30 passed); signoff_clean.rst
 ste3,kwle_top_eco,signoff,32.5,0.0,9.7,0,0,8175.6,54562,make signoff from a clean checkout of 2dae59f: SIGNOFF OPEN (28 passed; frozen and goals: tool; ir: tool); signoff_clean.rst
+wi0,kwle_top,own drop check,,,,,,,,"st9 layout, grid ripped up and drawn again as built (control), 30 um bumps: 1.702% VDD / 1.597% VSS; top_ir_spine_grid.rst"
+wi1,kwle_top,own drop check,,,,,,,,"as wi0 with M7 pairs every 10.4914 um centred on the engines: 1.667% / 1.618%; top_ir_spine_grid.rst"
+wi2,kwle_top,own drop check,,,,,,,,"wi1 and M5 every 2.7 um: 1.298% / 1.198%; top_ir_spine_grid.rst"
+wi3,kwle_top,own drop check,,,,,,,,"wi2 and M6 every 2.7 um: 1.027% / 1.065%; top_ir_spine_grid.rst"
+wso1,kwle_top,sign-off power and ir,,,,,,,,"wi2's grid fed at the bump array's points (power.sources): top cells 1.249% VDD / 1.125% VSS, engine points up to 2.25% / 2.07% (tool model); top_ir_spine_grid.rst"
+tr2,kwle_top,7_final,50.0,0.0,10.1,,0,8074.7,53455,"scratch trial, M7 centred and M5 every 2.7 um: own check at 30 um bumps 1.419% VDD / 1.615% VSS (cluster at 274.7, 155.0); not adopted; top_ir_spine_grid.rst"
+tr3,kwle_top,7_final,26.4,0.0,10.6,,0,8060.5,53247,"scratch trial, tr2 and M6 every 2.7 um: own check at 30 um bumps 1.025% / 1.060%; sign-off top cells 1.286% / 1.166%, engine points 2.25% / 2.07%; adopted in 9e8e122; top_ir_spine_grid.rst"
+s8,kwle_engine,signoff,29.4,0.0,8.6,0,0,4367.2,28159,make signoff SIGNOFF_RECORD=--record from a clean checkout of 9e8e122: SIGNOFF PASS (28 passed); DEF equal to s5's; signoff_clean_9e8e122.rst
+st10,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"make signoff from a clean checkout of 9e8e122: SIGNOFF OPEN (28 passed; ir open: tool, engines' points 2.25%, top's cells 1.29% fed at the bump array); DEF equal to tr3's; ir-top-bumps 1.025% / 1.060%; signoff_clean_9e8e122.rst"
+se4,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,make signoff from a clean checkout of 9e8e122: SIGNOFF PASS (29 passed); 1 cell added; signoff_clean_9e8e122.rst
+ste4,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"make signoff from a clean checkout of 9e8e122: SIGNOFF OPEN (27 passed; frozen and goals: tool; ir: tool); 0 changes; ir-top-eco 1.025% / 1.060%; signoff_clean_9e8e122.rst"
+sr2,kwle_engine,signoff --release,29.4,0.0,8.6,0,0,4367.2,28159,release run on s8's build: SIGNOFF PASS (29 passed with record); signoff_clean_9e8e122.rst
+str2,kwle_top,signoff --release,38.1,0.0,8.6,0,0,8060.5,53247,release run on st10's build: SIGNOFF FAIL (ir; a release takes no pending row); signoff_clean_9e8e122.rst
+ser2,kwle_engine_eco,signoff --release,24.0,0.0,9.8,0,0,4367.3,28160,release run on se4's build: SIGNOFF PASS (30 passed with record); signoff_clean_9e8e122.rst
+ster2,kwle_top_eco,signoff --release,33.1,0.0,10.6,0,0,8060.5,53247,"release run on ste4's build: SIGNOFF FAIL (frozen, ir, goals; a release takes no pending row); signoff_clean_9e8e122.rst"

@@ -28,33 +28,33 @@ kwle_top,bench_cycles,30476
 kwle_top,bench_pixels_per_cycle,4.732
 kwle_top,bench_stream_end_ns,28769.4
 kwle_top,bench_stream_start_ns,79.4
-kwle_top,cell_area_um2,8175.63
+kwle_top,cell_area_um2,8060.51
 kwle_top,core_area_um2,129339
 kwle_top,die_area_um2,130133
 kwle_top,excepted_endpoints,7370
 kwle_top,exceptions,12
-kwle_top,hold_slack_ns,0.009546
+kwle_top,hold_slack_ns,0.008612
 kwle_top,max_delays_ns,0.943
 kwle_top,period_ns,0.943
-kwle_top,power_mw,618.868
-kwle_top,setup_slack_ns,0.036738
+kwle_top,power_mw,619
+kwle_top,setup_slack_ns,0.038069
 kwle_top,synth_cells,42713
 kwle_top,timed_endpoints,49423
-kwle_top,wire_length_um,790706
+kwle_top,wire_length_um,802197
 kwle_top_eco,bench_cycles,30476
 kwle_top_eco,bench_pixels_per_cycle,4.732
 kwle_top_eco,bench_stream_end_ns,28769.4
 kwle_top_eco,bench_stream_start_ns,79.4
-kwle_top_eco,cell_area_um2,8175.63
+kwle_top_eco,cell_area_um2,8060.51
 kwle_top_eco,core_area_um2,129339
 kwle_top_eco,die_area_um2,130133
 kwle_top_eco,excepted_endpoints,7370
 kwle_top_eco,exceptions,12
-kwle_top_eco,hold_slack_ns,0.009692
+kwle_top_eco,hold_slack_ns,0.010594
 kwle_top_eco,max_delays_ns,0.943
 kwle_top_eco,period_ns,0.943
-kwle_top_eco,power_mw,620.034
-kwle_top_eco,setup_slack_ns,0.032474
+kwle_top_eco,power_mw,620.174
+kwle_top_eco,setup_slack_ns,0.033111
 kwle_top_eco,synth_cells,42713
 kwle_top_eco,timed_endpoints,49423
-kwle_top_eco,wire_length_um,790706
+kwle_top_eco,wire_length_um,802197

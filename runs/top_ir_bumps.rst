@@ -118,3 +118,10 @@ frozen top's within 0.2%).
 
 Picture: ``runs/pictures/kwle_top_drop_VDD_bumps30.svg``
 (``scripts/drop_picture.py`` on run ib4's ``VDD.voltage.csv``).
+
+Later
+-----
+
+Commit ``9e8e122`` made the fix at the cause, a denser grid below M7 over
+the spine, and fed sign-off itself at the same bump array; the open item
+``top_ir_bumps`` was dropped (runs/top_ir_spine_grid.rst).

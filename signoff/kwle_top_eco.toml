@@ -37,12 +37,12 @@ name = "FF"
 role = "fast"
 rcx = "$build/kit_update/rcx_patterns.rules"
 
-# Changes of the ECO: their sum within 4% of the frozen top's 54,562 cells (fill, taps and blocks
+# Changes of the ECO: their sum within 4% of the frozen top's 53,247 cells (fill, taps and blocks
 # aside), a cell both resized and moved counting twice
 [[goal]]
 figure = "eco_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
-max = 2182
+max = 2129
 
 [[macro]]
 name = "fakeram_256x64"

@@ -542,6 +542,23 @@ handoff-frozen: $(HO)/MANIFEST.txt
 		sed -n "s/^view /$$level /p" $(HW)/$$level/views_$$corner.log; \
 	done; done
 
+# The worst hold paths at FF of each level as its timing model's session sees them (no driving cells, the
+# hand-off's FF rules): a report for reading, in the hand-off's work folder. view-paths-eco does the same on
+# the ECO's layouts with the update's rules.
+VIEW_PATH_COUNT ?= 10
+view_paths = $(HANDOFF_ENV) LEVEL=$(1) BUILD_DIR=$(abspath $(call handoff_folder,$(1))) CORNER=FF \
+	RULES=$(abspath $(HANDOFF_RULES_FF)) PATH_SIDE=min PATH_COUNT=$(VIEW_PATH_COUNT) \
+	REPORT=$(abspath $(HW))/$(1)/paths_FF_hold.txt $(PNR) scripts/view_paths.tcl > $(HW)/$(1)/paths_FF_hold.log 2>&1 \
+	|| { tail -20 $(HW)/$(1)/paths_FF_hold.log; exit 1; }; grep '^view_paths' $(HW)/$(1)/paths_FF_hold.log
+.PHONY: view-paths view-paths-eco
+view-paths:
+	@mkdir -p $(HW)/kwle_engine $(HW)/kwle_top
+	@$(call view_paths,kwle_engine)
+	@$(call view_paths,kwle_top)
+view-paths-eco:
+	$(MAKE) view-paths HANDOFF_ENGINE=$(ECO_DIR)/kwle_engine HANDOFF_TOP=$(ECO_DIR)/kwle_top \
+		HANDOFF_OUT=$(BUILD)/handoff_eco HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules
+
 # The design after the ECO: both levels' ECO layouts, extracted with the update's rules; the ECO's stamps
 # name the engine views and GDS that the top's ECO read.
 handoff-eco:

@@ -267,10 +267,16 @@ sign-off meets hold at FF by 8.6 ps in the frozen top. The top's worst hold
 in that session, -2.1 ps at FF in the frozen design (-0.5 ps after the ECO),
 is carried by the model as a hold requirement on the port where it starts:
 the SoC's driver and wire must give that input at least as much more than an
-ideal edge at FF. The path of this hand-off's worst hold was not read; in
-the earlier frozen design's hand-off (commit ``b5b1cdc``) the worst, -3.1
-ps, was the path from ``scan_in[27]`` through one buffer into the first flop
-of its chain, and the stream inputs into ``u_ingress`` read +2.1 ps and more.
+ideal edge at FF. ``make view-paths`` (and ``make view-paths-eco``) reports
+the worst hold paths of each level in that same session
+(``paths_FF_hold.txt`` in the hand-off's work folder). On the build of runs
+s9 and st11 (a clean checkout whose layouts are those of commit
+``9e8e122``) the top's worst, -2.1 ps frozen and -0.5 ps after the
+ECO, is the path from ``scan_in[24]`` through two buffers into the scan input
+of the first flop of its chain (``cfg_pass_q[0]``), timed with the scan
+enable free; the next nine are the stream's data inputs into ``u_ingress``
+at +1.7 ps and more frozen (+3.8 ps and more after the ECO). The engine's
+worst in its view sessions is +9.1 ps frozen and +10.4 ps after the ECO.
 ``MANIFEST.txt`` gives these figures for each hand-off.
 
 Open items

@@ -120,7 +120,7 @@ views") list the views of both levels, frozen and after the ECO.
 | tests/ | test-case generator, cases with the model's expected outputs, decode test |
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl) and the hand-off views |
-| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing, cell breakdown, kit update, ECO change count and report, pictures |
+| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing, the views' worst hold paths, cell breakdown, kit update, ECO change count and report, pictures |
 | tools/ | the synthesis script, the layout tool's repair settings and everything that names the team's tools (tools/README.rst) |
 | signoff/ | sign-off configurations (frozen and after the ECO), locked limits and the pending list |
 | runs/ | runs table, run records and layout pictures |

@@ -107,7 +107,7 @@ def main():
         shown = " ".join(names[:5]) + (" ..." if len(names) > 5 else "")
         lines.append(f"  {label:<8} {len(names):6d}  {100 * len(names) / len(frozen):5.2f}%  {shown}".rstrip())
     lines.append(f"  {'sum':<8} {total:6d}  {100 * total / len(frozen):5.2f}%  limit {arguments.limit_pct:g}% "
-                 f"= {limit:.0f}")
+                 f"= {limit:.1f}")
     lines.append(f"{'pass' if passed else 'FAIL'} eco changes of {frozen_design}: {total} "
                  f"({100 * total / len(frozen):.2f}%), limit {arguments.limit_pct:g}%")
     text = "\n".join(lines) + "\n"

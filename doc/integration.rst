@@ -292,7 +292,9 @@ figure and cause, and its release run fails on the first.
   centre of each of the engine's M6 supply pins and reads 2.25% at the
   engines' points, against the top's 1.5%. The project's own drop check,
   with the same feed and each engine's current spread along its pins, reads
-  1.03% on ``VDD`` and 1.06% on ``VSS``, frozen and after the ECO.
+  1.03% on ``VDD`` and 1.06% on ``VSS``, frozen and after the ECO; with the
+  engines' current put at their pins' centres, as sign-off puts it, the
+  same check reads 2.10% and 2.09%.
 * The top after the ECO against its frozen layout: the ECO changed no cell
   at the top, so its final DEF is the frozen one, which sign-off's frozen
   check and its change goal will not compare with itself. The project's

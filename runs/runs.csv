@@ -91,3 +91,8 @@ sr2,kwle_engine,signoff --release,29.4,0.0,8.6,0,0,4367.2,28159,release run on s
 str2,kwle_top,signoff --release,38.1,0.0,8.6,0,0,8060.5,53247,release run on st10's build: SIGNOFF FAIL (ir; a release takes no pending row); signoff_clean_9e8e122.rst
 ser2,kwle_engine_eco,signoff --release,24.0,0.0,9.8,0,0,4367.3,28160,release run on se4's build: SIGNOFF PASS (30 passed with record); signoff_clean_9e8e122.rst
 ster2,kwle_top_eco,signoff --release,33.1,0.0,10.6,0,0,8060.5,53247,"release run on ste4's build: SIGNOFF FAIL (frozen, ir, goals; a release takes no pending row); signoff_clean_9e8e122.rst"
+s9,kwle_engine,signoff,29.4,0.0,8.6,0,0,4367.2,28159,"make signoff from a clean checkout of 5336ffb (layout inputs of 9e8e122), tool rows tried again: SIGNOFF PASS (29 passed, record check against s8's figures); signoff_retry_5336ffb.rst"
+st11,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"make signoff from a clean checkout of 5336ffb: SIGNOFF OPEN (29 passed; ir open: tool, engines' points 2.25% as in st10); ir-top-bumps 1.025% / 1.060%; signoff_retry_5336ffb.rst"
+se5,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,make signoff from a clean checkout of 5336ffb: SIGNOFF PASS (30 passed); 1 cell added; signoff_retry_5336ffb.rst
+ste5,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"make signoff from a clean checkout of 5336ffb: SIGNOFF OPEN (28 passed; frozen, goals and ir: tool, same messages as ste4); 0 changes; ir-top-eco 1.025% / 1.060%; signoff_retry_5336ffb.rst"
+ip1,kwle_top,own drop check,,,,,,,,"st11's layout, bump feed, each engine's current at its pins' centres as sign-off puts it (IR_TAP_PITCH=1000): 2.096% VDD / 2.085% VSS against 1.025% / 1.060% spread along the pins; top_ir_spine_grid.rst"

@@ -127,3 +127,38 @@ check with the straps held whole (``make ir-top``, no longer a step of
 Pictures: ``runs/pictures/kwle_top_drop_VDD.svg`` and
 ``kwle_top_drop_VSS.svg`` (``make picture-drop-top`` on st10's voltages; the
 PNG of the VDD drawing converted with ImageMagick's own SVG renderer).
+
+The command's feed of an engine, modelled in the own check
+-----------------------------------------------------------
+
+Run ip1 put the command's model of an engine's current into the project's
+own drop check: the same layout (the clean build of run st11), the same
+bump feed, each engine at 96.5 mW, and only the engines' taps changed, one
+at the centre of each M6 pin shape (264 taps) in place of one every 5.4 um
+along it (``IR_TAP_PITCH`` longer than any pin):
+
+::
+
+   make ir-top THREADS=4 IR_TAP_PITCH=1000 IR_BUMP_PITCH=30 IR_BUMP_SIZE=10 IR_OUT=...
+
+.. code-block:: text
+
+   engine_pins/VDD: 2.096 %, 14.67 mV
+   engine_pins/VSS: 2.085 %, 14.60 mV
+   FAIL drop/VDD: 2.096 % (at most 1.5), 14.67 mV at ir_tap_u_engine_5_VDD_21 (367.3890, 7.3770)
+   FAIL drop/VSS: 2.085 % (at most 1.5), 14.60 mV at ir_tap_u_engine_1_VSS_21 (220.5090, 287.0370)
+
+=========================================  ==============  ==============
+engines' current                           VDD             VSS
+=========================================  ==============  ==============
+sign-off, at each pin's centre (st11)      2.246%          2.070%
+own check, at each pin's centre (ip1)      2.096%          2.085%
+own check, every 5.4 um along each pin     1.025%          1.060%
+=========================================  ==============  ==============
+
+With the same grid, feed and power, where the engines' current enters
+takes the own check from 1.03% to 2.10% on VDD and from 1.06% to 2.09% on
+VSS, within 0.15 points of sign-off's own figures; the rest of the two
+models (resistances, the top's cells, the feed points against feed boxes)
+differs by less than that. The pending rows ``kwle_top:ir`` and
+``kwle_top_eco:ir`` give these figures.

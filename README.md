@@ -27,7 +27,10 @@ items listed as faults of the sign-off command, and `signoff run --release`
 fails it. Every own check of the project passes.** One `make signoff`, from
 a clean checkout of commit `9e8e122` on an empty build folder with
 `SIGNOFF_RECORD=--record`, gave the verdicts below
-(runs/signoff_clean_9e8e122.rst).
+(runs/signoff_clean_9e8e122.rst). The same target from a clean checkout of
+commit `5336ffb`, whose layout inputs are those of `9e8e122`, gave the same
+verdicts and figures in runs s9, st11, se5 and ste5, which tried every tool
+row again (runs/signoff_retry_5336ffb.rst).
 
 | configuration | verdict | release run | run |
 |---|---|---|---|
@@ -72,8 +75,11 @@ Why the top is open:
   layout with itself; its change goal reads that check. `make check-eco`
   stands in: 0 cells added, removed, resized or moved.
 * The sign-off command was 1.6d, as in the earlier runs; its tool rows were
-  tried again in this run and give the same messages, the drop check's
-  figure now following the new grid and feed.
+  tried again in runs st10 and ste4 and once more in st11 and ste5, and give
+  the same messages and figures. The project's own drop check, with the
+  engines' current put at their pins' centres as sign-off puts it, reads
+  2.10% on VDD and 2.09% on VSS on the same layout and feed (run ip1),
+  against 1.03% and 1.06% with the current spread along the pins.
 
 Every open item stands in signoff/pending with its figure and cause. The
 figures below come from commit `9e8e122` and the runs named, whose rows
@@ -182,6 +188,6 @@ words into the writer's queues and come from timing the engines' port
 registers at zero skew to the spine's (runs/cell_breakdown.rst, on an
 earlier top); the
 top's timing models in the hand-off leave out the SDC's driving cells, so
-their worst FF hold reads -2.1 ps against +8.6 ps with the driver, on a path
-not read in this hand-off (integration notes, section "Timing of the
-views").
+their worst FF hold reads -2.1 ps against +8.6 ps with the driver, on the
+path from `scan_in[24]` into the first flop of its chain (`make view-paths`;
+integration notes, section "Timing of the views").

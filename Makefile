@@ -312,6 +312,22 @@ flat-timing:
 	done; done; \
 	exit $$status
 
+# Flat timing with the extraction's coupling capacitances doubled at SS and left out at FF, on every net,
+# clock nets too, in both modes: how far crosstalk could move the worst paths, which sign-off times with each
+# coupling grounded once and no limit judges. Figures for reading, not a step of make signoff.
+.PHONY: coupling-timing
+coupling-timing:
+	@mkdir -p $(FLAT)/coupling
+	@status=0; \
+	for mode in func shift; do for pair in SS=2 FF=0; do corner=$${pair%=*}; factor=$${pair#*=}; \
+		run=$(FLAT)/coupling/$${mode}_$${corner}_x$$factor; \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) \
+			ENGINE_OUT=$(ENGINE_SIGNOFF) COUPLING_FACTOR=$$factor REPORT=$$run.txt $(PNR) scripts/flat_timing.tcl \
+			> $$run.log 2>&1 || status=1; \
+		grep -E '^(pass|FAIL) ' $$run.log || { tail -5 $$run.log; status=1; }; \
+	done; done; \
+	exit $$status
+
 # A level's netlist and parasitics from its layout database, laid out as sign-off's, for flat timing
 # before sign-off has run on it: extracted where routed, else estimated from the placement
 ENGINE_DATABASE ?= $(E)/final/kwle_engine.odb

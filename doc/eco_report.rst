@@ -67,6 +67,10 @@ Not checked
 
 - Crosstalk. No run here analyses it. Coupling counts as plain load, so
   delay shifts and glitches caused by switching neighbours are not judged.
+  A bound only (``make coupling-timing``, every coupling capacitance doubled
+  at SS and left out at FF, no timing windows): after the ECO the flat
+  worst setup reads -146.6 ps and the worst hold -14.1 ps, against -83.4
+  and -14.5 ps frozen (runs xc2 and xc1).
 - The SRAMs and register files. Their timing views are typical only, so
   paths through them at SS and FF are estimates, as sign-off's notes in the
   tables say. The update leaves their own views unchanged.

@@ -96,3 +96,5 @@ st11,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"make signoff from a clean c
 se5,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,make signoff from a clean checkout of 5336ffb: SIGNOFF PASS (30 passed); 1 cell added; signoff_retry_5336ffb.rst
 ste5,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"make signoff from a clean checkout of 5336ffb: SIGNOFF OPEN (28 passed; frozen, goals and ir: tool, same messages as ste4); 0 changes; ir-top-eco 1.025% / 1.060%; signoff_retry_5336ffb.rst"
 ip1,kwle_top,own drop check,,,,,,,,"st11's layout, bump feed, each engine's current at its pins' centres as sign-off puts it (IR_TAP_PITCH=1000): 2.096% VDD / 2.085% VSS against 1.025% / 1.060% spread along the pins; top_ir_spine_grid.rst"
+xc1,kwle_top,flat timing probe,-83.4 (SS coupling x2),-2803.3,-14.5 (FF coupling x0),,,,,"st11's parasitics with every coupling capacitance doubled at SS and left out at FF (make coupling-timing): bound on crosstalk, no limit asks for it; coupling_timing.rst"
+xc2,kwle_top_eco,flat timing probe,-146.6 (SS coupling x2),-27629.1,-14.1 (FF coupling x0),,,,,"ste5's parasitics (update's rules), same factors; coupling_timing.rst"

@@ -10,6 +10,12 @@ set report $::env(REPORT)
 set engines {u_engine_0 u_engine_1 u_engine_2 u_engine_3 u_engine_4 u_engine_5}
 if {[info exists ::env(THREADS)] && [info commands set_thread_count] ne ""} { set_thread_count $::env(THREADS) }
 if {$corner ni {SS FF}} { error "CORNER $corner: expected SS or FF" }
+# Factor on the extraction's coupling capacitances, grounded: 1 as sign-off times them; 2 and 0 bound what
+# crosstalk does to a path, every neighbour switching against it or with it (make xtalk-bound).
+set coupling [expr {[info exists ::env(COUPLING_FACTOR)] ? $::env(COUPLING_FACTOR) : 1}]
+if {![string is double -strict $coupling] || $coupling < 0 || $coupling > 2} {
+  error "COUPLING_FACTOR $coupling: expected a number from 0 to 2"
+}
 
 proc fail {text} {
   puts "FAIL  $text"
@@ -59,8 +65,8 @@ foreach engine $engines {
 }
 
 # Parasitics: the top's, then the engine's for each instance
-read_spef $top_spef
-foreach engine $engines { read_spef -path $engine $engine_spef }
+read_spef -coupling_reduction_factor $coupling $top_spef
+foreach engine $engines { read_spef -coupling_reduction_factor $coupling -path $engine $engine_spef }
 
 # Constraints of the mode, with the tree built. The port budgets count from the mean clock arrival at the
 # top's own registers, as in the top's sign-off, where the engines are macros. Each engine's clock input is
@@ -126,6 +132,7 @@ report_clock_skew -hold >> $report.clock
 set handle [open $report w]
 puts $handle "mode $mode"
 puts $handle "corner $corner"
+puts $handle "coupling_factor $coupling"
 puts $handle "top [file normalize $top_out]"
 puts $handle "engine [file normalize $engine_out]"
 puts $handle "unannotated_drivers $drivers"
@@ -136,7 +143,7 @@ foreach {name worst total} $figures {
   puts $handle "${name}_tns_ps [format %.1f $total]"
   set verdict [expr {$worst < 0 || $total < 0 ? "FAIL" : "pass"}]
   if {$verdict eq "FAIL"} { incr failed }
-  puts "$verdict  $mode $corner $name: worst [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+  puts "$verdict  $mode $corner[expr {$coupling == 1 ? "" : " coupling x$coupling"}] $name: worst [format %.1f $worst] ps, TNS [format %.1f $total] ps"
 }
 if {[llength $unannotated]} {
   incr failed

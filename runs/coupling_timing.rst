@@ -1,0 +1,66 @@
+Timing with the coupling capacitances doubled and left out: runs xc1 and xc2
+===========================================================================
+
+Sign-off times every net with its extracted coupling capacitances grounded
+once, and no limit of the specification asks for crosstalk; the layout's
+repair leaves out its buffering against crosstalk (tools/README.rst). This
+probe measures how far crosstalk could move the worst paths, with the
+project's flat timing (both levels' netlists and sign-off's parasitics, the
+top's constraints) and one factor on every coupling capacitance of both
+levels' SPEF files:
+
+.. code-block:: text
+
+   make coupling-timing                       # frozen, run xc1
+   make coupling-timing FLAT=... TOP_SIGNOFF=build/signoff/kwle_top_eco \
+        ENGINE_SIGNOFF=build/signoff/kwle_engine_eco   # after the ECO, run xc2
+
+Factor 2 at SS stands for every neighbour switching against the path, and
+factor 0 at FF for every neighbour switching with it. Both are taken on
+every net at once, clock nets included, with no timing windows, so they
+are far beyond what a crosstalk analysis with aggressor alignment would
+give; the layout tool here has none. Four threads, about ten seconds a run,
+on the build of runs s9 to ste5. In the extraction of the frozen top at SS
+the coupling entries sum to 90.3 pF against 63.5 pF of capacitance to
+ground; of the 2,314,170 coupling entries, 1,861,262 come in pairs, listed
+under both of their nets, and 409,252 under one net only.
+
+======  ====  =====  ======  ============  ===========  ===========  ===========
+run     mode  SS x1  SS x2   SS x2 TNS     FF x1 hold   FF x0 hold   FF x0 TNS
+======  ====  =====  ======  ============  ===========  ===========  ===========
+xc1     func  +28.3  -83.4   -2,803.3      +8.6         -14.5        -544.4
+xc1     shift +190.4 -47.1   -55.7         +8.6         -14.5        -544.4
+xc2     func  +22.9  -146.6  -27,629.1     +9.8         -14.1        -425.1
+xc2     shift +165.9 -116.9  -547.9        +9.8         -14.1        -425.1
+======  ====  =====  ======  ============  ===========  ===========  ===========
+
+Setup slack in ps at SS, hold slack in ps at FF; the x1 columns are the flat
+timing of ``make signoff`` (runs st11 and ste5). Hold at SS with factor 2
+stays at +23.8 ps (+23.5 after the ECO) and setup at FF with factor 0 at
++241.9 ps (+240.3).
+
+What the worst paths are (``build/flat/coupling/*.setup`` and ``*.hold``):
+
+* Setup, factor 2: ``u_ingress.skid_valid`` through the spine's
+  enable tree into the pixel registers ``pix_data_q`` (-83.4 ps), an
+  engine's ``u_inbuf`` register to ``scan_out[11]``, and an engine's
+  ``u_stats.tbl_rdata`` into ``u_codes.u_table``. On the worst path the
+  launching leaf's clock arrives 520 ps after the edge and the capturing
+  leaf's 449 ps, so about 66 ps of the miss is the clock tree's two
+  branches taking the factor differently; the data path takes the rest. In
+  shift mode the worst is the APB reset ``presetn`` into ``u_regs``.
+* Hold, factor 0: the stream's data inputs ``s_axis_tdata`` into
+  ``u_ingress.main_data`` (the port budget of zero at the registers' mean
+  clock arrival), the same paths that read +1.7 ps and more in the top's
+  timing model without its driving cell.
+* The ECO's layouts, extracted with the kit update's 10% more capacitance
+  on M1 to M7, read 63 ps worse at SS with factor 2.
+
+Reading: the design meets its limits with each coupling grounded once, as
+sign-off times it. Under the extreme bound it misses setup by up to 83 ps
+(147 after the ECO) and hold by up to 14.5 ps; how much of that a real
+aggressor alignment would leave was not measured. This is a weakness listed
+in the README and the integration notes, not a pending row, since no limit
+asks for it. Not done: a crosstalk analysis with timing windows, factors
+on data nets only with the clock nets kept at 1, and the repair's own
+buffering against crosstalk on the frozen layout.

@@ -190,7 +190,7 @@ def read_changes(path, level, limit_pct):
         ("head", re.compile(r"^(\w+): (\S+) against (\S+)$")),
         ("cells", re.compile(r"^frozen cells (\d+) \(fill, taps and blocks aside\), ECO cells (\d+)$")),
         ("change", re.compile(r"^  (added|removed|resized|moved)\s+(\d+)\s+[\d.]+%(?:  \S.*)?$")),
-        ("sum", re.compile(r"^  sum\s+(\d+)\s+[\d.]+%  limit (\S+)% = (\d+)$")),
+        ("sum", re.compile(r"^  sum\s+(\d+)\s+[\d.]+%  limit (\S+)% = ([\d.]+)$")),
         ("verdict", re.compile(r"^(pass|FAIL) eco changes of (\w+): (\d+) \([\d.]+%\), limit (\S+)%$")),
     ]
     changes = {}

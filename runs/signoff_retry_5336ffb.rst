@@ -101,3 +101,14 @@ Own steps
 
 The release runs were not repeated: the layouts and the sign-off command
 are those of runs sr2 to ster2 (runs/signoff_clean_9e8e122.rst).
+
+Hand-off
+--------
+
+``make handoff`` on the same build afterwards: every view of both levels,
+frozen and after the ECO, with the models' check passed on all four (404
+arcs at the engine, 498 at the top), and each view's own slack equal to the
+integration notes' table (top at FF: hold -2.1 ps frozen, -0.5 ps after the
+ECO). ``make view-paths`` and ``make view-paths-eco`` then read those two
+figures' paths: ``scan_in[24]`` into the first flop of its chain,
+``cfg_pass_q[0]``, through two buffers.

@@ -57,8 +57,9 @@ That commit changed the top's power grid below M7 and its M7 strap pitch,
 and fed sign-off's drop check at the modelled bump array
 (runs/top_ir_spine_grid.rst); the engine, whose inputs did not change, came out
 of the clean run byte for byte as frozen before (commit `b5b1cdc`). Later
-commits change documents, records and the ECO configuration's change-count
-bound; none of them is an input of a layout.
+commits change documents, records, the ECO configuration's change-count
+bound and report scripts (the views' worst paths, the coupling bound, the
+change count's print); none of them is an input of a layout.
 
 Why the top is open:
 

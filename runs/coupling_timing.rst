@@ -1,5 +1,5 @@
 Timing with the coupling capacitances doubled and left out: runs xc1 and xc2
-===========================================================================
+============================================================================
 
 Sign-off times every net with its extracted coupling capacitances grounded
 once, and no limit of the specification asks for crosstalk; the layout's
@@ -25,14 +25,14 @@ the coupling entries sum to 90.3 pF against 63.5 pF of capacitance to
 ground; of the 2,314,170 coupling entries, 1,861,262 come in pairs, listed
 under both of their nets, and 409,252 under one net only.
 
-======  ====  =====  ======  ============  ===========  ===========  ===========
-run     mode  SS x1  SS x2   SS x2 TNS     FF x1 hold   FF x0 hold   FF x0 TNS
-======  ====  =====  ======  ============  ===========  ===========  ===========
-xc1     func  +28.3  -83.4   -2,803.3      +8.6         -14.5        -544.4
-xc1     shift +190.4 -47.1   -55.7         +8.6         -14.5        -544.4
-xc2     func  +22.9  -146.6  -27,629.1     +9.8         -14.1        -425.1
-xc2     shift +165.9 -116.9  -547.9        +9.8         -14.1        -425.1
-======  ====  =====  ======  ============  ===========  ===========  ===========
+===  =====  ======  ======  =========  ==========  ==========  =========
+run  mode   SS x1   SS x2   SS x2 TNS  FF x1 hold  FF x0 hold  FF x0 TNS
+===  =====  ======  ======  =========  ==========  ==========  =========
+xc1  func   +28.3   -83.4   -2,803.3   +8.6        -14.5       -544.4
+xc1  shift  +190.4  -47.1   -55.7      +8.6        -14.5       -544.4
+xc2  func   +22.9   -146.6  -27,629.1  +9.8        -14.1       -425.1
+xc2  shift  +165.9  -116.9  -547.9     +9.8        -14.1       -425.1
+===  =====  ======  ======  =========  ==========  ==========  =========
 
 Setup slack in ps at SS, hold slack in ps at FF; the x1 columns are the flat
 timing of ``make signoff`` (runs st11 and ste5). Hold at SS with factor 2

@@ -1,5 +1,5 @@
 Sign-off tried again from a clean checkout of 5336ffb: runs s9, st11, se5 and ste5
-=================================================================================
+==================================================================================
 
 The design's sign-off once more, on a fresh clone of commit ``5336ffb``
 (whose layout inputs are those of the frozen commit ``9e8e122``; the later

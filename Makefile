@@ -328,6 +328,27 @@ coupling-timing:
 	done; done; \
 	exit $$status
 
+# The same with the factor on data nets only: copies of both levels' SPEF files in which the clock nets keep
+# their coupling as extracted (scripts/spef_coupling.py), timed with each coupling grounded once.
+.PHONY: coupling-timing-data
+coupling-timing-data:
+	@mkdir -p $(FLAT)/coupling_data
+	@status=0; \
+	for pair in SS=2 FF=0; do corner=$${pair%=*}; factor=$${pair#*=}; \
+		$(PYTHON) scripts/spef_coupling.py --factor $$factor -o $(FLAT)/coupling_data/top_$$corner.spef \
+			$(TOP_SIGNOFF)/parasitics/$$corner.spef || exit 1; \
+		$(PYTHON) scripts/spef_coupling.py --factor $$factor -o $(FLAT)/coupling_data/engine_$$corner.spef \
+			$(ENGINE_SIGNOFF)/parasitics/$$corner.spef || exit 1; \
+		for mode in func shift; do run=$(FLAT)/coupling_data/$${mode}_$${corner}_x$$factor; \
+			FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) \
+				ENGINE_OUT=$(ENGINE_SIGNOFF) TOP_SPEF=$(FLAT)/coupling_data/top_$$corner.spef \
+				ENGINE_SPEF=$(FLAT)/coupling_data/engine_$$corner.spef TIMING_LABEL="data coupling x$$factor" \
+				REPORT=$$run.txt $(PNR) scripts/flat_timing.tcl > $$run.log 2>&1 || status=1; \
+			grep -E '^(pass|FAIL) ' $$run.log || { tail -5 $$run.log; status=1; }; \
+		done; \
+	done; \
+	exit $$status
+
 # A level's netlist and parasitics from its layout database, laid out as sign-off's, for flat timing
 # before sign-off has run on it: extracted where routed, else estimated from the placement
 ENGINE_DATABASE ?= $(E)/final/kwle_engine.odb

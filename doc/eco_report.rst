@@ -70,7 +70,8 @@ Not checked
   A bound only (``make coupling-timing``, every coupling capacitance doubled
   at SS and left out at FF, no timing windows): after the ECO the flat
   worst setup reads -146.6 ps and the worst hold -14.1 ps, against -83.4
-  and -14.5 ps frozen (runs xc2 and xc1).
+  and -14.5 ps frozen (runs xc2 and xc1); with the factor on data nets
+  alone, -142.1 and -16.3 ps against -79.5 and -16.4 ps (runs xc4 and xc3).
 - The SRAMs and register files. Their timing views are typical only, so
   paths through them at SS and FF are estimates, as sign-off's notes in the
   tables say. The update leaves their own views unchanged.

@@ -308,7 +308,8 @@ Not judged by any run here: crosstalk (coupling counts as load only; a
 bound, every coupling capacitance doubled at SS and left out at FF on every
 net with no timing windows, reads flat worst setup -83.4 ps and hold
 -14.5 ps frozen, -146.6 and -14.1 ps after the ECO, ``make
-coupling-timing``; the hold paths are the stream's ``s_axis_tdata`` inputs
+coupling-timing``; on data nets alone, with the clock nets as extracted,
+-79.5 and -16.4 ps frozen, ``make coupling-timing-data``; the hold paths are the stream's ``s_axis_tdata`` inputs
 into ``u_ingress``, so the SoC's stream driver gains from hold margin), the
 SRAMs' and register files' timing beyond their typical-only views (derated
 10%), and the engines' interiors at the top other than by flat timing at SS

@@ -39,28 +39,57 @@ timing of ``make signoff`` (runs st11 and ste5). Hold at SS with factor 2
 stays at +23.8 ps (+23.5 after the ECO) and setup at FF with factor 0 at
 +241.9 ps (+240.3).
 
-What the worst paths are (``build/flat/coupling/*.setup`` and ``*.hold``):
+Data nets only: runs xc3 and xc4
+--------------------------------
 
-* Setup, factor 2: ``u_ingress.skid_valid`` through the spine's
-  enable tree into the pixel registers ``pix_data_q`` (-83.4 ps), an
-  engine's ``u_inbuf`` register to ``scan_out[11]``, and an engine's
-  ``u_stats.tbl_rdata`` into ``u_codes.u_table``. On the worst path the
-  launching leaf's clock arrives 520 ps after the edge and the capturing
-  leaf's 449 ps, so about 66 ps of the miss is the clock tree's two
-  branches taking the factor differently; the data path takes the rest. In
-  shift mode the worst is the APB reset ``presetn`` into ``u_regs``.
+``make coupling-timing-data`` takes the factor on data nets alone: it writes
+copies of both levels' SPEF files (``scripts/spef_coupling.py``) in which
+every clock net keeps its coupling as extracted (the clock ports' nets, the
+tree's ``clknet_*`` and ``clkmacro_*`` nets, and every net driven by a clock
+buffer or a clock gate: 571 nets at the top and 321 in the engine), and
+times them with each coupling grounded once, as sign-off does. The script
+stops on a factor outside 0 to 2 and on a ``*CAP`` line it cannot read
+(seen on a written file with a five-field line). About a minute a run.
+
+===  =====  ======  =========  ==========  =========
+run  mode   SS x2   SS x2 TNS  FF x0 hold  FF x0 TNS
+===  =====  ======  =========  ==========  =========
+xc3  func   -79.5   -2,581.0   -16.4       -666.0
+xc3  shift  -48.1   -57.1      -16.4       -666.0
+xc4  func   -142.1  -24,583.8  -16.3       -557.1
+xc4  shift  -118.2  -554.5     -16.3       -557.1
+===  =====  ======  =========  ==========  =========
+
+xc3 is the frozen design, xc4 the design after the ECO. Keeping the clock
+nets as extracted changes the worst figures by 5 ps or less: the data
+paths' own wires carry the effect.
+
+What the worst paths are (``build/flat/coupling*/*.setup`` and ``*.hold``):
+
+* Setup, factor 2: ``u_ingress.skid_valid`` through the spine's buffered
+  enable tree into the pixel registers ``pix_data_q`` (-83.4 ps, -79.5 with
+  the clock as extracted), an engine's ``u_inbuf`` register to
+  ``scan_out[11]``, and an engine's ``u_stats.tbl_rdata`` into
+  ``u_codes.u_table``. On the worst path the data arrives 242 ps later with
+  the data nets' coupling doubled (1,410.3 ps after the edge against
+  1,168.4 ps as sign-off times it, read with ``report_checks -through
+  rebuffer13536/Y`` in the same flat session): from the register's clock pin
+  to the endpoint it takes 690 ps as extracted and 932 ps doubled, the long stages
+  through ``rebuffer6969``, ``rebuffer13535`` and ``rebuffer13536`` most.
+  Its launching leaf's clock arrives 65 ps after the capturing leaf's in
+  either case. In shift mode the worst is the APB reset ``presetn`` into
+  ``u_regs``.
 * Hold, factor 0: the stream's data inputs ``s_axis_tdata`` into
   ``u_ingress.main_data`` (the port budget of zero at the registers' mean
   clock arrival), the same paths that read +1.7 ps and more in the top's
   timing model without its driving cell.
 * The ECO's layouts, extracted with the kit update's 10% more capacitance
-  on M1 to M7, read 63 ps worse at SS with factor 2.
+  on M1 to M7, read about 63 ps worse at SS with factor 2.
 
 Reading: the design meets its limits with each coupling grounded once, as
 sign-off times it. Under the extreme bound it misses setup by up to 83 ps
-(147 after the ECO) and hold by up to 14.5 ps; how much of that a real
+(147 after the ECO) and hold by up to 16.4 ps; how much of that a real
 aggressor alignment would leave was not measured. This is a weakness listed
 in the README and the integration notes, not a pending row, since no limit
-asks for it. Not done: a crosstalk analysis with timing windows, factors
-on data nets only with the clock nets kept at 1, and the repair's own
-buffering against crosstalk on the frozen layout.
+asks for it. Not done: a crosstalk analysis with timing windows, and the
+repair's own buffering against crosstalk on the frozen layout.

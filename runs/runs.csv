@@ -98,3 +98,5 @@ ste5,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"make signoff from a cl
 ip1,kwle_top,own drop check,,,,,,,,"st11's layout, bump feed, each engine's current at its pins' centres as sign-off puts it (IR_TAP_PITCH=1000): 2.096% VDD / 2.085% VSS against 1.025% / 1.060% spread along the pins; top_ir_spine_grid.rst"
 xc1,kwle_top,flat timing probe,-83.4 (SS coupling x2),-2803.3,-14.5 (FF coupling x0),,,,,"st11's parasitics with every coupling capacitance doubled at SS and left out at FF (make coupling-timing): bound on crosstalk, no limit asks for it; coupling_timing.rst"
 xc2,kwle_top_eco,flat timing probe,-146.6 (SS coupling x2),-27629.1,-14.1 (FF coupling x0),,,,,"ste5's parasitics (update's rules), same factors; coupling_timing.rst"
+xc3,kwle_top,flat timing probe,-79.5 (SS data coupling x2),-2581.0,-16.4 (FF data coupling x0),,,,,"as xc1 with the clock nets' coupling as extracted (make coupling-timing-data); coupling_timing.rst"
+xc4,kwle_top_eco,flat timing probe,-142.1 (SS data coupling x2),-24583.8,-16.3 (FF data coupling x0),,,,,"as xc2 with the clock nets' coupling as extracted; coupling_timing.rst"

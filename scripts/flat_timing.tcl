@@ -42,8 +42,10 @@ proc input {path {section ""}} {
 
 set top_netlist [input $top_out/layout/final.v "module kwle_top"]
 set engine_netlist [input $engine_out/layout/final.v "module kwle_engine"]
-set top_spef [input $top_out/parasitics/$corner.spef "*D_NET"]
-set engine_spef [input $engine_out/parasitics/$corner.spef "*D_NET"]
+# Sign-off's parasitics of the corner, or other files of the same nets (TOP_SPEF, ENGINE_SPEF)
+set top_spef [input [expr {[info exists ::env(TOP_SPEF)] ? $::env(TOP_SPEF) : "$top_out/parasitics/$corner.spef"}] "*D_NET"]
+set engine_spef [input [expr {[info exists ::env(ENGINE_SPEF)] ? $::env(ENGINE_SPEF) : "$engine_out/parasitics/$corner.spef"}] "*D_NET"]
+set label [expr {[info exists ::env(TIMING_LABEL)] ? " $::env(TIMING_LABEL)" : ""}]
 
 # Liberty of the corner: cells of the three flavours and the typical-only macros
 set lib_dir $platform/lib/NLDM
@@ -133,6 +135,8 @@ set handle [open $report w]
 puts $handle "mode $mode"
 puts $handle "corner $corner"
 puts $handle "coupling_factor $coupling"
+puts $handle "top_spef [file normalize $top_spef]"
+puts $handle "engine_spef [file normalize $engine_spef]"
 puts $handle "top [file normalize $top_out]"
 puts $handle "engine [file normalize $engine_out]"
 puts $handle "unannotated_drivers $drivers"
@@ -143,7 +147,7 @@ foreach {name worst total} $figures {
   puts $handle "${name}_tns_ps [format %.1f $total]"
   set verdict [expr {$worst < 0 || $total < 0 ? "FAIL" : "pass"}]
   if {$verdict eq "FAIL"} { incr failed }
-  puts "$verdict  $mode $corner[expr {$coupling == 1 ? "" : " coupling x$coupling"}] $name: worst [format %.1f $worst] ps, TNS [format %.1f $total] ps"
+  puts "$verdict  $mode $corner[expr {$coupling == 1 ? "" : " coupling x$coupling"}]$label $name: worst [format %.1f $worst] ps, TNS [format %.1f $total] ps"
 }
 if {[llength $unannotated]} {
   incr failed

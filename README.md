@@ -183,10 +183,11 @@ Every open item stands in signoff/pending with its figure and cause:
   against 4.0).
 
 Known weaknesses, not pending rows: crosstalk is not analysed by sign-off,
-and the project only bounds it (`make coupling-timing`, runs xc1 and xc2:
-with every coupling capacitance doubled at SS the flat worst setup reads
--83.4 ps, -146.6 after the ECO, and with them left out at FF the worst hold
-reads -14.5 ps, on the stream's inputs; a bound with no timing windows,
+and the project only bounds it (`make coupling-timing` and
+`coupling-timing-data`, runs xc1 to xc4: with the coupling capacitances
+doubled at SS the flat worst setup reads -83.4 ps, -79.5 on data nets
+alone, and -146.6 after the ECO; with them left out at FF the worst hold
+reads -16.4 ps, on the stream's inputs; a bound with no timing windows,
 runs/coupling_timing.rst); the top's 1,511 hold buffers, 1,119 of them in the
 writer (`make cell-breakdown` on st10's layout), sit mostly on the engines'
 words into the writer's queues and come from timing the engines' port

@@ -175,7 +175,9 @@ Every open item stands in signoff/pending with its figure and cause:
   the centre of each of its M6 pins (engines' points 2.25%; the top's own
   cells 1.29%); `make ir-top-bumps` and `make ir-top-eco`, fed at the same
   bump array with each engine's current spread along its pins, stand in and
-  pass (1.03% VDD, 1.06% VSS; runs/top_ir_spine_grid.rst).
+  pass (1.03% VDD, 1.06% VSS; runs/top_ir_spine_grid.rst). Fed the
+  command's way, at the pins' centres, the same own check reads 2.10% and
+  2.09% (run ip1).
 * The top's ECO changed nothing, so sign-off's frozen check and the change
   goal cannot compare it with itself; `make check-eco` stands in (0 changes).
 * An engine's worst band: periodic content loses 0.42 and six-colour noise

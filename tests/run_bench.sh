@@ -4,6 +4,8 @@
 #   tests/run_bench.sh top                 every run of the top bench
 #   tests/run_bench.sh engine tables       the engine bench runs whose arguments contain "tables"
 #
+# The runs and bench files are the "bench" entry of design.json (top) or
+# designs/kwle_engine.json (engine).
 # BUILD_DIR (default build/bench) holds the builds, JOBS (default 4) the build threads,
 # PERIOD_NS (default 0.943) the core clock period passed last to every run.
 set -u
@@ -17,55 +19,39 @@ BUILD_DIR=${BUILD_DIR:-build/bench}
 JOBS=${JOBS:-4}
 PERIOD_NS=${PERIOD_NS:-0.943}
 
-# Runs, one set of plusargs a line
-TOP_RUNS=(
-  "+test=workload"
-  "+test=dr1 +seed=11"
-  "+test=dr3 +seed=12"
-  "+test=dr4 +seed=13"
-  "+test=dr5 +seed=14"
-  "+test=regs +seed=15"
-  "+test=reset_core +seed=16"
-  "+test=reset_apb +seed=17"
-  "+test=reset_both +seed=18 +verilator+rand+reset+2 +verilator+seed+18"
-  "+test=reset_cdc +seed=19"
-  "+test=abort +seed=20"
-  "+test=stream_errors +seed=21"
-)
-
-ENGINE_RUNS=(
-  "+test=bands +case=workload_1440x24"
-  "+test=wide +seed=2"
-  "+test=bands +case=dr3_long_copies +seed=3"
-  "+test=screens +seed=4"
-  "+test=dr1 +seed=5"
-  "+test=dr5 +seed=6"
-  "+test=small +seed=7"
-  "+test=stalls +seed=8"
-  "+test=tables +seed=9"
-  "+test=reset +seed=10"
-)
-
-RTL_PACKAGES=$(ls rtl/*_pkg.sv 2>/dev/null)
-RTL_MODULES=$(ls rtl/*.sv | grep -v '_pkg\.sv$')
-MACROS=$(ls tb/macros/*.v)
-
+# The bench's top, its files and its runs are those of the design file that
+# sign-off reads, so that the two never differ.
 case "$BENCH" in
-  top)
-    TOP=kwle_top_tb
-    BENCH_FILES="tb/kwle_apb_requester.sv tb/kwle_stream_source.sv tb/kwle_noc_memory.sv tb/kwle_top_tb.sv"
-    RUNS=("${TOP_RUNS[@]}")
-    ;;
-  engine)
-    TOP=kwle_engine_tb
-    BENCH_FILES="tb/kwle_engine_tb.sv"
-    RUNS=("${ENGINE_RUNS[@]}")
-    ;;
+  top)    DESIGN=design.json ;;
+  engine) DESIGN=designs/kwle_engine.json ;;
   *)
     echo "usage: $0 top|engine [filter]" >&2
     exit 2
     ;;
 esac
+
+read_design() {
+  python3 - "$DESIGN" "$1" <<'PY' || { echo "cannot read $1 from $DESIGN" >&2; exit 2; }
+import json, sys
+bench = json.load(open(sys.argv[1]))["bench"]
+value = bench[sys.argv[2]]
+if isinstance(value, list):
+    if not value:
+        sys.exit("empty list")
+    print("\n".join(value))
+else:
+    print(value)
+PY
+}
+
+TOP=$(read_design top) || exit 2
+BENCH_FILES=$(read_design files | tr '\n' ' ') || exit 2
+mapfile -t RUNS < <(read_design plusargs)
+[ ${#RUNS[@]} -gt 0 ] || { echo "no runs in $DESIGN" >&2; exit 2; }
+
+RTL_PACKAGES=$(ls rtl/*_pkg.sv 2>/dev/null)
+RTL_MODULES=$(ls rtl/*.sv | grep -v '_pkg\.sv$')
+MACROS=$(ls tb/macros/*.v)
 
 OUT="$BUILD_DIR/$TOP"
 mkdir -p "$OUT"

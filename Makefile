@@ -398,17 +398,30 @@ picture-drop-top:
 	$(PYTHON) scripts/drop_picture.py $(TOP_PICTURE_INPUTS) --voltages $(DROP_DIR)/VSS.voltage.csv --rail ground \
 		--supply $(DROP_SUPPLY) -o $(T)/final/kwle_top_drop_VSS.svg
 
-# Static drop of the top on each rail against its share of the budget, the engines at their sign-off power
-# (IR_ENGINE_MW, IR_SRAM_MW, IR_LIMIT_PCT, IR_TAP_PITCH, IR_BUMP_PITCH and IR_BUMP_SIZE set other figures for
-# the script)
+# Power-free views of the kit's macros for sign-off's power and drop, whose [[macro]] tables name them: the
+# specification gives each macro's power, which sign-off adds to whatever the view states
+MACRO_POWER_VIEWS := $(BUILD)/macro_power
+MACRO_POWER_MACROS := fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+.PHONY: macro-power-views
+macro-power-views:
+	$(PYTHON) scripts/macro_power_views.py --lib-dir $(PLATFORM)/lib/NLDM --out $(MACRO_POWER_VIEWS) $(MACRO_POWER_MACROS)
+
+# Static drop of the top on each rail against its share of the budget. Each engine draws the power of its own
+# sign-off run (IR_ENGINE_SIGNOFF), read from that run's report; IR_ENGINE_MW, IR_SRAM_MW, IR_LIMIT_PCT,
+# IR_TAP_PITCH, IR_BUMP_PITCH and IR_BUMP_SIZE set other figures for the script.
 OPENROAD ?= openroad
 IR_OUT ?= $(T)/ir
 IR_ENGINE_LEF ?= $(E)/views/kwle_engine.lef
+IR_ENGINE_SIGNOFF ?= $(BUILD)/signoff/kwle_engine
+IR_ENGINE_MW ?=
 .PHONY: ir-top
 ir-top:
 	@mkdir -p $(IR_OUT)
 	@status=0; \
-	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) ENGINE_LEF=$(abspath $(IR_ENGINE_LEF)) \
+	engine_mw="$(IR_ENGINE_MW)"; \
+	if [ -z "$$engine_mw" ]; then engine_mw=$$($(PYTHON) scripts/report_figure.py $(IR_ENGINE_SIGNOFF)/report.json power_mw) || exit 1; fi; \
+	echo "engine power $$engine_mw mW"; \
+	FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) ENGINE_LEF=$(abspath $(IR_ENGINE_LEF)) IR_ENGINE_MW=$$engine_mw \
 		IR_LAYOUT=$(abspath $(TOP_LAYOUT)) IR_OUT=$(abspath $(IR_OUT)) \
 		$(OPENROAD) -no_init -threads $(THREADS) -exit scripts/ir_top.tcl > $(IR_OUT)/ir_top.log 2>&1 || status=1; \
 	grep -E '^(pass|FAIL) drop/' $(IR_OUT)/ir_top.log || { tail -5 $(IR_OUT)/ir_top.log; status=1; }; \
@@ -434,13 +447,13 @@ check-sources:
 	$(PYTHON) scripts/bump_sources.py $(T)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
 	$(PYTHON) scripts/bump_sources.py $(ET)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
 
-# The same drop check on the ECO's top, fed from the same bump array, with each engine at no less than the ECO
-# engine's sign-off power (96.60 mW against the frozen engine's 96.44)
-IR_ENGINE_MW_ECO ?= 96.6
+# The same drop check on the ECO's top, fed from the same bump array, with each engine at the ECO engine's
+# sign-off power
 .PHONY: ir-top-eco
 ir-top-eco:
 	$(MAKE) ir-top TOP_LAYOUT=$(ET)/final/kwle_top.def IR_ENGINE_LEF=$(EE)/views/kwle_engine.lef IR_OUT=$(ET)/ir \
-		IR_ENGINE_MW=$(IR_ENGINE_MW_ECO) IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
+		IR_ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) \
+		IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
 
 # Hand-off of both levels: in HANDOFF_OUT/LEVEL the GDS, abstract, timing model and parasitics of each
 # corner and netlist, in HANDOFF_OUT/constraints the SDC of each mode, and MANIFEST.txt. The layouts are
@@ -695,7 +708,8 @@ VENV := $(BUILD)/venv
 ci: ci-signoff ci-model ci-flow ci-early ci-scripts
 
 # The views check on written cases: one set in order, and one whose fast view has the slow delays; the feed
-# points on a written grid, and on one with a gap under a bump
+# points on a written grid, and on one with a gap under a bump; the macros' power-free views, and the same
+# script on a view that has no power group left
 .PHONY: ci-scripts check-views
 ci-scripts:
 	$(call check_views,tests/cases/views_good,tiny)
@@ -708,13 +722,18 @@ ci-scripts:
 	$(PYTHON) scripts/bump_sources.py tests/cases/bumps_gap.def --pitch 20 --size 8 > $(CI_OUT)/bumps_gap.txt; status=$$?; \
 		cat $(CI_OUT)/bumps_gap.txt; test $$status = 1 \
 		&& grep -q '^FAIL bump_sources: the VDD bump at (30.000, 30.000) lies over none' $(CI_OUT)/bumps_gap.txt
+	$(MAKE) macro-power-views
+	$(PYTHON) scripts/macro_power_views.py --lib-dir $(MACRO_POWER_VIEWS) --out $(CI_OUT)/macro_power_again \
+		fakeram_256x64 > $(CI_OUT)/macro_power_again.txt 2>&1; status=$$?; \
+		cat $(CI_OUT)/macro_power_again.txt; test $$status = 1 \
+		&& grep -q '^ERROR fakeram_256x64: .* has no internal_power group to remove' $(CI_OUT)/macro_power_again.txt
 
 # The engine's views as the top read them, frozen and after the ECO
 check-views:
 	$(call check_views,$(E)/views,kwle_engine)
 	$(call check_views,$(EE)/views,kwle_engine)
 
-ci-signoff:
+ci-signoff: macro-power-views
 	signoff run signoff/kwle_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine
 	signoff run signoff/kwle_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
 
@@ -733,7 +752,7 @@ cases: model
 ci-model: cases $(VENV)/bin/python
 	$(VENV)/bin/python tests/decode_test.py
 
-ci-early: $(E)/4_place.odb $(T)/synth.v
+ci-early: $(E)/4_place.odb $(T)/synth.v macro-power-views
 	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def
 	signoff run signoff/kwle_top.toml --early $(T)/synth.v
 
@@ -753,6 +772,7 @@ signoff:
 	$(MAKE) THREADS=4 engine
 	$(MAKE) THREADS=4 top
 	$(MAKE) THREADS=4 kit-update eco
+	$(MAKE) macro-power-views
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_LOG)
 	@for level in $(SIGNOFF_LEVELS); do \

@@ -13,7 +13,7 @@ proc setting {name default} {
 set layout [setting IR_LAYOUT $repository/build/kwle_top/final/kwle_top.def]
 set out [setting IR_OUT $repository/build/kwle_top/ir]
 set supply [setting IR_SUPPLY_V 0.7]
-set engine_mw [setting IR_ENGINE_MW 96.5]
+set engine_mw [setting IR_ENGINE_MW ""]
 set sram_mw [setting IR_SRAM_MW 1.6]
 set limit_pct [setting IR_LIMIT_PCT 1.5]
 set tap_pitch [setting IR_TAP_PITCH 5.4]

@@ -41,15 +41,20 @@ figure = "eco_changes"
 value = "cells_added + cells_removed + cells_resized + cells_moved"
 max = 1126
 
+# Power and drop read the kit's macro views without their power groups (make macro-power-views), so
+# that each macro counts only the specification's figure; timing at SS and FF reads the kit's views.
 [[macro]]
 name = "fakeram_256x64"
+lib = { typical = "$build/macro_power/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
+lib = { typical = "$build/macro_power/fakeregfile_128x64.lib" }
 model = ["tb/macros/fakeregfile_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { typical = "$build/macro_power/fakeregfile_64x64.lib" }
 model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[mode]]

@@ -51,7 +51,9 @@
    "+test=small +seed=7",
    "+test=stalls +seed=8",
    "+test=tables +seed=9",
-   "+test=reset +seed=10"
+   "+test=reset +seed=10",
+   "+test=conflicts +seed=11",
+   "+test=count +seed=12"
   ]
  },
  "spec": "doc/specification.rst",

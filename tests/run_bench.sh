@@ -5,7 +5,7 @@
 #   tests/run_bench.sh engine tables       the engine bench runs whose arguments contain "tables"
 #
 # The runs and bench files are the "bench" entry of design.json (top) or
-# designs/kwle_engine.json (engine).
+# designs/kwle_engine.json (engine), with the checkers below added.
 # BUILD_DIR (default build/bench) holds the builds, JOBS (default 4) the build threads,
 # PERIOD_NS (default 0.943) the core clock period passed last to every run.
 set -u
@@ -48,6 +48,14 @@ TOP=$(read_design top) || exit 2
 BENCH_FILES=$(read_design files | tr '\n' ' ') || exit 2
 mapfile -t RUNS < <(read_design plusargs)
 [ ${#RUNS[@]} -gt 0 ] || { echo "no runs in $DESIGN" >&2; exit 2; }
+
+# Checkers bound into the design's units. Sign-off's design check refuses a bench that reaches
+# inside the design, so they are added here and not in the design files; CHECKERS= leaves them out.
+CHECKERS=${CHECKERS-tb/kwle_engine_stall_checks.sv tb/kwle_claims.sv}
+for file in $CHECKERS; do
+  [ -f "$file" ] || { echo "missing checker $file" >&2; exit 2; }
+done
+BENCH_FILES="$BENCH_FILES $CHECKERS"
 
 RTL_PACKAGES=$(ls rtl/*_pkg.sv 2>/dev/null)
 RTL_MODULES=$(ls rtl/*.sv | grep -v '_pkg\.sv$')

@@ -705,7 +705,14 @@ CI_OUT := $(BUILD)/ci
 VENV := $(BUILD)/venv
 
 .PHONY: ci ci-signoff ci-model ci-early model cases
-ci: ci-signoff ci-model ci-flow ci-early ci-scripts
+ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks
+
+# Every run of both benches with the checkers bound into the design's units, which sign-off's own bench
+# runs leave out (tb/README.rst)
+.PHONY: bench-checks
+bench-checks:
+	BUILD_DIR=$(BUILD)/bench_checks JOBS=$(THREADS) tests/run_bench.sh engine
+	BUILD_DIR=$(BUILD)/bench_checks JOBS=$(THREADS) tests/run_bench.sh top
 
 # The views check on written cases: one set in order, and one whose fast view has the slow delays; the feed
 # points on a written grid, and on one with a gap under a bump; the macros' power-free views, and the same
@@ -766,7 +773,7 @@ SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
 SIGNOFF_LEVELS ?= kwle_engine kwle_top kwle_engine_eco kwle_top_eco
 SIGNOFF_STEPS ?= check-engine check-top check-views check-targets check-sources scan-sim xcheck xcheck-netlist flat-timing \
-	ir-top-bumps check-eco flat-timing-eco ir-top-eco
+	ir-top-bumps check-eco flat-timing-eco ir-top-eco bench-checks layout-digest
 .PHONY: signoff flat-timing-eco
 signoff:
 	$(MAKE) THREADS=4 engine
@@ -786,6 +793,14 @@ signoff:
 		if $(MAKE) THREADS=4 $$step; then echo "pass  $$step" >> $(SIGNOFF_LOG); else echo "FAIL  $$step" >> $(SIGNOFF_LOG); fi; \
 	done
 	@echo "== steps"; cat $(SIGNOFF_LOG); ! grep -qv '^pass ' $(SIGNOFF_LOG)
+
+# Digests of the final DEFs and GDS files of both levels, frozen and after the ECO, for comparing a rebuild with
+# the recorded one (the GDS without the writer's time stamps)
+.PHONY: layout-digest
+layout-digest:
+	$(PYTHON) scripts/layout_digest.py $(E)/final/kwle_engine.def $(E)/final/kwle_engine.gds \
+		$(T)/final/kwle_top.def $(T)/final/kwle_top.gds $(EE)/final/kwle_engine.def $(EE)/final/kwle_engine.gds \
+		$(ET)/final/kwle_top.def $(ET)/final/kwle_top.gds | tee $(BUILD)/layout_digest.txt
 
 # Flat timing of the ECO's layouts, on the parasitics that their sign-off extracted with the updated rules
 flat-timing-eco:

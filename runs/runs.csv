@@ -100,3 +100,7 @@ xc1,kwle_top,flat timing probe,-83.4 (SS coupling x2),-2803.3,-14.5 (FF coupling
 xc2,kwle_top_eco,flat timing probe,-146.6 (SS coupling x2),-27629.1,-14.1 (FF coupling x0),,,,,"ste5's parasitics (update's rules), same factors; coupling_timing.rst"
 xc3,kwle_top,flat timing probe,-79.5 (SS data coupling x2),-2581.0,-16.4 (FF data coupling x0),,,,,"as xc1 with the clock nets' coupling as extracted (make coupling-timing-data); coupling_timing.rst"
 xc4,kwle_top_eco,flat timing probe,-142.1 (SS data coupling x2),-24583.8,-16.3 (FF data coupling x0),,,,,"as xc2 with the clock nets' coupling as extracted; coupling_timing.rst"
+s10,kwle_engine,signoff,29.4,0.0,8.6,0,0,4367.2,28159,"make signoff (--record) from a clean checkout of 779dc3d: macros' power as specified, 31.76 mW (was 96.44); SIGNOFF PASS (28 passed); drop 0.651% / 0.652% unchanged; macro_power.rst"
+st12,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"same run: 218.98 mW (was 619.00); SIGNOFF PASS (29 passed), first time; drop engines' points 0.741% / 0.684%, own cells 0.425% / 0.385%; ir-top-bumps 0.987% / 1.014%; macro_power.rst"
+se6,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,"same run: 31.91 mW (was 96.60); SIGNOFF PASS (29 passed); macro_power.rst"
+ste6,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"same run: 220.15 mW (was 620.17); SIGNOFF OPEN (28 passed; frozen, goals: tool); drop 0.745% / 0.687% passes; ir-top-eco 0.987% / 1.015%; macro_power.rst"

@@ -754,7 +754,9 @@ model:
 # The committed expected outputs must be what the model writes now.
 cases: model
 	$(PYTHON) tests/gen_cases.py --model $(abspath $(BUILD))/model/kwle_model
+	$(PYTHON) tests/gen_cycle_cases.py --model $(abspath $(BUILD))/model/kwle_model
 	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain -- tests/cases)"
 
 ci-model: cases $(VENV)/bin/python
 	$(VENV)/bin/python tests/decode_test.py

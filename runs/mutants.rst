@@ -31,3 +31,159 @@ Survivors that stay, and why:
   the bench allows;
 * ``d_valid`` in the hash unit: it differs only for a pixel that is not
   valid, which is masked downstream.
+
+Hash valid terms, reset and clear terms, and the top's stall and cache checks
+-----------------------------------------------------------------------------
+
+Seven survivors of earlier draws were read again. Two now fail a run at the
+top's ports, and for the other five we give the reason that no port output
+can change, together with the design property the reason rests on. Those
+properties are assertions in ``tb/kwle_claims.sv``, bound into ``kwle_hash``,
+``kwle_match``, ``kwle_pack`` and ``kwle_writer``. Sign-off's design check
+fails a bench that binds into the design, so the file is not among the bench
+files of the design file. ``tests/run_bench.sh`` adds it to both benches, and
+sign-off's own bench and mutant runs do not check these properties.
+
+``d_valid`` stuck at 1 in ``e_hashed``
+   The data stage's ``d_hashed`` is written from ``c_valid`` on every advance,
+   so it can differ from ``d_valid && d_hashed`` only between a reset or a
+   ``pass_start``, which clear ``d_valid``, and the next advance. That advance
+   also loads ``e_valid`` with 0, so the changed ``e_hashed`` belongs to an
+   empty candidate stage. In the hash unit ``e_hashed`` is used only with
+   ``e_valid``. In the match unit it sets the candidate flags, which travel
+   with the pixel, and every use of them is gated by the stage's valid flag:
+   the history's candidate reads and way streams by ``l_valid``, the runs by
+   ``g_valid`` and the chooser and tokens by ``k_valid``. The design already
+   leaves stale flags in empty stages after each ``pass_start``, and the
+   mutant only adds more of them. ``candidate_flags_l`` and
+   ``candidate_flags_g`` check that a stage holding a valid pixel holds the
+   flags computed for a valid pixel.
+
+``advance`` stuck at 0 as the condition of ``l_hashed``
+   ``l_hashed`` stays 0, so a pixel whose bucket matches the write-back four
+   stages ahead no longer takes it from the bypass. It reads the bank instead,
+   the pending write-back then meets reads in its bank, and the engine stalls
+   one cycle for each such write-back. The data stays right, but cycles are
+   lost. ``cycle_bypass_w16_h96`` in ``dr4`` repeats four pixels whose pairs
+   lie in four buckets of one bank, so from pixel 4 on every pixel takes the
+   bypass of this stage and the banks are not read. Without the mutant no
+   cycle is lost, and the beat-time check of ``dr4`` fails when one is.
+
+Bucket-index fold bit inverted (``mixed[18]``)
+   The bit is bit 7 of the bucket index, that is bit 5 of the bank row. Bank
+   bits 1:0 and the tag do not change. The index is used only as a bank
+   address, for the reads and write-backs of the same pixel, and in equality
+   compares for the bypass. Inverting one of its bits therefore renames the
+   rows, the same way at every access. At each ``pass_start`` all 256 rows of
+   the four banks are written with zeros before any read or write-back, and an
+   all-zero bank is the same under any renaming. ``bank_access_after_clear``
+   checks that every bank access other than the clear comes after a clear of
+   all 256 rows since the last reset or start.
+
+Pack reset term stuck at 0 for ``place_valid``
+   ``place_valid`` then takes ``take`` even in a reset or start cycle. Every
+   register that it feeds (the ring, ``filled``, ``ended``, ``has_bits`` and
+   ``pack_end``) has the reset or start term with priority, so a 1 does
+   nothing in that cycle. It can outlive the reset only if the next cycle is
+   out of reset, and then ``take`` would have had to be 1 in the last reset
+   cycle. ``empty_at_start`` checks that the join stage is empty at every
+   ``pass_start``, and ``reset_outlasts_take`` that a reset which finds a
+   symbol in the join stage lasts another cycle. The engine's reset comes from
+   a register of the top and one of the engine, and lasts at least 9 cycles
+   (an abort's clear) or 16 (``rst_n``). ``reset_core`` now adds a core reset
+   in the middle of pass two of ``photo_96x24`` with the write port open, and
+   in that run engine 1 has a symbol in its join stage when the reset
+   arrives, so the second check is not vacuous.
+
+Writer clear term stuck at 0 for ``queue_count``
+   ``clear`` is the one-cycle pulse of ``START1``. A queue's count then keeps
+   ``queue_count + push - take``. Every queue is already empty and idle at
+   that point: pass two ends only when the writer is idle, an abort flushes
+   the queues, and a reset clears them. ``queue_empty_at_clear`` checks that
+   at each ``clear`` every ``queue_count`` is 0 and nothing is pushed or taken.
+
+``!hold`` stuck at 1 in the colour cache's ``advance`` (engine 3)
+   The symbol queue raises ``hold`` when it holds more than four entries,
+   which happens in pass two when the packer stalls because the write port is
+   held. While the front holds with pixels in the input buffer, the cache
+   under the mutant keeps advancing: its key stages fill with the key of the
+   pixel in the hash unit's data stage, and it writes the pixel of the compare
+   stage under those keys. ``cache_hits_w64_h48`` in ``dr3`` has sixty colours
+   of distinct cache keys in random order, so most pixels are singles and most
+   singles are cache hits, and ``dr3`` holds the write port for 300 to 1,500
+   cycles at a time. The front of every engine holds with pixels waiting in
+   pass two of this case.
+
+``granted[7]`` stuck at 0 in ``stream_grant`` (engine 1)
+   Request 7 is way 1's request for its next word. Without its grant, way 1's
+   stream lacks the word and the engine stalls. ``cycle_ways_w56_h48`` in
+   ``dr4`` repeats fourteen pixels with W = 56, so that all four ways run at
+   distances 14 to 56 and the row above at 56, and their words lie in four
+   different history banks. Every pair and the two after it use different
+   bucket banks. No cycle is lost without the mutant, and ``dr4`` checks the
+   beat times of pass one at the ports.
+
+Beat times
+~~~~~~~~~~
+
+An engine that loses no cycle frees one input beat every 8 cycles. In pass
+one of both cycle cases, ``dr4`` requires band 0's beats, from its seventh
+on, to come exactly 8 cycles apart, since band 0 is first in the DMA's
+rotation and waits for each credit. The other bands' beats must come at most
+8 cycles apart. The last beat of the longest band must come
+``8 * (beats - 6) - 12`` cycles after band 0's sixth. The offset of 12 cycles
+was read from the stall-free runs of both cases and is not derived from the
+ingress cycle by cycle. Another band's beats can wait behind band 0 in the
+rotation for up to five cycles, so a few stalls in engines 1 to 5 early in a
+band can pass unseen. A mutant that stalls repeatedly does not.
+
+Scratch runs
+~~~~~~~~~~~~
+
+Each change was made by hand in a scratch copy of the RTL, only in the engine
+that the draw names where it names one, and the top bench was run there with
+``tests/run_bench.sh`` (12 runs).
+
+==================================  ====================================================
+change                              result
+==================================  ====================================================
+``granted[7]`` stuck, engine 1      ``dr4`` fails: a beat of band 3 comes 10 cycles after
+                                    the one before
+``!hold`` stuck, engine 3           with the ports alone, ``dr3`` ends on its watchdog
+                                    in pass two of ``cache_hits_w64_h48``; with the
+                                    engine's stall checkers bound, ``dr3`` and ``dr4``
+                                    fail on the cache's check
+``advance`` stuck for ``l_hashed``,  ``dr4`` fails: band 0's seventh beat comes 12 cycles
+engine 4                            after its sixth, in ``cycle_bypass_w16_h96``
+``d_valid`` stuck in ``e_hashed``    all runs pass, no claim fails
+fold bit inverted, engine 5         all runs pass, no claim fails
+pack reset term stuck, engine 4     all runs pass, no claim fails
+writer clear term stuck             all runs pass, no claim fails
+==================================  ====================================================
+
+Each claim was also seen to fail on a bad input:
+
+=========================  ================================================  =====================
+assertion                  bad input                                         runs that fail
+=========================  ================================================  =====================
+bank_access_after_clear    bucket clear ends at row 254                      11 of 12
+candidate_flags_l          match's ``l_cand_valid`` loaded on every clock    11 of 12
+candidate_flags_g          match's ``g_cand_valid`` loaded on every clock    ``dr4`` (only run made)
+empty_at_start             packer's ``take`` also set by ``pass_start``      12 of 12
+reset_outlasts_take        packer's ``take`` also set by the reset           12 of 12
+queue_empty_at_clear       writer cleared again when pass two's bands end    ``dr3`` (only run made)
+=========================  ================================================  =====================
+
+A writer whose flush leaves the queue counts alone passed all 12 runs, so in
+these runs no queue holds a word when an abort flushes it, and the writer's
+clear term is redundant there for that reason as much as for the flush.
+
+Sign-off's mutant check
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/kwle_top.toml --only lock,design,bench,mutants`` passed
+all four steps: 28 of 30 caught in the draw over all modules and 19 of 20 in
+control logic. ``granted[7]`` of engine 1 was caught by ``dr4`` and ``!hold``
+of engine 3's cache by ``dr3`` (hung). The survivors are the fold bit of
+engine 5, the pack reset term of engine 4 and the writer's clear term, the
+three readings above.

@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed by reviewers who had only the requirements and the
 plan, and who worked concrete cases through it. A second review of the plan
-added the cases R2-1 to R2-4. Each row gives the failing case, its severity,
+added the cases R2-1 to R2-4, and a reading of release 1.0's sign-off
+reports against the specification added M-1. Each row gives the failing case, its severity,
 the fix (or the reason for none) and the test or run that covers it.
 
 .. list-table::
@@ -120,3 +121,19 @@ the fix (or the reason for none) and the test or run that covers it.
        first synthesis.
      - synthesis banned-cell report; timing with the raised capacitance
        (not run yet)
+   * - M-1
+     - Macro power counted twice: sign-off adds the specified macro power to
+       the power of the kit's macro views, whose clock pins carry a fixed
+       energy (2.85 mW a 256x64, about 5.7 mW a register file, 0.13 mW
+       leakage each). The engine counted its macros at 84.7 mW of 96.4 mW,
+       and each engine entered the top's drop at three times its specified
+       current.
+     - high
+     - Power and drop read build-time copies of the three macros' views
+       with timing kept and power removed, so each macro counts exactly its
+       specified figure; the own drop checks read each engine's power from
+       its sign-off report.
+     - ``make signoff`` runs s10, st12, se6 and ste6: macro power 20.06 mW
+       an engine (19.70 specified and 0.36 of output switching) and 6.45 mW
+       for the top's four SRAMs; engine 31.76 mW, top 218.98 mW, top drop
+       0.74% (runs/macro_power.rst)

@@ -76,16 +76,20 @@ Not checked
   paths through them at SS and FF are estimates, as sign-off's notes in the
   tables say. The update leaves their own views unchanged.
 - The engines' points in the top's static drop. Sign-off feeds the top's mesh
-  at the modelled bump array and judges the top's own cells, but puts each
-  engine's current at the centre of each of its supply pins, so its figure at
-  the engines' points is not the engines' drop. The project's own drop check
+  at the modelled bump array, and puts each engine's current at the centre of
+  each of its supply pins, so its figure at the engines' points is not the
+  engines' own drop. Since release 1.0.1 each engine enters at its specified
+  macro power (31.9 mW after the ECO, where the kit's placeholder memory
+  views gave 96.6 mW), and that figure passes: 0.75% on ``VDD`` and 0.69% on
+  ``VSS`` after the ECO, against the top's 1.5%. The project's own drop check
   of the top, with the same bump feed and each engine's current spread along
-  its pins, stands in: on the frozen top with each engine at 96.5 mW, and on
-  the ECO's top with each engine at 96.6 mW, no less than the ECO engine's
-  sign-off power. It solves with the kit's resistances and a default activity
-  for the top's own cells, not sign-off's workload. The pending list gives the
-  entries for the frozen top and for the top after the ECO. The figures are in
-  the README, section Targets and measured results.
+  its pins at the engine's sign-off power, reads 0.99% and 1.02%. It solves
+  with the kit's resistances and a default activity for the top's own cells,
+  not sign-off's workload.
+- Macro power. The SRAMs and register files count the specification's
+  assumed power, 1.6, 1.1 and 0.7 mW each, and no power of their own views;
+  no memory compiler's figure stands behind it, so power and drop are
+  estimates.
 - The engines inside the top. The top's ECO and its sign-off time and trace
   each engine through its abstract and timing models, so their figures for
   paths into and out of an engine are estimates. The flat timing checks

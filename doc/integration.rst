@@ -88,19 +88,43 @@ No bump map is given, so the SoC's bump array is modelled as 10 um bumps on a
 at the die's centre, and sign-off's drop check is fed at those bumps alone
 (67 ``VDD`` and 68 ``VSS`` bumps; the feed points stand in the top's sign-off
 configuration, written from its final DEF by ``make bump-sources``). With
-that feed, at the workload's power, the top's own cells read at most 1.29% on
-``VDD`` and 1.17% on ``VSS``. Sign-off reads the engines' points at up to
-2.25%: it puts each engine's current into the top's grid at the centre of each
-of the engine's M6 pins, an artefact of its model of a hardened block's
-current, listed in the pending list. The project's own drop check with the
-same feed and each engine's current spread along its pins (``make
-ir-top-bumps``, the top's cells at default activity, about 2.4 times their
-workload power) reads 1.03% on ``VDD`` and 1.06% on ``VSS``, the engines' pins
-0.81% (runs, "Top static drop: the spine's grid and the bump feed"). With the
-M9 straps held at the supply along their whole length the same check reads
-0.71% and 0.67%. A sparser bump array than the model's raises these figures
+that feed, at the workload's power, the top's own cells read at most 0.43% on
+``VDD`` and 0.39% on ``VSS``, and the engines' points 0.74% and 0.68% (run
+st12). Sign-off puts each engine's current into the top's grid at the centre
+of each of the engine's M6 pins. The project's own drop check with the same
+feed and each engine's current spread along its pins (``make
+ir-top-bumps``, each engine at its sign-off power, the top's cells at default
+activity, about 2.4 times their workload power) reads 0.99% on ``VDD`` and
+1.01% on ``VSS``. A sparser bump array than the model's raises these figures
 and is not analysed; the SoC's grid and package above the bumps, bump
 resistance and dynamic drop are not analysed either.
+
+Power
+~~~~~
+
+Sign-off's power in mW at TT on the workload run, at 943 ps (runs s10 and
+st12):
+
+======  =====  ==========  =============  ======  =======  ======
+level   clock  sequential  combinational  macros  leakage  total
+======  =====  ==========  =============  ======  =======  ======
+engine  3.23   6.29        2.17           20.06   0.03     31.76
+top     6.48   13.85       1.65           197.00  0.09     218.98
+======  =====  ==========  =============  ======  =======  ======
+
+The standard cells count at sign-off's workload activity (the top bench's
+1440 x 24 screenshot job, the engine bench's workload band). The macros
+count the specification's assumed power and nothing else: 1.6 mW for each
+256x64 SRAM, 1.1 mW for each 128x64 and 0.7 mW for each 64x64 register file,
+19.70 mW in an engine, and 0.36 mW of switching on their output nets. The
+kit's views of these macros are placeholders whose clock pins carry a fixed
+energy, so sign-off reads copies without their power groups
+(``make macro-power-views``); timing reads the kit's views. At the top each
+engine counts with its own sign-off power, so the top's macro figure is six
+engines (190.55 mW), the top's four SRAMs (6.40 mW) and their outputs'
+switching. After the ECO the engine reads 31.91 mW and the top 220.15 mW
+(runs se6 and ste6). No memory compiler's figures stand behind the macro
+power, so these totals and the drop are estimates.
 
 Hand-off views
 --------------

@@ -2,6 +2,7 @@
 """Write the test images under tests/cases/ and, given the model, their expected outputs."""
 
 import argparse
+import os
 import pathlib
 import random
 import subprocess
@@ -465,6 +466,7 @@ def write_count_case(model, scratch):
         for index in range(COUNT_WIDTH * height):
             out.write(f"{count_pixel(index):08x}\n")
     _, report = run_model(model, image, 0, 0, 0, scratch / "expected")
+    report = report.replace(str(image), os.path.relpath(image, ROOT))
     (folder / "report.txt").write_text(MARKER.replace("//", "#") + "\n" + report)
     for suffix in ("regs", "hist"):
         lines = (scratch / f"expected.{suffix}.hex").read_text().splitlines()

@@ -11,7 +11,74 @@ engine     27 of 30         16 of 20         first draw, bench as first written
 top        24 of 30 (FAIL)  17 of 20         first draw, after the header fix
 engine     27 of 30         18 of 20         with the extended benches
 top        27 of 30         19 of 20         with the extended benches
+engine     27 of 30         18 of 20         release 1.0, clean build of 5336ffb (run s9)
+top        26 of 30         19 of 20         release 1.0, the same run (st11)
+engine     28 of 30         19 of 20         release 1.0.1: lost-cycle, count and stall runs
+top        28 of 30         19 of 20         release 1.0.1: beat times, cache holds
 =========  ===============  ===============  ====================================
+
+The draws come from the RTL, which did not change, so each survivor of
+release 1.0 was drawn again in 1.0.1 and each verdict below compares the same
+mutant. Release 1.0.1's figures are those of CI on ``a235914`` and of the
+clean ``make signoff`` of the same commit (``--only lock,design,bench,mutants``
+in CI; the whole run recorded in runs/signoff_1_0_1.rst).
+
+=========================================  ======  =================================================
+release 1.0 survivor                       level   in release 1.0.1
+=========================================  ======  =================================================
+``take_high[4]`` bit 19 (stats, 283)       engine  caught by ``count`` (red entry 0x55 past 2^19)
+``request[0]`` stuck at 1 (history, 126)   engine  caught by ``conflicts`` (lost cycles)
+``asks[117]`` stuck at 1 (history, 198)    engine  survives: listed miss, below
+``d_valid`` in ``e_hashed`` (hash, 237)    engine  survives: argument and claims below
+``l_hashed`` advance (hash, 100)           engine  survives in the engine's draw; the top's ``dr4``
+                                                   catches it in a scratch copy (below)
+``granted[7]`` (history, 226), engine 1    top     caught by ``dr4`` (beat times)
+``!hold`` in the cache (36), engine 3      top     caught by ``dr3`` (cache case, hung)
+fold bit (hash, 128), engine 5             top     survives: argument and claim below
+pack reset term (pack, 88), engine 4       top     survives: argument and claims below
+writer clear term (writer, 423)            top     survives: argument and claim below
+=========================================  ======  =================================================
+
+Engine bench: stalls, lost cycles and a wide count
+--------------------------------------------------
+
+The engine bench's ``conflicts`` run counts the cycles of pass one at the
+ports, with beats at full rate and every word taken at once: one cycle a
+pixel, one for each bucket or history bank conflict, and 278 cycles from
+``cfg_start`` to ``done``. ``lost_none_w8`` must lose none in every band and
+``lost_known_w8`` exactly its planted 60 and 120 (tb/README.rst and
+tests/cases/README.rst give the rule and the cases). The 278 were measured on
+the conflict-free case and hold where a band's last pixel leaves one token;
+they are not derived stage by stage, and on a case whose last pixel closes a
+copy the count differs by a cycle, so the top's two cycle cases were not
+added to this run. In a scratch copy of the RTL, ``request[0]`` stuck at 1
+lost 67 cycles in band 0 of ``lost_none_w8`` and ``granted[7]`` stuck at 0
+lost 15.
+
+``asks[117]`` is bank request 29, way 3's speculative request for its second
+word. Stuck at 1, the request costs no cycle and changes no output in any
+run of either bench, and the cause was not traced further. It stays a
+listed miss.
+
+``count`` runs pass one of band 0 of ``count_w2048``, 1,249,280 pixels that
+the bench computes from the generator's rule, and compares all six tables
+with the model. The netlist's mutant named ``take_high[4]`` sits on the red
+table's AND (the flattened array numbers its elements from the other end),
+so the case holds red 0x55, an odd entry in a high half, in every filler
+(612,313 counts) and breaks its run of forwarded counts in the band's last
+32 rows so that the register file is read after the count passes 2^19.
+Lencache entry 55 also passes 2^19 (572,387). In a scratch copy with bit 19
+of the red table's high-half mask inverted, ``count`` fails on red word 42;
+the run takes about 5 s.
+
+``tb/kwle_engine_stall_checks.sv`` binds a checker into the input buffer,
+hash, history, match and colour cache: in a cycle where the unit holds or
+stalls, none of its stage registers may change. Each unit's checker was seen
+to fail with ``!stall_q`` taken out of that unit's ``advance``, and the
+cache's with ``!hold`` taken out of its own. Sign-off's design check fails a
+bench that binds into the design, so these checkers, like
+``tb/kwle_claims.sv``, run in ``make bench-checks`` (CI and ``make
+signoff``) and not in sign-off's own bench, coverage or mutant runs.
 
 The benches were extended for the survivors: a case whose repeats only
 bucket candidates can find, in every band, with one bucket overfilled; long

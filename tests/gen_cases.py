@@ -407,13 +407,39 @@ def lost_known_plan(rng):
     return plan, bucket_events, history_events
 
 
+def lost_second_plan(rng):
+    """Way 3 candidates whose second word is read while nothing else asks for its bank.
+
+    A copy from 62, 63, 70 or 71 back covers pixels p-3 and p-2 through bucket entry 3, and a
+    copy from 8k+3 back covers p and p+1, also through entry 3, with p = 8j+4. Way 3's run ends at
+    pixel p-1, so the candidate of p is read while way 3 still runs, and its second word is the
+    last request of bank 1, which the old run does not read in that cycle. That word is needed one
+    cycle later, when the pair write of pixels p-2 and p-1 takes bank 1, so a second word refused
+    in the first cycle stalls the engine once. The plan covers all six bands, since a decoy names
+    its original by index.
+    """
+    plan = [('free', None)] * (6 * 2048)
+    for band in range(6):
+        position = band * 2048 + 64
+        while position < (band + 1) * 2048 - 100:
+            start = position + 80
+            start += (4 - start) % 8
+            if not copy_events(plan, rng, start - 3, rng.choice([62, 63, 70, 71]), 2, 3):
+                raise RuntimeError("no room for the first copy")
+            if not copy_events(plan, rng, start, rng.choice([27, 35, 43]), 2, 3):
+                raise RuntimeError("no room for the second copy")
+            position = start + 8
+    return plan, 0, 0
+
+
 def lost_cycles_case(name):
     """W = 8, six bands of 256 rows; the expected lost cycles of each band's pass one."""
     plan, bucket_events, history_events = {"lost_none": lost_none_plan,
-                                           "lost_known": lost_known_plan}[name](random.Random(name))
+                                           "lost_known": lost_known_plan,
+                                           "lost_second": lost_second_plan}[name](random.Random(name))
     canvas = Canvas(8, 6 * 256)
     # Seed chosen so that no chance candidate adds a stall (tests/cases/README.rst)
-    canvas.pixels = planted_stream(plan * 6, random.Random(name + "_pixelsd"))
+    canvas.pixels = planted_stream(plan * (6 * 2048 // len(plan)), random.Random(name + "_pixelsd"))
     per_band = bucket_events + history_events
     lost = [per_band] + [2 * per_band] * 5
     buckets = [bucket_events] + [2 * bucket_events] * 5
@@ -533,8 +559,9 @@ def cases():
         colours = rng.choice([2, 5, 16, 120, 256, 2000])
         add(f"random_{n}_w{width}_h{height}", random_image(width, height, rng, colours, n % 2 == 1))
 
-    # Lost cycles: none, and a known count of bucket and history bank conflicts
-    for name in ("lost_none", "lost_known"):
+    # Lost cycles: none, a known count of bucket and history bank conflicts, and second words
+    # that a refused read would turn into stalls
+    for name in ("lost_none", "lost_known", "lost_second"):
         canvas, lost, buckets = lost_cycles_case(name)
         EXPECTED_LOST[name] = (lost, buckets)
         add(f"{name}_w8", canvas)

@@ -13,22 +13,24 @@ engine     27 of 30         18 of 20         with the extended benches
 top        27 of 30         19 of 20         with the extended benches
 engine     27 of 30         18 of 20         release 1.0, clean build of 5336ffb (run s9)
 top        26 of 30         19 of 20         release 1.0, the same run (st11)
-engine     28 of 30         19 of 20         release 1.0.1: lost-cycle, count and stall runs
-top        28 of 30         19 of 20         release 1.0.1: beat times, cache holds
+engine     29 of 30         19 of 20         release 1.0.1: lost-cycle, count and stall runs (e9)
+top        28 of 30         19 of 20         release 1.0.1: beat times, cache holds (st13)
 =========  ===============  ===============  ====================================
 
 The draws come from the RTL, which did not change, so each survivor of
 release 1.0 was drawn again in 1.0.1 and each verdict below compares the same
-mutant. Release 1.0.1's figures are those of CI on ``a235914`` and of the
-clean ``make signoff`` of the same commit (``--only lock,design,bench,mutants``
-in CI; the whole run recorded in runs/signoff_1_0_1.rst).
+mutant. The top's figures are those of the clean ``make signoff`` of
+``a235914`` (runs/signoff_1_0_1.rst) and of CI on the same commit; the
+engine's are those of ``aa76f9f``, which added ``lost_second_w8``, run
+``signoff run signoff/kwle_engine.toml --only
+lock,design,bench,coverage,mutants,gatesim`` (run e9).
 
 =========================================  ======  =================================================
 release 1.0 survivor                       level   in release 1.0.1
 =========================================  ======  =================================================
 ``take_high[4]`` bit 19 (stats, 283)       engine  caught by ``count`` (red entry 0x55 past 2^19)
 ``request[0]`` stuck at 1 (history, 126)   engine  caught by ``conflicts`` (lost cycles)
-``asks[117]`` stuck at 1 (history, 198)    engine  survives: listed miss, below
+``asks[117]`` stuck at 1 (history, 198)    engine  caught by ``conflicts`` (``lost_second_w8``)
 ``d_valid`` in ``e_hashed`` (hash, 237)    engine  survives: argument and claims below
 ``l_hashed`` advance (hash, 100)           engine  survives in the engine's draw; the top's ``dr4``
                                                    catches it in a scratch copy (below)
@@ -55,10 +57,18 @@ added to this run. In a scratch copy of the RTL, ``request[0]`` stuck at 1
 lost 67 cycles in band 0 of ``lost_none_w8`` and ``granted[7]`` stuck at 0
 lost 15.
 
-``asks[117]`` is bank request 29, way 3's speculative request for its second
-word. Stuck at 1, the request costs no cycle and changes no output in any
-run of either bench, and the cause was not traced further. It stays a
-listed miss.
+``asks[117]`` is bank request 29, bank 1: way 2's second word in the lowest
+group. Stuck at 1, it takes bank 1 whenever no higher request does, so
+way 3's second-word request (30) loses bank 1 in those cycles. That usually
+costs nothing, since the word is asked for again in the next cycle at a
+higher priority; it costs a cycle only when something else holds bank 1 in
+that next cycle. ``lost_second_w8`` plants 22 such events a band (21 in two
+bands, where a random pair pushes an original out of the ways): way 3's run
+ends one pixel before a two-pixel copy whose candidate's second word lies in
+bank 1, and in the next cycle the pair write takes bank 1. The unmutated
+engine loses no cycle there; in a scratch copy with ``asks[29][1]`` forced
+to 1 the case lost 22, 44, 44, 44, 43 and 42 cycles in bands 0 to 5 and
+``conflicts`` failed on band 0.
 
 ``count`` runs pass one of band 0 of ``count_w2048``, 1,249,280 pixels that
 the bench computes from the generator's rule, and compares all six tables

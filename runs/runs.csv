@@ -104,3 +104,8 @@ s10,kwle_engine,signoff,29.4,0.0,8.6,0,0,4367.2,28159,"make signoff (--record) f
 st12,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"same run: 218.98 mW (was 619.00); SIGNOFF PASS (29 passed), first time; drop engines' points 0.741% / 0.684%, own cells 0.425% / 0.385%; ir-top-bumps 0.987% / 1.014%; macro_power.rst"
 se6,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,"same run: 31.91 mW (was 96.60); SIGNOFF PASS (29 passed); macro_power.rst"
 ste6,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"same run: 220.15 mW (was 620.17); SIGNOFF OPEN (28 passed; frozen, goals: tool); drop 0.745% / 0.687% passes; ir-top-eco 0.987% / 1.015%; macro_power.rst"
+s11,kwle_engine,signoff,29.4,0.0,8.6,0,0,4367.2,28159,"release 1.0.1: make signoff (--record) from a clean checkout of a235914: SIGNOFF PASS (28 passed); 31.76 mW; drop 0.651% / 0.652%; mutants 28 of 30, 19 of 20; signoff_1_0_1.rst"
+st13,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"same run: SIGNOFF PASS (29 passed); 218.97 mW; drop engines' points 0.741% / 0.684%, own cells 0.425% / 0.385%; mutants 28 of 30, 19 of 20; signoff_1_0_1.rst"
+se7,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,"same run: SIGNOFF PASS (29 passed); 31.91 mW; 1 cell added; signoff_1_0_1.rst"
+ste7,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"same run: SIGNOFF OPEN (28 passed; frozen, goals: tool); 220.14 mW; drop 0.745% / 0.687%; 0 changes; signoff_1_0_1.rst"
+e9,kwle_engine,function checks,,,,,,,,"aa76f9f (lost_second_w8 added): signoff --only lock,design,bench,coverage,mutants,gatesim on s10's build: all PASS; mutants 29 of 30, 19 of 20; lines 99.0%, branches 97.1%; mutants.rst"

@@ -6,7 +6,7 @@ kwle_engine,excepted_endpoints,0
 kwle_engine,exceptions,2
 kwle_engine,hold_slack_ns,0.008597
 kwle_engine,period_ns,0.943
-kwle_engine,power_mw,31.758
+kwle_engine,power_mw,31.7559
 kwle_engine,setup_slack_ns,0.029385
 kwle_engine,synth_cells,22001
 kwle_engine,timed_endpoints,26526
@@ -19,7 +19,7 @@ kwle_engine_eco,excepted_endpoints,0
 kwle_engine_eco,exceptions,2
 kwle_engine_eco,hold_slack_ns,0.00984
 kwle_engine_eco,period_ns,0.943
-kwle_engine_eco,power_mw,31.9147
+kwle_engine_eco,power_mw,31.9126
 kwle_engine_eco,setup_slack_ns,0.023979
 kwle_engine_eco,synth_cells,22001
 kwle_engine_eco,timed_endpoints,26526
@@ -36,7 +36,7 @@ kwle_top,exceptions,12
 kwle_top,hold_slack_ns,0.008612
 kwle_top,max_delays_ns,0.943
 kwle_top,period_ns,0.943
-kwle_top,power_mw,218.98
+kwle_top,power_mw,218.967
 kwle_top,setup_slack_ns,0.038069
 kwle_top,synth_cells,42713
 kwle_top,timed_endpoints,49423
@@ -53,7 +53,7 @@ kwle_top_eco,exceptions,12
 kwle_top_eco,hold_slack_ns,0.010594
 kwle_top_eco,max_delays_ns,0.943
 kwle_top_eco,period_ns,0.943
-kwle_top_eco,power_mw,220.154
+kwle_top_eco,power_mw,220.142
 kwle_top_eco,setup_slack_ns,0.033111
 kwle_top_eco,synth_cells,42713
 kwle_top_eco,timed_endpoints,49423

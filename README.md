@@ -12,32 +12,45 @@ a spine, 94 SRAM macros.
 
 <img src="runs/pictures/kwle_top_floorplan.png" width="600" alt="top floorplan">
 
-*The top of run st10, the frozen layout that `make signoff` rebuilds: two
+*The top of run st13, the frozen layout that `make signoff` rebuilds: two
 rows of three engines on the spine, the top's four SRAMs at the spine's
 ends, the spine's cells coloured by unit, the M7 corridors as blue bands;
 supply layers are not drawn (runs/pictures/kwle_top_floorplan.svg; the
 static drop that sign-off solved, fed at the modelled bump array, is drawn in
 runs/pictures/kwle_top_drop_VDD.svg and kwle_top_drop_VSS.svg).*
 
-## Status: release 1.0
+## Status: release 1.0.1
 
-**The engine is signed off, frozen and after the kit update's ECO. The top is
-not signed off, frozen or after the ECO: its sign-off is SIGNOFF OPEN on
-items listed as faults of the sign-off command, and `signoff run --release`
-fails it. Every own check of the project passes.** One `make signoff`, from
-a clean checkout of commit `9e8e122` on an empty build folder with
+**Both levels are signed off as frozen, and the engine also after the kit
+update's ECO. The top after the ECO is not signed off: its sign-off is
+SIGNOFF OPEN on two items listed as faults of the sign-off command. Every
+own check of the project passes.** One `make signoff`, from a clean
+checkout of commit `a235914` on an empty build folder with
 `SIGNOFF_RECORD=--record`, gave the verdicts below
-(runs/signoff_clean_9e8e122.rst). The same target from a clean checkout of
-commit `5336ffb`, whose layout inputs are those of `9e8e122`, gave the same
-verdicts and figures in runs s9, st11, se5 and ste5, which tried every tool
-row again (runs/signoff_retry_5336ffb.rst).
+(runs/signoff_1_0_1.rst). Commit `aa76f9f` then added one lost-cycle case to
+the engine bench; sign-off's bench, coverage, mutant and gate-level checks
+of the engine passed again on it (run e9: mutants 29 of 30 and 19 of 20),
+and CI passed on it. Later commits change documents and records only.
 
-| configuration | verdict | release run | run |
-|---|---|---|---|
-| engine, frozen | SIGNOFF PASS (28 checks) | SIGNOFF PASS | s8, sr2 |
-| top, frozen | SIGNOFF OPEN (28 pass; drop open) | SIGNOFF FAIL (drop) | st10, str2 |
-| engine, after the ECO | SIGNOFF PASS (29 checks) | SIGNOFF PASS | se4, ser2 |
-| top, after the ECO | SIGNOFF OPEN (27 pass; drop, frozen and change goal open) | SIGNOFF FAIL (drop, frozen, goal) | ste4, ster2 |
+| configuration | verdict | run |
+|---|---|---|
+| engine, frozen | SIGNOFF PASS (28 checks) | s11 |
+| top, frozen | SIGNOFF PASS (29 checks) | st13 |
+| engine, after the ECO | SIGNOFF PASS (29 checks) | se7 |
+| top, after the ECO | SIGNOFF OPEN (28 pass; frozen and change goal open) | ste7 |
+
+What changed from release 1.0: sign-off's power and drop counted each SRAM
+and register file at the power of the kit's placeholder views (a fixed
+energy on every clock edge) plus the specified figure, so an engine read
+96.4 mW where the specified macro figures give 31.8 mW. They now read copies
+of those views without their power groups (`make macro-power-views`), so
+each macro counts the specification's 1.6, 1.1 or 0.7 mW and nothing else.
+With each engine at its corrected power the top's drop passes, and the top
+is signed off (runs/macro_power.rst, first shown by runs s10 to ste6 on
+commit `779dc3d`). The benches gained runs for the mutants that survived
+1.0: lost cycles counted at the engine's ports, a count past 2^19, stall
+and claim checkers bound into the units, and beat times and cache holds at
+the top (runs/mutants.rst).
 
 Every own step of the target passed: the floorplan and scan checks of both
 levels, the check that each corner's timing model of the engine carries its
@@ -46,70 +59,56 @@ points against the final layouts, the scan shift simulation through every
 chain (the engine's 4 alone, and the top's 32 with the engines' 24 among
 them), the four-state reset simulation on RTL and netlists, flat timing in
 both modes on the frozen layouts and on the ECO's, the top's own drop
-check fed from the modelled bump array, frozen and after the ECO, and the
-ECO's change count. The target itself exits with an error while the top is
-open.
+check fed from the modelled bump array, frozen and after the ECO, the ECO's
+change count, both benches with their bound checkers, and the layout
+digests. The target itself exits with an error while the top after the ECO
+is open.
 
 The design is frozen at commit `9e8e122` for the kit update: its RTL,
-constraints and flow rebuild both levels' databases exactly (the clean run's
-final DEFs equal those of the dev build, runs e16 and tr3, byte for byte).
-That commit changed the top's power grid below M7 and its M7 strap pitch,
-and fed sign-off's drop check at the modelled bump array
-(runs/top_ir_spine_grid.rst); the engine, whose inputs did not change, came out
-of the clean run byte for byte as frozen before (commit `b5b1cdc`). Later
-commits change documents, records, the ECO configuration's change-count
-bound and report scripts (the views' worst paths, the coupling bound, the
-change count's print); none of them is an input of a layout.
+constraints and flow rebuild both levels' databases exactly. The final DEFs
+of the clean run equal those of the clean build of `5336ffb` (runs s9 to
+ste5), whose layout inputs are `9e8e122`'s, byte for byte, and so do the
+GDS files without their time stamps; runs/signoff_1_0_1.rst gives the
+SHA-256 of each (`make layout-digest`). Later commits changed sign-off's
+macro power views and pending list, benches, tests, documents, records and
+report scripts; none of them is an input of a layout.
 
-Why the top is open:
+Why the top after the ECO is open: the update needed no change at the top,
+so the ECO's final DEF is the frozen DEF and sign-off's frozen check will
+not compare a layout with itself; its change goal reads that check.
+`make check-eco` stands in: 0 cells added, removed, resized or moved. Both
+stand in signoff/pending.
 
-* Drop: sign-off feeds the top's mesh at the modelled bump array (10 um
-  bumps on a 30 um chequerboard) and its top's own cells read at most 1.29%
-  on VDD and 1.17% on VSS against the top's 1.5%; but it puts each engine's
-  current into the top's grid at the centre of each of the engine's M6
-  supply pins, so the engines' points read up to 2.25%. The project's own
-  drop check, with the same feed and each engine's current spread along its
-  pins, stands in and passes: 1.03% on VDD and 1.06% on VSS frozen,
-  and the same after the ECO.
-* After the ECO only: the update needed no change at the top, so the ECO's
-  final DEF is the frozen DEF and sign-off's frozen check will not compare a
-  layout with itself; its change goal reads that check. `make check-eco`
-  stands in: 0 cells added, removed, resized or moved.
-* The sign-off command was 1.6d, as in the earlier runs; its tool rows were
-  tried again in runs st10 and ste4 and once more in st11 and ste5, and give
-  the same messages and figures. The project's own drop check, with the
-  engines' current put at their pins' centres as sign-off puts it, reads
-  2.10% on VDD and 2.09% on VSS on the same layout and feed (run ip1),
-  against 1.03% and 1.06% with the current spread along the pins.
-
-Every open item stands in signoff/pending with its figure and cause. The
-figures below come from commit `9e8e122` and the runs named, whose rows
-stand in runs/runs.csv. The earlier frozen design (`b5b1cdc`, runs s5 to
-ste1 and their repeats) is recorded in runs/signoff_clean.rst.
+The figures below come from commit `a235914` and the runs named, whose rows
+stand in runs/runs.csv, except where a row names another run. The earlier
+frozen design (`b5b1cdc`, runs s5 to ste1 and their repeats) is recorded in
+runs/signoff_clean.rst, and release 1.0 in runs/signoff_clean_9e8e122.rst
+and runs/signoff_retry_5336ffb.rst.
 
 ## Targets and measured results
 
 | target | specification | frozen design | after the ECO | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | engine +29.4 ps, top +38.1 ps; flat +28.3 ps | engine +24.0 ps, top +33.1 ps; flat +22.9 ps | s8, st10, se4, ste4, flat |
-| hold, also at FF | met | engine +8.6 ps, top +8.6 ps; flat +8.6 ps | engine +9.8 ps, top +10.6 ps; flat +9.8 ps | s8, st10, se4, ste4, flat |
+| core clock at SS, 0.63 V, 100 C | 943 ps | engine +29.4 ps, top +38.1 ps; flat +28.3 ps | engine +24.0 ps, top +33.1 ps; flat +22.9 ps | s11, st13, se7, ste7, flat |
+| hold, also at FF | met | engine +8.6 ps, top +8.6 ps; flat +8.6 ps | engine +9.8 ps, top +10.6 ps; flat +9.8 ps | s11, st13, se7, ste7, flat |
 | scan shift at 10 ns | met | flat +190.4 ps setup, +8.6 ps hold; all 32 chains of the top shift | flat +165.9 ps setup, +9.8 ps hold | flat, scan-sim |
 | scan chains balanced within 10% | every clk chain | 31 clk chains of 1,433 to 1,491 flops (3.9%); pclk chain of 564 | unchanged | check-engine, check-top |
-| throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | unchanged | st10 |
+| throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | unchanged | st13 |
 | 1440x3200 screenshot | about 2.2 ms | 1.84 ms (model's cycle estimate) | unchanged | model |
-| engine cells | 25,000 placed (estimate); corrected plan 28,200 | 22,001 synthesized, 28,159 placed | 28,160 placed | s8, check-targets, check-eco |
-| top cells | 16,000 placed (estimate); corrected plan 54,600 | 42,713 synthesized, 53,247 placed | 53,247 placed | st10, check-targets, check-eco |
+| engine cells | 25,000 placed (estimate); corrected plan 28,200 | 22,001 synthesized, 28,159 placed | 28,160 placed | s11, check-targets, check-eco |
+| top cells | 16,000 placed (estimate); corrected plan 54,600 | 42,713 synthesized, 53,247 placed | 53,247 placed | st13, check-targets, check-eco |
 | SRAM macros | 94 | 94 (6 x 15 + 4) | unchanged | |
 | SLVT share | at most 28% | engine 3.2%, top 7.1%, block 4.1% of 222,201 cells | unchanged (one buffer added) | check-targets |
 | cells the kit update bans | none | 0 at both levels | 0 at both levels | check-targets, check-eco |
-| ECO change | at most 4% of instances | | engine 1 cell added (0.004%), top none | check-eco, se4 |
+| ECO change | at most 4% of instances | | engine 1 cell added (0.004%), top none | check-eco, se7 |
 | engine utilization | 53% at RTL freeze | 52.7% at the floorplan; 59.8% in the final layout | unchanged | check-targets |
 | channels between engines | at most 12 um | 11.72 um | unchanged | check-targets |
-| outline | about 3:2; lock: engine 15,255 um2, top 130,134 um2 | die 442.58 x 294.03 um (130,133 um2, 1.51:1); engine 135.16 x 112.86 um (15,254 um2) | unchanged | s8, st10 |
+| outline | about 3:2; lock: engine 15,255 um2, top 130,134 um2 | die 442.58 x 294.03 um (130,133 um2, 1.51:1); engine 135.16 x 112.86 um (15,254 um2) | unchanged | s11, st13 |
 | M7 reservation | one third of the tracks | 33.3% over every engine and across the die, 42 corridors, open in the top's abstract | unchanged | check-targets, handoff |
 | pin sides | stream and write south, APB and scan west | all 610 ports on their sides | unchanged | check-targets |
-| static IR drop | 2.5% per rail, 1.0% in an engine, 1.5% at the top; mesh fed at the modelled bump array | engine 0.65%; top's cells in sign-off 1.29% VDD, 1.17% VSS; sign-off's engine points 2.25%: **open (tool)**; own check 1.03% VDD, 1.06% VSS | engine 0.68%; top's cells in sign-off 1.29% VDD, 1.17% VSS; engine points 2.25%: **open (tool)**; own check 1.03% VDD, 1.06% VSS | s8, st10, se4, ste4, ir-top-bumps, ir-top-eco |
-| DRC, LVS | clean | clean at both levels | clean at both levels | s8, st10, se4, ste4 |
+| static IR drop | 2.5% per rail, 1.0% in an engine, 1.5% at the top; mesh fed at the modelled bump array | engine 0.65%; top: engines' points 0.74% VDD, 0.68% VSS, top's cells 0.42% and 0.39%; own check 0.99% and 1.01% | engine 0.68%; top: engines' points 0.75% and 0.69%, top's cells 0.43% and 0.39%; own check 0.99% and 1.02% | s11, st13, se7, ste7, ir-top-bumps, ir-top-eco |
+| power at TT, workload | no target; macros at 1.6, 1.1 and 0.7 mW each | engine 31.76 mW (macros 20.07); top 218.97 mW (six engines 190.54, its four SRAMs 6.40) | engine 31.91 mW, top 220.14 mW | s11, st13, se7, ste7 |
+| DRC, LVS | clean | clean at both levels | clean at both levels | s11, st13, se7, ste7 |
 | timing under the update, before the ECO | a margin | with the update's RC and rules before repair, in the ECO run's own timing: engine +12.1 ps, top +20.2 ps setup at SS, +9.2 and +10.6 ps hold at FF; no endpoint fails | | doc, "Kit update: change report" |
 
 The kit update's change report (doc, "Kit update: change report") gives the
@@ -141,7 +140,7 @@ venv (the decode test installs Pillow into build/venv).
 
 ```
 make ci                  # the test command (below)
-make signoff             # both levels and their ECO built and signed off, with every own check (about 95 minutes)
+make signoff             # both levels and their ECO built and signed off, with every own check (about 100 minutes)
 make engine top          # both levels to GDS and the engine's views
 make kit-update eco      # the kit update derived from the installed kit, and the ECO of both levels
 make handoff             # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC of both levels, frozen
@@ -153,6 +152,9 @@ make bump-sources        # sign-off's feed points for the bump array, from the t
 make check-sources       # the committed feed points equal the final layouts'
 make check-views         # each corner's timing model of the engine carries its own corner's delays
 make eco-report          # the change report's tables (doc/eco_tables.rst)
+make bench-checks        # every run of both benches with the checkers bound into the units
+make macro-power-views   # the kit macros' views without power groups, for sign-off's power and drop
+make layout-digest       # SHA-256 of the final DEFs and of the GDS files without their time stamps
 make cell-breakdown picture-floorplan-top picture-drop-top
 tests/run_bench.sh top   # the top bench's runs by hand
 ```
@@ -160,42 +162,53 @@ tests/run_bench.sh top   # the top bench's runs by hand
 `make ci` runs the sign-off of sources, benches and mutants at both levels,
 rebuilds the model's expected outputs and decodes every case with a standard
 WebP decoder, takes the engine through placement with the floorplan check and
-proves the placed netlist equal to the RTL, runs the timing-view check and the feed-point generator on written cases,
-one of each of which it must fail (`make ci-scripts`), and runs
-the early sign-off of
-the engine's placed layout and the top's synthesized netlist. `build/` holds
-every result and may be a link to a cache folder.
+proves the placed netlist equal to the RTL, runs the timing-view check, the
+feed-point generator and the macro power views on written cases, one of each
+of which it must fail (`make ci-scripts`), runs both benches with their bound
+checkers (`make bench-checks`), and runs the early sign-off of the engine's
+placed layout and the top's synthesized netlist. `build/` holds every result
+and may be a link to a cache folder.
 
 ## Open items
 
 Every open item stands in signoff/pending with its figure and cause:
 
-* The top's static drop (frozen and after the ECO): a fault of sign-off's
-  model of a hardened block's current, which puts each engine's current at
-  the centre of each of its M6 pins (engines' points 2.25%; the top's own
-  cells 1.29%); `make ir-top-bumps` and `make ir-top-eco`, fed at the same
-  bump array with each engine's current spread along its pins, stand in and
-  pass (1.03% VDD, 1.06% VSS; runs/top_ir_spine_grid.rst). Fed the
-  command's way, at the pins' centres, the same own check reads 2.10% and
-  2.09% (run ip1).
 * The top's ECO changed nothing, so sign-off's frozen check and the change
   goal cannot compare it with itself; `make check-eco` stands in (0 changes).
 * An engine's worst band: periodic content loses 0.42 and six-colour noise
   0.83 cycles a pixel against 0.40 (the workload gives 4.73 pixels a cycle
   against 4.0).
 
-Known weaknesses, not pending rows: crosstalk is not analysed by sign-off,
-and the project only bounds it (`make coupling-timing` and
-`coupling-timing-data`, runs xc1 to xc4: with the coupling capacitances
-doubled at SS the flat worst setup reads -83.4 ps, -79.5 on data nets
-alone, and -146.6 after the ECO; with them left out at FF the worst hold
-reads -16.4 ps, on the stream's inputs; a bound with no timing windows,
-runs/coupling_timing.rst); the top's 1,511 hold buffers, 1,119 of them in the
-writer (`make cell-breakdown` on st10's layout), sit mostly on the engines'
-words into the writer's queues and come from timing the engines' port
-registers at zero skew to the spine's (runs/cell_breakdown.rst, on an
-earlier top); the
-top's timing models in the hand-off leave out the SDC's driving cells, so
-their worst FF hold reads -2.1 ps against +8.6 ps with the driver, on the
-path from `scan_in[24]` into the first flop of its chain (`make view-paths`;
-integration notes, section "Timing of the views").
+Known weaknesses, not pending rows:
+
+* Mutants that survive (runs/mutants.rst): in the engine's draw, the hash
+  unit's `d_valid` term, which can change only flags of an empty stage (the
+  argument and its bound checks), and its `l_hashed` advance, which only
+  adds stalls and which the top bench's beat times catch in a scratch copy,
+  but not the engine bench. In the top's draw, the bucket-index fold bit,
+  the packer's reset term and the writer's clear term, each with its
+  written argument and bound claim. The claims and the engine's stall
+  checkers run only in `make bench-checks`, since sign-off's design check
+  refuses a bench that binds into the design; the engine's lost-cycle
+  latency (278 cycles) and the top's beat-time offset were measured, not
+  derived.
+* Sign-off's drop puts each engine's current at the centre of each of its
+  M6 pins. With the specified macro power it passes with margin (0.74%),
+  and the project's own check with the current spread along the pins reads
+  0.99%. The macros' power is the specification's assumption, so power and
+  drop are estimates.
+* Crosstalk is not analysed by sign-off, and the project only bounds it
+  (`make coupling-timing` and `coupling-timing-data`, runs xc1 to xc4: with
+  the coupling capacitances doubled at SS the flat worst setup reads
+  -83.4 ps, -79.5 on data nets alone, and -146.6 after the ECO; with them
+  left out at FF the worst hold reads -16.4 ps, on the stream's inputs; a
+  bound with no timing windows, runs/coupling_timing.rst).
+* The top's 1,511 hold buffers, 1,119 of them in the writer (`make
+  cell-breakdown` on st10's layout, which st13 repeats), sit mostly on the
+  engines' words into the writer's queues and come from timing the engines'
+  port registers at zero skew to the spine's (runs/cell_breakdown.rst, on an
+  earlier top).
+* The top's timing models in the hand-off leave out the SDC's driving
+  cells, so their worst FF hold reads -2.1 ps against +8.6 ps with the
+  driver, on the path from `scan_in[24]` into the first flop of its chain
+  (`make view-paths`; integration notes, section "Timing of the views").

@@ -306,19 +306,11 @@ worst in its view sessions is +9.1 ps frozen and +10.4 ps after the ECO.
 Open items
 ~~~~~~~~~~
 
-The engine is signed off, frozen and after the ECO. The top is not: its
-sign-off is open on the items below, each a row of signoff/pending with its
-figure and cause, and its release run fails on the first.
+The engine is signed off, frozen and after the ECO, and the top frozen
+(runs s11, st13 and se7). The top after the ECO is not: its sign-off is
+open on the first item below, a row of signoff/pending with its figure and
+cause, and the second item is open too.
 
-* The top's static drop, frozen and after the ECO. Fed at the modelled bump
-  array, sign-off reads the top's own cells at 1.29% on ``VDD`` and 1.17% on
-  ``VSS``, but it puts each engine's current into the top's grid at the
-  centre of each of the engine's M6 supply pins and reads 2.25% at the
-  engines' points, against the top's 1.5%. The project's own drop check,
-  with the same feed and each engine's current spread along its pins, reads
-  1.03% on ``VDD`` and 1.06% on ``VSS``, frozen and after the ECO; with the
-  engines' current put at their pins' centres, as sign-off puts it, the
-  same check reads 2.10% and 2.09%.
 * The top after the ECO against its frozen layout: the ECO changed no cell
   at the top, so its final DEF is the frozen one, which sign-off's frozen
   check and its change goal will not compare with itself. The project's

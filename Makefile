@@ -708,11 +708,17 @@ VENV := $(BUILD)/venv
 ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks
 
 # Every run of both benches with the checkers bound into the design's units, which sign-off's own bench
-# runs leave out (tb/README.rst)
+# runs leave out (tb/README.rst); the two benches run side by side, each build with BENCH_JOBS threads.
+BENCH_JOBS ?= 6
 .PHONY: bench-checks
 bench-checks:
-	BUILD_DIR=$(BUILD)/bench_checks JOBS=$(THREADS) tests/run_bench.sh engine
-	BUILD_DIR=$(BUILD)/bench_checks JOBS=$(THREADS) tests/run_bench.sh top
+	@mkdir -p $(BUILD)/bench_checks
+	@BUILD_DIR=$(BUILD)/bench_checks JOBS=$(BENCH_JOBS) tests/run_bench.sh engine > $(BUILD)/bench_checks/engine.txt 2>&1 & \
+	engine=$$!; \
+	BUILD_DIR=$(BUILD)/bench_checks JOBS=$(BENCH_JOBS) tests/run_bench.sh top > $(BUILD)/bench_checks/top.txt 2>&1; \
+	top=$$?; wait $$engine; engine=$$?; \
+	cat $(BUILD)/bench_checks/engine.txt $(BUILD)/bench_checks/top.txt; \
+	test $$engine = 0 && test $$top = 0
 
 # The views check on written cases: one set in order, and one whose fast view has the slow delays; the feed
 # points on a written grid, and on one with a gap under a bump; the macros' power-free views, and the same

@@ -29,8 +29,9 @@ checkout of commit `a235914` on an empty build folder with
 `SIGNOFF_RECORD=--record`, gave the verdicts below
 (runs/signoff_1_0_1.rst). Commit `aa76f9f` then added one lost-cycle case to
 the engine bench; sign-off's bench, coverage, mutant and gate-level checks
-of the engine passed again on it (run e9: mutants 29 of 30 and 19 of 20),
-and CI passed on it. Later commits change documents and records only.
+of the engine passed again on it (run e9: mutants 29 of 30 and 19 of 20).
+Later commits change documents, records and the way `make bench-checks`
+runs its two benches (side by side); CI passes on them.
 
 | configuration | verdict | run |
 |---|---|---|

@@ -4,6 +4,7 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow common.tcl]
 source [file join $repository flow corners.tcl]
 set database $::env(DATABASE)
+set rules [expr {[info exists ::env(RULES)] ? $::env(RULES) : "$platform/rcx_patterns.rules"}]
 set out $::env(OUT)
 if {![file isfile $database]} { error "no database $database" }
 
@@ -29,8 +30,8 @@ set fillers {}
 foreach flavour {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour }
 write_verilog -remove_cells $fillers $out/layout/final.v
 
-# Extracted where the database is routed, else estimated from the global routes or the placement as
-# the flow does before routing. The kit has one set of extraction rules, so both corners read one file.
+# Extracted where the database is routed (with RULES, default the kit's), else estimated from the global
+# routes or the placement as the flow does before routing. Both corners read one set of rules.
 set routed 0
 foreach net [[block] getNets] {
   if {[$net getWire] ne "NULL" && ![$net isSpecial]} {
@@ -41,7 +42,7 @@ foreach net [[block] getNets] {
 if {$routed} {
   # A stage that the router left with shorts or opens is still timed, so faults only warn here; sign-off's
   # own extraction judges the final layout.
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
   write_spef $out/parasitics/SS.spef
   set source extracted
 } else {

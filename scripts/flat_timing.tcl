@@ -130,6 +130,42 @@ report_checks -path_delay min -group_path_count 20 -sort_by_slack -format full_c
 report_clock_skew > $report.clock
 report_clock_skew -hold >> $report.clock
 
+# With PATHS set, the worst path of every endpoint under PATHS_SLACK ps (default 0) on the side PATHS_SIDE
+# (max or min), in the timer's JSON form; scripts/path_table.py turns it into a table.
+if {[info exists ::env(PATHS)]} {
+  set side [expr {[info exists ::env(PATHS_SIDE)] ? $::env(PATHS_SIDE) : "max"}]
+  set limit [expr {[info exists ::env(PATHS_SLACK)] ? $::env(PATHS_SLACK) : 0}]
+  if {$side ni {max min} || ![string is double -strict $limit]} { fail "PATHS_SIDE $side or PATHS_SLACK $limit" }
+  report_checks -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit \
+    -sort_by_slack -format json -fields {net capacitance} > $::env(PATHS)
+  puts "paths: endpoints under $limit ps ($side) in $::env(PATHS)"
+}
+
+# With PATH_PINS set, each line of that file (the pins of one data path, separated by spaces) is timed again
+# through the same pins, and written in the same form to PATH_PINS.json, one report a path.
+if {[info exists ::env(PATH_PINS)]} {
+  set side [expr {[info exists ::env(PATHS_SIDE)] ? $::env(PATHS_SIDE) : "max"}]
+  set source [open [input $::env(PATH_PINS)]]
+  set out $::env(PATH_PINS).json
+  file delete $out
+  set count 0
+  while {[gets $source line] >= 0} {
+    if {[string trim $line] eq ""} continue
+    set through {}
+    foreach pin [split [string trim $line] " "] {
+      set object [get_ports -quiet $pin]
+      if {![llength $object]} { set object [get_pins -quiet $pin] }
+      if {![llength $object]} { fail "no pin or port $pin" }
+      lappend through -through $object
+    }
+    report_checks -path_delay $side {*}[lrange $through 0 end-2] -to [lindex $through end] \
+      -endpoint_path_count 1 -format json -fields {net capacitance} >> $out
+    incr count
+  }
+  close $source
+  puts "paths: $count timed again through their pins in $out"
+}
+
 # Figures and verdict
 set handle [open $report w]
 puts $handle "mode $mode"

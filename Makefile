@@ -349,6 +349,52 @@ coupling-timing-data:
 	done; \
 	exit $$status
 
+# Nets of each level on the paths that fail the coupling bound on release 1.0.1's ECO layouts, from which the
+# coupling repair works (flow/coupling_nets): sign-off's netlists and parasitics of both 1.0.1 ECO layouts,
+# flat timing at SS with every coupling doubled in both modes, and the lists derived from its failing paths.
+# The committed lists must equal what this writes.
+NETS_OUT := $(BUILD)/coupling_nets
+coupling-nets: macro-power-views
+	@mkdir -p $(NETS_OUT)
+	signoff run signoff/kwle_engine_eco.toml -D build=$(BUILD) -D release_dir=. --only parasitics \
+		--out $(NETS_OUT)/kwle_engine_eco > $(NETS_OUT)/kwle_engine_eco.log 2>&1 || { tail -5 $(NETS_OUT)/kwle_engine_eco.log; exit 1; }
+	signoff run signoff/kwle_top_eco.toml -D build=$(BUILD) -D release_dir=. --only parasitics \
+		--out $(NETS_OUT)/kwle_top_eco > $(NETS_OUT)/kwle_top_eco.log 2>&1 || { tail -5 $(NETS_OUT)/kwle_top_eco.log; exit 1; }
+	for mode in func shift; do \
+		rm -f $(NETS_OUT)/$$mode.json; \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=SS TOP_OUT=$(NETS_OUT)/kwle_top_eco \
+			ENGINE_OUT=$(NETS_OUT)/kwle_engine_eco COUPLING_FACTOR=2 REPORT=$(NETS_OUT)/$$mode.txt \
+			PATHS=$(NETS_OUT)/$$mode.json $(PNR) scripts/flat_timing.tcl > $(NETS_OUT)/$$mode.log 2>&1; \
+		$(PYTHON) scripts/path_table.py -o $(NETS_OUT)/$$mode.tsv $(NETS_OUT)/$$mode.json || exit 1; \
+	done
+	$(PYTHON) scripts/coupling_nets.py --paths func=$(NETS_OUT)/func.tsv shift=$(NETS_OUT)/shift.tsv \
+		--top-spef $(NETS_OUT)/kwle_top_eco/parasitics/SS.spef --engine-spef $(NETS_OUT)/kwle_engine_eco/parasitics/SS.spef \
+		--source "flat timing at SS with every coupling doubled, both modes, on the 1.0.1 ECO layouts as signed off" \
+		-o flow/coupling_nets
+	git diff --exit-code --stat -- flow/coupling_nets
+
+# The coupling bound of the release after the ECO against the frozen design's figures (runs xc1 and xc3):
+# flat timing on sign-off's parasitics of both ECO layouts, every coupling capacitance doubled at SS and left
+# out at FF, on every net and on data nets alone. The two timing targets above fail on any negative slack,
+# so their exit status is left aside and scripts/coupling_bound.py judges the reports they write; a report
+# that is missing or unread fails it.
+COUPLING_FLAT ?= $(BUILD)/flat_eco
+COUPLING_TARGETS := coupling/func_SS_x2:setup_worst_ps=-83.4 coupling/func_SS_x2:setup_tns_ps=-2803.3 \
+	coupling_data/func_SS_x2:setup_worst_ps=-79.5 coupling_data/func_SS_x2:setup_tns_ps=-2581.0 \
+	coupling/shift_SS_x2:setup_worst_ps=-47.1 coupling/shift_SS_x2:setup_tns_ps=-55.7 \
+	coupling_data/shift_SS_x2:setup_worst_ps=-48.1 coupling_data/shift_SS_x2:setup_tns_ps=-57.1 \
+	coupling/func_FF_x0:hold_worst_ps=-14.5 coupling/shift_FF_x0:hold_worst_ps=-14.5 \
+	coupling_data/func_FF_x0:hold_worst_ps=-16.4 coupling_data/shift_FF_x0:hold_worst_ps=-16.4
+.PHONY: coupling-bound coupling-nets
+coupling-bound:
+	rm -rf $(COUPLING_FLAT)/coupling $(COUPLING_FLAT)/coupling_data
+	-$(MAKE) coupling-timing FLAT=$(COUPLING_FLAT) ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco \
+		TOP_SIGNOFF=$(BUILD)/signoff/kwle_top_eco
+	-$(MAKE) coupling-timing-data FLAT=$(COUPLING_FLAT) ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco \
+		TOP_SIGNOFF=$(BUILD)/signoff/kwle_top_eco
+	@$(PYTHON) scripts/coupling_bound.py --flat $(COUPLING_FLAT) $(COUPLING_TARGETS) > $(COUPLING_FLAT)/coupling_bound.txt; \
+		status=$$?; cat $(COUPLING_FLAT)/coupling_bound.txt; exit $$status
+
 # A level's netlist and parasitics from its layout database, laid out as sign-off's, for flat timing
 # before sign-off has run on it: extracted where routed, else estimated from the placement
 ENGINE_DATABASE ?= $(E)/final/kwle_engine.odb
@@ -606,13 +652,13 @@ view-paths:
 	@$(call view_paths,kwle_engine)
 	@$(call view_paths,kwle_top)
 view-paths-eco:
-	$(MAKE) view-paths HANDOFF_ENGINE=$(ECO_DIR)/kwle_engine HANDOFF_TOP=$(ECO_DIR)/kwle_top \
+	$(MAKE) view-paths HANDOFF_ENGINE=$(EER) HANDOFF_TOP=$(ETR) \
 		HANDOFF_OUT=$(BUILD)/handoff_eco HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules
 
 # The design after the ECO: both levels' ECO layouts, extracted with the update's rules; the ECO's stamps
 # name the engine views and GDS that the top's ECO read.
 handoff-eco:
-	$(MAKE) handoff-frozen HANDOFF_ENGINE=$(ECO_DIR)/kwle_engine HANDOFF_TOP=$(ECO_DIR)/kwle_top \
+	$(MAKE) handoff-frozen HANDOFF_ENGINE=$(EER) HANDOFF_TOP=$(ETR) \
 		HANDOFF_OUT=$(BUILD)/handoff_eco HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules \
 		HANDOFF_RECORDS="eco.sha gds.sha"
 
@@ -628,7 +674,7 @@ ECO_LIMIT_PCT ?= 4
 ECO_ENGINE_VIEWS := $(EE)/views/kwle_engine.lef $(foreach c,SS TT FF,$(EE)/views/kwle_engine_$(c).lib)
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) BANNED_CELLS=$(abspath $(ECO_BANNED)) \
 	REPAIR_HOOK=$(abspath $(REPAIR_HOOK)) KIT_UPDATE=$(abspath $(KIT_UPDATE))
-ECO_INPUTS = flow/eco.tcl $(FLOW_COMMON) $(CLOSING) $(KIT) $(KIT_UPDATE_FILES)
+ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl $(FLOW_COMMON) $(CLOSING) $(KIT) $(KIT_UPDATE_FILES)
 .PHONY: eco eco-engine eco-top check-eco
 
 # eco_run(level, ECO folder, frozen folder, engine views as signed off, engine views after the ECO): the
@@ -670,24 +716,106 @@ $(ET)/final/kwle_top.odb $(ET)/final/kwle_top.def $(ET)/final/kwle_top.v &: $(ET
 $(eval $(call stream,kwle_engine,$(EE),$(KIT_LEFS),$(KIT_GDS)))
 $(eval $(call stream,kwle_top,$(ET),$(KIT_LEFS) $(EE)/views/kwle_engine.lef,$(KIT_GDS) $(EE)/final/kwle_engine.gds))
 
-eco-engine: $(EE)/final/kwle_engine.gds $(ECO_ENGINE_VIEWS)
-eco-top: $(ET)/final/kwle_top.gds
+# Coupling repair, a stage of its own after the kit update's ECO, in ECO_DIR/LEVEL/coupling: the ECO's
+# database sized and buffered on the nets of the paths that fail the coupling bound (flow/coupling_nets, from
+# make coupling-nets), timed under the bound's model, and the changed nets routed again. The engine goes
+# first; the top reads its views after the repair, at SS also the view under the engine's model.
+EC := $(EE)/coupling
+TC := $(ET)/coupling
+COUPLING_ENGINE_VIEWS := $(EC)/views/kwle_engine.lef $(foreach c,SS TT FF,$(EC)/views/kwle_engine_$(c).lib)
+COUPLING_BOUND_VIEW := $(EC)/views_bound/kwle_engine_SS.lib
+
+# The bound's model in the repair's sessions: the update's rules with their coupling column multiplied. The
+# layout tool's extraction counts coupling apart from sign-off's, so each level's factor is the one with which
+# its session gave the flat bound's slack on the worst paths of the 1.0.1 ECO layouts (runs/coupling_repair.rst).
+COUPLING_MODEL_kwle_engine := 1.9
+COUPLING_MODEL_kwle_top := 1.8
+bound_rules = $(KIT_UPDATE)/rcx_bound_$(1).rules
+BOUND_RULES := $(call bound_rules,kwle_engine) $(call bound_rules,kwle_top)
+COUPLING_INPUTS = flow/coupling.tcl $(ECO_INPUTS)
+
+$(KIT_UPDATE)/bound.sha: FORCE $(KIT_UPDATE_FILES)
+	@$(STAMP) $@ scripts/bound_rules.py $(KIT_UPDATE)/rcx_patterns.rules \
+		--setting "factors $(COUPLING_MODEL_kwle_engine) $(COUPLING_MODEL_kwle_top)"
+$(BOUND_RULES) &: $(KIT_UPDATE)/bound.sha
+	for level in kwle_engine kwle_top; do \
+		factor=$$(case $$level in kwle_engine) echo $(COUPLING_MODEL_kwle_engine);; *) echo $(COUPLING_MODEL_kwle_top);; esac); \
+		$(PYTHON) scripts/bound_rules.py --factor $$factor -o $(KIT_UPDATE)/rcx_bound_$$level.rules \
+			$(KIT_UPDATE)/rcx_patterns.rules || exit 1; \
+	done
+
+# coupling_run(level, stage folder, ECO folder, engine views): the repair, then its timing under the update
+define coupling_run
+	@mkdir -p $(2)
+	$(ECO_ENV) STEP=repair LEVEL=$(1) BUILD_DIR=$(abspath $(2)) ECO_IN=$(abspath $(3)) \
+		BOUND_RULES=$(abspath $(call bound_rules,$(1))) NET_LIST=$(abspath flow/coupling_nets/$(1).txt) $(4) \
+		$(PNR) flow/coupling.tcl > $(2)/coupling.log 2>&1 || { tail -20 $(2)/coupling.log; exit 1; }
+	$(ECO_ENV) STEP=figures LEVEL=$(1) BUILD_DIR=$(abspath $(2)) ECO_IN=$(abspath $(3)) \
+		BOUND_RULES=$(abspath $(call bound_rules,$(1))) NET_LIST=$(abspath flow/coupling_nets/$(1).txt) $(4) \
+		$(PNR) flow/coupling.tcl > $(2)/coupling_figures.log 2>&1 || { tail -20 $(2)/coupling_figures.log; exit 1; }
+endef
+
+$(EC)/eco.sha: FORCE $(EE)/final/kwle_engine.odb $(BOUND_RULES)
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(call bound_rules,kwle_engine) constraints/kwle_engine.sdc \
+		$(EE)/final/kwle_engine.odb flow/coupling_nets/kwle_engine.txt --setting "threads $(THREADS)"
+$(EC)/final/kwle_engine.odb $(EC)/final/kwle_engine.def $(EC)/final/kwle_engine.v &: $(EC)/eco.sha
+	$(call coupling_run,kwle_engine,$(EC),$(EE),)
+
+$(EC)/views.sha: FORCE $(EC)/final/kwle_engine.odb
+	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) $(CLOSING) constraints/kwle_engine.sdc $(EC)/final/kwle_engine.odb \
+		$(ECO_RULES) $(call bound_rules,kwle_engine) $(ECO_BANNED) $(KIT) --setting "threads $(THREADS)"
+$(COUPLING_ENGINE_VIEWS) $(COUPLING_BOUND_VIEW) &: $(EC)/views.sha $(EC)/final/kwle_engine.odb
+	@mkdir -p $(EC)/views $(EC)/views_bound
+	for corner in SS TT FF; do \
+		$(ECO_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(EC)) CORNER=$$corner RULES=$(abspath $(ECO_RULES)) \
+			$(PNR) flow/views.tcl > $(EC)/views_$$corner.log 2>&1 || { tail -20 $(EC)/views_$$corner.log; exit 1; }; \
+	done
+	$(ECO_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(EC)) CORNER=SS RULES=$(abspath $(call bound_rules,kwle_engine)) \
+		VIEWS_DIR=$(abspath $(EC))/views_bound $(PNR) flow/views.tcl > $(EC)/views_bound.log 2>&1 \
+		|| { tail -20 $(EC)/views_bound.log; exit 1; }
+	$(call check_views,$(EC)/views,kwle_engine)
+
+$(TC)/eco.sha: FORCE $(ET)/final/kwle_top.odb $(COUPLING_ENGINE_VIEWS) $(COUPLING_BOUND_VIEW) $(BOUND_RULES)
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(call bound_rules,kwle_top) constraints/kwle_top.sdc $(ET)/final/kwle_top.odb $(COUPLING_ENGINE_VIEWS) \
+		$(COUPLING_BOUND_VIEW) flow/coupling_nets/kwle_top.txt --setting "threads $(THREADS)"
+$(TC)/final/kwle_top.odb $(TC)/final/kwle_top.def $(TC)/final/kwle_top.v &: $(TC)/eco.sha
+	$(call coupling_run,kwle_top,$(TC),$(ET),ENGINE_LEF=$(abspath $(EC))/views/kwle_engine.lef \
+		ENGINE_LIB=$(abspath $(EC))/views/kwle_engine_SS.lib ENGINE_BOUND_LIB=$(abspath $(COUPLING_BOUND_VIEW)))
+
+$(eval $(call stream,kwle_engine,$(EC),$(KIT_LEFS),$(KIT_GDS)))
+$(eval $(call stream,kwle_top,$(TC),$(KIT_LEFS) $(EC)/views/kwle_engine.lef,$(KIT_GDS) $(EC)/final/kwle_engine.gds))
+
+# Release after the kit update that make builds, checks and signs off: 1.0.1 is the kit update's ECO alone,
+# 1.0.2 adds the coupling repair. RELEASE_DIR is the stage's folder within each level's ECO folder.
+RELEASE ?= 1.0.2
+ifeq ($(RELEASE),1.0.1)
+RELEASE_DIR := .
+else ifeq ($(RELEASE),1.0.2)
+RELEASE_DIR := coupling
+else
+$(error RELEASE $(RELEASE): expected 1.0.1 or 1.0.2)
+endif
+EER := $(EE)/$(RELEASE_DIR)
+ETR := $(ET)/$(RELEASE_DIR)
+
+eco-engine: $(EER)/final/kwle_engine.gds $(EER)/views/kwle_engine.lef
+eco-top: $(ETR)/final/kwle_top.gds
 eco: eco-engine eco-top
 
 # The ECO's own checks: no cell that the update bans at either level, and at each level the cells added,
 # removed, resized and moved against the frozen layout, in all within ECO_LIMIT_PCT of its cells
 check-eco:
 	@status=0; \
-	$(PYTHON) scripts/check_targets.py --engine-def $(EE)/final/kwle_engine.def --engine-floorplan $(E)/2_scan.def \
-		--top-def $(ET)/final/kwle_top.def --engine-lef $(EE)/views/kwle_engine.lef --platform $(PLATFORM) \
+	$(PYTHON) scripts/check_targets.py --engine-def $(EER)/final/kwle_engine.def --engine-floorplan $(E)/2_scan.def \
+		--top-def $(ETR)/final/kwle_top.def --engine-lef $(EER)/views/kwle_engine.lef --platform $(PLATFORM) \
 		--banned $(ECO_BANNED) > $(ECO_DIR)/check_targets.txt 2>&1; \
 	banned=$$(grep -c '^cells the kit update bans, .* PASS$$' $(ECO_DIR)/check_targets.txt); \
 	grep '^cells the kit update bans' $(ECO_DIR)/check_targets.txt || tail -5 $(ECO_DIR)/check_targets.txt; \
 	test "$$banned" = 2 || status=1; \
-	$(PYTHON) scripts/eco_changes.py --frozen $(E)/final/kwle_engine.def --eco $(EE)/final/kwle_engine.def \
-		--lef $(KIT_LEFS) --limit-pct $(ECO_LIMIT_PCT) -o $(EE)/changes.txt || status=1; \
-	$(PYTHON) scripts/eco_changes.py --frozen $(T)/final/kwle_top.def --eco $(ET)/final/kwle_top.def \
-		--lef $(KIT_LEFS) $(EE)/views/kwle_engine.lef --limit-pct $(ECO_LIMIT_PCT) -o $(ET)/changes.txt || status=1; \
+	$(PYTHON) scripts/eco_changes.py --frozen $(E)/final/kwle_engine.def --eco $(EER)/final/kwle_engine.def \
+		--lef $(KIT_LEFS) --limit-pct $(ECO_LIMIT_PCT) -o $(EER)/changes.txt || status=1; \
+	$(PYTHON) scripts/eco_changes.py --frozen $(T)/final/kwle_top.def --eco $(ETR)/final/kwle_top.def \
+		--lef $(KIT_LEFS) $(EER)/views/kwle_engine.lef --limit-pct $(ECO_LIMIT_PCT) -o $(ETR)/changes.txt || status=1; \
 	exit $$status
 
 versions:
@@ -722,7 +850,8 @@ bench-checks:
 
 # The views check on written cases: one set in order, and one whose fast view has the slow delays; the feed
 # points on a written grid, and on one with a gap under a bump; the macros' power-free views, and the same
-# script on a view that has no power group left
+# script on a view that has no power group left; the bound's rules, its comparison and the layout digests
+# on written cases, each also on one that must fail
 .PHONY: ci-scripts check-views
 ci-scripts:
 	$(call check_views,tests/cases/views_good,tiny)
@@ -741,10 +870,23 @@ ci-scripts:
 		cat $(CI_OUT)/macro_power_again.txt; test $$status = 1 \
 		&& grep -q '^ERROR fakeram_256x64: .* has no internal_power group to remove' $(CI_OUT)/macro_power_again.txt
 
+	$(PYTHON) scripts/bound_rules.py --factor 2 -o $(CI_OUT)/rules_tiny.rules tests/cases/rules_tiny.rules
+	$(PYTHON) scripts/bound_rules.py --factor 2 -o $(CI_OUT)/rules_cut.rules tests/cases/rules_cut.rules \
+		> $(CI_OUT)/rules_cut.txt 2>&1; status=$$?; cat $(CI_OUT)/rules_cut.txt; test $$status = 1 \
+		&& grep -q "^bound_rules: FAIL .*: no 'END DensityModel': the file is cut short" $(CI_OUT)/rules_cut.txt
+	$(PYTHON) scripts/coupling_bound.py --flat tests/cases/coupling_bound coupling/func_SS_x2:setup_worst_ps=-83.4 \
+		coupling/func_SS_x2:setup_tns_ps=-2803.3 > $(CI_OUT)/coupling_bound.txt; status=$$?; \
+		cat $(CI_OUT)/coupling_bound.txt; test $$status = 1 \
+		&& grep -q '^FAIL  coupling/func_SS_x2 setup_worst_ps: -90.0 ps, target -83.4 ps' $(CI_OUT)/coupling_bound.txt
+	$(PYTHON) scripts/layout_digest.py --expect tests/cases/layout_digest/expect.txt --root tests/cases/layout_digest \
+		tests/cases/layout_digest/tiny.def > $(CI_OUT)/layout_digest.txt; status=$$?; cat $(CI_OUT)/layout_digest.txt; \
+		test $$status = 1 && grep -q '^FAIL  tiny.def differs from the recorded digest' $(CI_OUT)/layout_digest.txt
+
 # The engine's views as the top read them, frozen and after the ECO
 check-views:
 	$(call check_views,$(E)/views,kwle_engine)
 	$(call check_views,$(EE)/views,kwle_engine)
+	$(call check_views,$(EER)/views,kwle_engine)
 
 ci-signoff: macro-power-views
 	signoff run signoff/kwle_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine
@@ -753,6 +895,16 @@ ci-signoff: macro-power-views
 $(VENV)/bin/python:
 	$(PYTHON) -m venv $(VENV)
 	$(VENV)/bin/pip install --quiet pillow
+
+# Both levels after the coupling repair as pictures, with the cells that the ECO added, resized, moved or
+# removed against the frozen layouts marked
+.PHONY: eco-pictures
+eco-pictures: $(VENV)/bin/python
+	$(VENV)/bin/python scripts/eco_picture.py --frozen $(E)/final/kwle_engine.def --eco $(EC)/final/kwle_engine.def \
+		--lef $(KIT_LEFS) -o $(EC)/final/kwle_engine_eco.png --title "kwle_engine after the coupling repair (1.0.2)"
+	$(VENV)/bin/python scripts/eco_picture.py --frozen $(T)/final/kwle_top.def --eco $(TC)/final/kwle_top.def \
+		--lef $(KIT_LEFS) $(EC)/views/kwle_engine.lef -o $(TC)/final/kwle_top_eco.png \
+		--title "kwle_top after the coupling repair (1.0.2)"
 
 model:
 	$(MAKE) -C model BUILD_DIR=$(abspath $(BUILD))/model
@@ -792,7 +944,8 @@ signoff:
 	@: > $(SIGNOFF_LOG)
 	@for level in $(SIGNOFF_LEVELS); do \
 		echo "== sign-off of $$level"; \
-		signoff run signoff/$$level.toml -D build=$(BUILD) $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/signoff_$$level.log; \
+		case $$level in *_eco) release="-D release_dir=$(RELEASE_DIR)";; *) release="";; esac; \
+		signoff run signoff/$$level.toml -D build=$(BUILD) $$release $(SIGNOFF_RECORD) 2>&1 | tee $(BUILD)/signoff_$$level.log; \
 		if tail -1 $(BUILD)/signoff_$$level.log | grep -q '^SIGNOFF PASS '; then verdict=pass; else verdict=FAIL; fi; \
 		echo "$$verdict  sign-off of $$level: $$(tail -1 $(BUILD)/signoff_$$level.log)" >> $(SIGNOFF_LOG); \
 	done
@@ -802,13 +955,16 @@ signoff:
 	done
 	@echo "== steps"; cat $(SIGNOFF_LOG); ! grep -qv '^pass ' $(SIGNOFF_LOG)
 
-# Digests of the final DEFs and GDS files of both levels, frozen and after the ECO, for comparing a rebuild with
-# the recorded one (the GDS without the writer's time stamps)
+# Digests of the final DEFs and GDS files of both levels, frozen, after the kit update's ECO and after the
+# coupling repair (the GDS without the writer's time stamps); the first two are compared with release 1.0.1's
 .PHONY: layout-digest
 layout-digest:
-	$(PYTHON) scripts/layout_digest.py $(E)/final/kwle_engine.def $(E)/final/kwle_engine.gds \
-		$(T)/final/kwle_top.def $(T)/final/kwle_top.gds $(EE)/final/kwle_engine.def $(EE)/final/kwle_engine.gds \
-		$(ET)/final/kwle_top.def $(ET)/final/kwle_top.gds | tee $(BUILD)/layout_digest.txt
+	@$(PYTHON) scripts/layout_digest.py --expect runs/layout_digests.txt --root $(BUILD) \
+		$(E)/final/kwle_engine.def $(E)/final/kwle_engine.gds $(T)/final/kwle_top.def $(T)/final/kwle_top.gds \
+		$(EE)/final/kwle_engine.def $(EE)/final/kwle_engine.gds $(ET)/final/kwle_top.def $(ET)/final/kwle_top.gds \
+		$(if $(filter coupling,$(RELEASE_DIR)),$(EC)/final/kwle_engine.def $(EC)/final/kwle_engine.gds \
+		$(TC)/final/kwle_top.def $(TC)/final/kwle_top.gds) > $(BUILD)/layout_digest.txt; \
+		status=$$?; cat $(BUILD)/layout_digest.txt; exit $$status
 
 # Flat timing of the ECO's layouts, on the parasitics that their sign-off extracted with the updated rules
 flat-timing-eco:

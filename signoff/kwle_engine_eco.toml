@@ -2,15 +2,17 @@
 include = "signoff/kwle_engine.limits.toml"
 design = "designs/kwle_engine.json"
 
-# Build folder; another one is given with -D build=FOLDER
+# Build folder; another one is given with -D build=FOLDER. The release's stage within each level's ECO
+# folder: "coupling" for 1.0.2, the coupling repair after the kit update's ECO; "." for 1.0.1, that ECO alone.
 [vars]
 build = "build"
+release_dir = "coupling"
 
 # The ECO changes no logic, so the synthesized netlist stays the frozen one.
 [files]
 synth = "$build/kwle_engine/synth/kwle_engine.v"
-def = "$build/eco/kwle_engine/final/kwle_engine.def"
-gds = "$build/eco/kwle_engine/final/kwle_engine.gds"
+def = "$build/eco/kwle_engine/$release_dir/final/kwle_engine.def"
+gds = "$build/eco/kwle_engine/$release_dir/final/kwle_engine.gds"
 
 # Placement leaves the fill aside. The ECO's repair only adds and sizes cells here; a cell it takes out
 # goes under except, with a reason.

@@ -4,16 +4,18 @@
 include = ["signoff/kwle_top.limits.toml", "signoff/kwle_top.sources.toml"]
 design = "design.json"
 
-# Build folder; another one is given with -D build=FOLDER
+# Build folder; another one is given with -D build=FOLDER. The release's stage within each level's ECO
+# folder: "coupling" for 1.0.2, the coupling repair after the kit update's ECO; "." for 1.0.1, that ECO alone.
 [vars]
 build = "build"
+release_dir = "coupling"
 patience = 4
 
 # The ECO changes no logic, so the synthesized netlist stays the frozen one.
 [files]
 synth = "$build/kwle_top/synth/kwle_top.v"
-def = "$build/eco/kwle_top/final/kwle_top.def"
-gds = "$build/eco/kwle_top/final/kwle_top.gds"
+def = "$build/eco/kwle_top/$release_dir/final/kwle_top.def"
+gds = "$build/eco/kwle_top/$release_dir/final/kwle_top.gds"
 
 # Placement leaves the fill aside. The ECO's repair only adds and sizes cells here; a cell it takes out
 # goes under except, with a reason.
@@ -62,9 +64,9 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "kwle_engine"
-lef = "$build/eco/kwle_engine/views/kwle_engine.lef"
-gds = "$build/eco/kwle_engine/final/kwle_engine.gds"
-lib = { slow = "$build/eco/kwle_engine/views/kwle_engine_SS.lib", fast = "$build/eco/kwle_engine/views/kwle_engine_FF.lib", typical = "$build/eco/kwle_engine/views/kwle_engine_TT.lib" }
+lef = "$build/eco/kwle_engine/$release_dir/views/kwle_engine.lef"
+gds = "$build/eco/kwle_engine/$release_dir/final/kwle_engine.gds"
+lib = { slow = "$build/eco/kwle_engine/$release_dir/views/kwle_engine_SS.lib", fast = "$build/eco/kwle_engine/$release_dir/views/kwle_engine_FF.lib", typical = "$build/eco/kwle_engine/$release_dir/views/kwle_engine_TT.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,2 @@
+DESIGN tiny ;
+END DESIGN

@@ -386,12 +386,12 @@ COUPLING_TARGETS := coupling/func_SS_x2:setup_worst_ps=-83.4 coupling/func_SS_x2
 	coupling/func_FF_x0:hold_worst_ps=-14.5 coupling/shift_FF_x0:hold_worst_ps=-14.5 \
 	coupling_data/func_FF_x0:hold_worst_ps=-16.4 coupling_data/shift_FF_x0:hold_worst_ps=-16.4
 .PHONY: coupling-bound coupling-nets
+ECO_ENGINE_SIGNOFF ?= $(BUILD)/signoff/kwle_engine_eco
+ECO_TOP_SIGNOFF ?= $(BUILD)/signoff/kwle_top_eco
 coupling-bound:
 	rm -rf $(COUPLING_FLAT)/coupling $(COUPLING_FLAT)/coupling_data
-	-$(MAKE) coupling-timing FLAT=$(COUPLING_FLAT) ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco \
-		TOP_SIGNOFF=$(BUILD)/signoff/kwle_top_eco
-	-$(MAKE) coupling-timing-data FLAT=$(COUPLING_FLAT) ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco \
-		TOP_SIGNOFF=$(BUILD)/signoff/kwle_top_eco
+	-$(MAKE) coupling-timing FLAT=$(COUPLING_FLAT) ENGINE_SIGNOFF=$(ECO_ENGINE_SIGNOFF) TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
+	-$(MAKE) coupling-timing-data FLAT=$(COUPLING_FLAT) ENGINE_SIGNOFF=$(ECO_ENGINE_SIGNOFF) TOP_SIGNOFF=$(ECO_TOP_SIGNOFF)
 	@$(PYTHON) scripts/coupling_bound.py --flat $(COUPLING_FLAT) $(COUPLING_TARGETS) > $(COUPLING_FLAT)/coupling_bound.txt; \
 		status=$$?; cat $(COUPLING_FLAT)/coupling_bound.txt; exit $$status
 
@@ -923,17 +923,17 @@ ci-early: $(E)/4_place.odb $(T)/synth.v macro-power-views
 	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def
 	signoff run signoff/kwle_top.toml --early $(T)/synth.v
 
-# The design's sign-off: both levels built to GDS and views and the kit update's ECO of both, the sign-off
+# The design's sign-off: both levels built to GDS and views and the ECO of both for RELEASE, the sign-off
 # command whole on each of the four, and the project's own checks, the top's static drop with the engines'
-# current spread along their pins among them (signoff/pending), and the ECO's flat timing on its own
-# parasitics. Every step
+# current spread along their pins among them (signoff/pending), the ECO's flat timing on its own
+# parasitics and the coupling bound against its targets. Every step
 # runs, and the target fails if any of them failed. Thread counts are pinned so that a second run repeats
 # the first; SIGNOFF_RECORD=--record adds the verdicts to runs/.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
 SIGNOFF_LEVELS ?= kwle_engine kwle_top kwle_engine_eco kwle_top_eco
 SIGNOFF_STEPS ?= check-engine check-top check-views check-targets check-sources scan-sim xcheck xcheck-netlist flat-timing \
-	ir-top-bumps check-eco flat-timing-eco ir-top-eco bench-checks layout-digest
+	ir-top-bumps check-eco flat-timing-eco coupling-bound ir-top-eco bench-checks layout-digest
 .PHONY: signoff flat-timing-eco
 signoff:
 	$(MAKE) THREADS=4 engine
@@ -972,12 +972,14 @@ flat-timing-eco:
 		TOP_SIGNOFF=$(BUILD)/signoff/kwle_top_eco
 
 # Tables of the kit update's change report from the outputs of kit-update, eco, check-eco, the four sign-offs,
-# flat-timing and flat-timing-eco; nothing is written unless every input is there and read whole
+# flat-timing, flat-timing-eco and, for release 1.0.2, coupling-bound; nothing is written unless every input
+# is there and read whole
 ECO_REPORT ?= doc/eco_tables.rst
 .PHONY: eco-report
 eco-report:
-	$(PYTHON) scripts/eco_report.py --build $(BUILD) --kit-rc $(PLATFORM)/setRC.tcl --flow-rc flow/common.tcl \
-		--kit-update $(KIT_UPDATE) --eco $(ECO_DIR) --limit-pct $(ECO_LIMIT_PCT) \
+	$(PYTHON) scripts/eco_report.py --release $(RELEASE) --build $(BUILD) --kit-rc $(PLATFORM)/setRC.tcl \
+		--flow-rc flow/common.tcl --kit-update $(KIT_UPDATE) --eco $(ECO_DIR) --limit-pct $(ECO_LIMIT_PCT) \
 		--engine-signoff $(BUILD)/signoff/kwle_engine --top-signoff $(BUILD)/signoff/kwle_top \
 		--engine-eco-signoff $(BUILD)/signoff/kwle_engine_eco --top-eco-signoff $(BUILD)/signoff/kwle_top_eco \
-		--flat-before $(BUILD)/flat/timing --flat-after $(BUILD)/flat_eco/timing --out $(ECO_REPORT)
+		--flat-before $(BUILD)/flat/timing --flat-after $(BUILD)/flat_eco/timing --bound $(COUPLING_FLAT) \
+		--signoff-configs signoff --out $(ECO_REPORT)

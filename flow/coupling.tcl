@@ -18,7 +18,11 @@ foreach flavour {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_A
 # since they keep each cell's footprint and wires; new sizes next, and buffers, which route anew, last.
 set coupling_setup_margin 10
 array set coupling_spacing_share {kwle_engine 0.60 kwle_top 0.70}
-set coupling_rounds {vt_swap {size buffer vt_swap} {size buffer vt_swap}}
+set coupling_rounds {vt_swap {size buffer vt_swap} {size buffer vt_swap} {size buffer vt_swap}}
+# A round stays if its routed result gains total negative slack and loses at most this much worst slack, in
+# ps: at the engine the worst paths are the ports' with the whole flat miss as their budget, which the top's
+# repair shares
+set coupling_worst_loss 10
 # The engine's repair prices speed higher than the default: the ECO spends area only on the listed paths, and
 # at the default price the engine's repair stopped with most of them still failing. The top meets the
 # bound's targets at the default, with fewer changes in its crowded spine.
@@ -83,6 +87,7 @@ proc port_context {table} {
       set own [get_property $port slack_max]
       if {![string is double -strict $own] || $own <= $flat} continue
       $command {*}$outside -max [expr {0.40 * $period + $own - $flat}] $port
+      lappend ::tightened_ports [list $command $port]
       puts [format "port %-20s %s budget tightened by %.1f ps (flat %.1f, own %.1f)" [get_full_name $port] $kind \
         [expr {$own - $flat}] $flat $own]
       incr count
@@ -90,6 +95,18 @@ proc port_context {table} {
   }
   return $count
 }
+
+# The ports' own budgets again, as the constraints give them
+proc own_budgets {} {
+  set period [get_property [get_clocks clk] period]
+  set outside [at_mean_arrival clk]
+  foreach entry $::tightened_ports {
+    lassign $entry command port
+    $command {*}$outside -max [expr {0.40 * $period}] $port
+  }
+  return [llength $::tightened_ports]
+}
+set tightened_ports {}
 
 # A resized start cell stays where it stands: it must fit its row without touching a start cell
 proc row_cells {} {
@@ -264,9 +281,10 @@ set free_nets [lsort -unique $free_nets]
 puts "listed: [dict size $listed] nets, [llength $free_nets] signal nets free, [llength $free_cells] drivers free"
 
 remove_fillers
-set nets_before [net_table]
-global_route -start_incremental
-
+create_ndr -name coupling_space -spacing "M2:$top_layer($level) *2"
+set rerouted_all {}
+set spaced_all {}
+set access_all {}
 
 proc restrict {free_nets free_cells} {
   set_dont_touch [get_cells *]
@@ -279,13 +297,108 @@ proc release {} {
   unset_dont_touch [get_nets *]
 }
 
+# New cells get legal places, start cells locked where they stand; the nets whose pins changed are routed
+# again, those of the largest coupling share with double spacing. Each round's changes are routed before
+# the next is timed: a changed net without its wires times far too fast.
+proc legalize_and_route {nets_before label} {
+  global start_cells listed coupling_spacing_share level build route_retries route_mend_markers
+  foreach inst [[block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [[block] getInsts] {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+
+  # Nets whose pins changed lose their wires; the incremental global route takes away those of the nets
+  # that the repair touched too, and the detailed route wires every net left without
+  set changed {}
+  dict for {name pins} [route_table] {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { lappend changed $name }
+  }
+  set spaced {}
+  foreach name $changed {
+    if {![dict exists $listed $name] || [lindex [dict get $listed $name] 1] < $coupling_spacing_share($level)} continue
+    assign_ndr -ndr coupling_space -net $name
+    lappend spaced $name
+  }
+  set destroyed [destroy_wires $changed]
+  global_route -end_incremental -congestion_report_file $build/coupling_congestion_$label.rpt
+  set rerouted {}
+  foreach net [[block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [$net getITermCount] + [$net getBTermCount] < 2} continue
+    lappend rerouted [$net getName]
+  }
+  puts "$label: [llength $changed] nets with changed pins, $destroyed of them with wires removed,\
+    [llength $spaced] with double spacing; [llength $rerouted] nets to wire"
+  if {![llength $rerouted]} { return [list {} {} {}] }
+
+  set report $build/coupling_drc.rpt
+  set access_nets {}
+  for {set attempt 0} {1} {incr attempt} {
+    if {![catch {detailed_route_once $report 0} message]} break
+    set nets [error_nets $message]
+    if {![string match *DRT-1231* $message] || ![llength $nets] || $attempt >= 2} { error $message }
+    puts "detailed route stopped on [llength $nets] nets without pin access; their wires go"
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+    lappend access_nets {*}$nets
+  }
+  set markers [drc_markers $report]
+
+  # Nets at markers left lose their wires and their double spacing, and are routed again
+  for {set retry 1} {$retry <= $route_retries && $markers > 0 && $markers <= $route_mend_markers} {incr retry} {
+    set nets [marker_nets $report]
+    puts "detailed route: $markers markers on [llength $nets] nets, retry $retry"
+    foreach name $nets {
+      set net [[block] findNet $name]
+      if {$net ne "NULL" && $name in $spaced} { $net setNonDefaultRule NULL }
+    }
+    global_route -start_incremental
+    destroy_wires $nets
+    global_route -end_incremental
+    detailed_route_once $report $retry
+    set markers [drc_markers $report]
+  }
+  puts "$label: detailed route leaves $markers markers"
+  if {$markers > 0} { error "coupling repair $level, $label: $markers route markers" }
+  return [list $rerouted $spaced $access_nets]
+}
+
+# Each net's pins as net_table gives them, with masters named without their threshold flavour: the kit's
+# flavours of a cell differ only in their implant layers, so a threshold swap leaves every wire as it is
+proc route_table {} {
+  set table [dict create]
+  dict for {name pins} [net_table] {
+    dict set table $name [regsub -all {_ASAP7_75t_(L|R|SL)\M} $pins {}]
+  }
+  return $table
+}
+
+proc note_route {result} {
+  lassign $result rerouted spaced access
+  lappend ::rerouted_all {*}$rerouted
+  lappend ::spaced_all {*}$spaced
+  lappend ::access_all {*}$access
+}
+
 # Coupling repair: sizes and buffers on the listed nets, the sizes kept to what fits in place
 
 if {$coupling_area_per_period($level) ne ""} { set_opt_config -area_per_period $coupling_area_per_period($level) }
 set kept_all {}
 set round 0
+lassign [corner_slack SS max] worst total
 foreach moves $coupling_rounds {
   incr round
+  begin_trial
+  set nets_before [route_table]
+  global_route -start_incremental
   restrict $free_nets $free_cells
   foreach name $kept_all { set_dont_touch [get_cells $name] }
   repair_timing -setup -setup_margin $coupling_setup_margin -sequence $moves -skip_size_down \
@@ -293,7 +406,24 @@ foreach moves $coupling_rounds {
   release
   set restored [restore_places]
   set kept [keep_in_place]
+  set routed [legalize_and_route $nets_before round$round]
+  extract_parasitics -for_timing -ext_model_file $bound_rules
+  lassign [corner_slack SS max] round_worst round_total
+  # A round stays only if the routed result gains: the repair times its new nets before they have wires
+  set gains [expr {$round_total > $total && $round_worst >= $worst - $coupling_worst_loss}]
+  puts [format "bound's model, round %d (%s): setup %.1f ps, TNS %.1f ps at SS (before %.1f, %.1f), %s;\
+    %d start cells put back, %d sizes that did not fit taken back" $round $moves $round_worst $round_total $worst \
+    $total [expr {$gains ? "kept" : "taken back"}] $restored [llength $kept]]
+  # A round taken back would be drawn again the same way, so the repair ends there
+  if {!$gains} {
+    end_trial -undo
+    break
+  }
+  end_trial -keep
+  set worst $round_worst
+  set total $round_total
   lappend kept_all {*}$kept
+  note_route $routed
   # New buffers join the free cells and nets of the next round
   dict for {name master} [master_table] {
     if {![dict exists $start_masters $name]} {
@@ -305,94 +435,33 @@ foreach moves $coupling_rounds {
   }
   set free_cells [lsort -unique $free_cells]
   set free_nets [lsort -unique $free_nets]
-  extract_parasitics -for_timing -ext_model_file $bound_rules
-  puts "bound's model, round $round ($moves): setup [format %.1f [lindex [corner_slack SS max] 0]] ps at SS,\
-    $restored start cells put back, [llength $kept] sizes that did not fit taken back"
 }
 set coupling_masters [master_table]
 
 # Sign-off's limits, hold, and setup no worse than after the kit update's ECO, under the update's rules with
 # coupling once: any cell may change
 
+own_budgets
 extract_parasitics -for_timing -ext_model_file $update/rcx_patterns.rules
 set eco_setup [dict get [read_figures_of $::env(ECO_IN)/eco_final_timing.txt] setup_worst_SS_ps]
+set nets_before [route_table]
+global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only -match_cell_footprint -skip_cell_moves \
   -skip_placing_again
 repair_timing -setup -setup_margin [expr {max($eco_setup, 0.0)}] -sequence {size buffer vt_swap} -skip_size_down \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_placing_again
-puts "update's rules: setup [format %.1f [lindex [corner_slack SS max] 0]] ps at SS, after the kit update's ECO $eco_setup ps"
 set restored [restore_places]
 set kept [keep_in_place]
 puts "limits and hold: $restored start cells put back, [llength $kept] sizes that did not fit taken back"
 set limit_masters [master_table]
-
-# Start cells are locked where they stand; the new cells get legal places
-
-foreach inst [[block] getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [[block] getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst [[block] getInsts] {
-  if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-
-# Changed nets routed again; those of the largest coupling share with double spacing
-
-set nets_after [net_table]
-set rerouted {}
-dict for {name pins} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins} { lappend rerouted $name }
-}
-create_ndr -name coupling_space -spacing "M2:$top_layer($level) *2"
-set spaced {}
-foreach name $rerouted {
-  if {![dict exists $listed $name] || [lindex [dict get $listed $name] 1] < $coupling_spacing_share($level)} continue
-  assign_ndr -ndr coupling_space -net $name
-  lappend spaced $name
-}
-set destroyed [destroy_wires $rerouted]
-global_route -end_incremental -congestion_report_file $build/coupling_congestion.rpt
-puts "nets changed: [llength $rerouted], $destroyed of them with wires removed, [llength $spaced] with double spacing"
-
-set report $build/coupling_drc.rpt
-set access_nets {}
-for {set attempt 0} {1} {incr attempt} {
-  if {![catch {detailed_route_once $report 0} message]} break
-  set nets [error_nets $message]
-  if {![string match *DRT-1231* $message] || ![llength $nets] || $attempt >= 2} { error $message }
-  puts "detailed route stopped on [llength $nets] nets without pin access; their wires go"
-  global_route -start_incremental
-  destroy_wires $nets
-  global_route -end_incremental
-  lappend access_nets {*}$nets
-}
-set markers [drc_markers $report]
-
-# Nets at markers left lose their wires and their double spacing, and are routed again
-for {set round 1} {$round <= $route_retries && $markers > 0 && $markers <= $route_mend_markers} {incr round} {
-  set nets [marker_nets $report]
-  puts "detailed route: $markers markers on [llength $nets] nets, round $round"
-  foreach name $nets {
-    set net [[block] findNet $name]
-    if {$net ne "NULL" && $name in $spaced} { $net setNonDefaultRule NULL }
-  }
-  global_route -start_incremental
-  destroy_wires $nets
-  global_route -end_incremental
-  detailed_route_once $report $round
-  set markers [drc_markers $report]
-}
+note_route [legalize_and_route $nets_before limits]
+extract_parasitics -for_timing -ext_model_file $update/rcx_patterns.rules
+puts "update's rules: setup [format %.1f [lindex [corner_slack SS max] 0]] ps at SS, after the kit update's ECO $eco_setup ps"
+set rerouted [lsort -unique $rerouted_all]
+set spaced [lsort -unique $spaced_all]
+set access_nets [lsort -unique $access_all]
+set markers 0
 set antennas [check_antennas -report_file $build/coupling_antenna.rpt]
 puts "detailed route: $markers markers, $antennas antenna violations"
 

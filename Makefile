@@ -673,8 +673,8 @@ ECO_RULES := $(KIT_UPDATE)/rcx_patterns.rules
 ECO_LIMIT_PCT ?= 4
 ECO_ENGINE_VIEWS := $(EE)/views/kwle_engine.lef $(foreach c,SS TT FF,$(EE)/views/kwle_engine_$(c).lib)
 ECO_ENV = FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) BANNED_CELLS=$(abspath $(ECO_BANNED)) \
-	REPAIR_HOOK=$(abspath $(REPAIR_HOOK)) KIT_UPDATE=$(abspath $(KIT_UPDATE))
-ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl $(FLOW_COMMON) $(CLOSING) $(KIT) $(KIT_UPDATE_FILES)
+	REPAIR_HOOK=$(abspath $(REPAIR_HOOK)) ECO_HOOK=$(abspath $(ECO_HOOK)) KIT_UPDATE=$(abspath $(KIT_UPDATE))
+ECO_INPUTS = flow/eco.tcl flow/eco_procs.tcl $(ECO_HOOK) $(FLOW_COMMON) $(CLOSING) $(KIT) $(KIT_UPDATE_FILES)
 .PHONY: eco eco-engine eco-top check-eco
 
 # eco_run(level, ECO folder, frozen folder, engine views as signed off, engine views after the ECO): the

@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] closing.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+# Repair steps in the layout tool's own terms: repair_price, trial_open, trial_close, coupling_setup_repair,
+# coupling_hold_repair
+source $::env(ECO_HOOK)
 set step $::env(STEP)
 set start_db $::env(ECO_IN)/final/$level.odb
 set update $::env(KIT_UPDATE)
@@ -18,7 +21,7 @@ foreach flavour {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_A
 # since they keep each cell's footprint and wires; new sizes next, and buffers, which route anew, last.
 set coupling_setup_margin 10
 array set coupling_spacing_share {kwle_engine 0.60 kwle_top 0.70}
-set coupling_rounds {vt_swap {size buffer vt_swap} {size buffer vt_swap} {size buffer vt_swap}}
+set coupling_rounds {threshold {size buffer threshold} {size buffer threshold} {size buffer threshold}}
 # A round stays if its routed result gains total negative slack and loses at most this much worst slack, in
 # ps: at the engine the worst paths are the ports' with the whole flat miss as their budget, which the top's
 # repair shares
@@ -390,19 +393,18 @@ proc note_route {result} {
 
 # Coupling repair: sizes and buffers on the listed nets, the sizes kept to what fits in place
 
-if {$coupling_area_per_period($level) ne ""} { set_opt_config -area_per_period $coupling_area_per_period($level) }
+if {$coupling_area_per_period($level) ne ""} { repair_price $coupling_area_per_period($level) }
 set kept_all {}
 set round 0
 lassign [corner_slack SS max] worst total
 foreach moves $coupling_rounds {
   incr round
-  begin_trial
+  trial_open
   set nets_before [route_table]
   global_route -start_incremental
   restrict $free_nets $free_cells
   foreach name $kept_all { set_dont_touch [get_cells $name] }
-  repair_timing -setup -setup_margin $coupling_setup_margin -sequence $moves -skip_size_down \
-    -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_placing_again
+  coupling_setup_repair $moves $coupling_setup_margin
   release
   set restored [restore_places]
   set kept [keep_in_place]
@@ -416,10 +418,10 @@ foreach moves $coupling_rounds {
     $total [expr {$gains ? "kept" : "taken back"}] $restored [llength $kept]]
   # A round taken back would be drawn again the same way, so the repair ends there
   if {!$gains} {
-    end_trial -undo
+    trial_close 0
     break
   }
-  end_trial -keep
+  trial_close 1
   set worst $round_worst
   set total $round_total
   lappend kept_all {*}$kept
@@ -447,10 +449,8 @@ set eco_setup [dict get [read_figures_of $::env(ECO_IN)/eco_final_timing.txt] se
 set nets_before [route_table]
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -match_cell_footprint -skip_cell_moves \
-  -skip_placing_again
-repair_timing -setup -setup_margin [expr {max($eco_setup, 0.0)}] -sequence {size buffer vt_swap} -skip_size_down \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_cell_moves -skip_placing_again
+coupling_hold_repair $hold_margin
+coupling_setup_repair {size buffer threshold} [expr {max($eco_setup, 0.0)}]
 set restored [restore_places]
 set kept [keep_in_place]
 puts "limits and hold: $restored start cells put back, [llength $kept] sizes that did not fit taken back"

@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 source [file join [file dirname [info script]] closing.tcl]
 source [file join [file dirname [info script]] eco_procs.tcl]
+# Repairs in the layout tool's own terms: eco_setup_repair, eco_hold_repair
+source $::env(ECO_HOOK)
 set step $::env(STEP)
 set frozen $::env(FROZEN_DIR)/final/$level.odb
 set update $::env(KIT_UPDATE)
@@ -71,8 +73,8 @@ foreach inst [[block] getInsts] {
 
 # Repair on the extracted wires: limits, setup, hold
 repair_design
-repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves -skip_placing_again
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+eco_setup_repair $route_setup_margin
+eco_hold_repair $hold_margin
 
 # Legal places for new and resized cells
 foreach inst [locked_instances $locked] {

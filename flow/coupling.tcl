@@ -22,10 +22,11 @@ foreach flavour {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_A
 set coupling_setup_margin 10
 array set coupling_spacing_share {kwle_engine 0.60 kwle_top 0.70}
 set coupling_rounds {threshold {size buffer threshold} {size buffer threshold} {size buffer threshold}}
-# A round stays if its routed result gains total negative slack and loses at most this much worst slack, in
-# ps: at the engine the worst paths are the ports' with the whole flat miss as their budget, which the top's
-# repair shares
+# A round stays if its routed result gains total negative slack and its worst slack loses at most the first
+# figure or stays above the second, in ps. At the engine the worst paths are the ports', with the whole flat
+# miss as their budget, which the top's repair shares; the floor keeps 5 ps inside the bound's worst target.
 set coupling_worst_loss 10
+set coupling_worst_floor -78
 # The engine's repair prices speed higher than the default: the ECO spends area only on the listed paths, and
 # at the default price the engine's repair stopped with most of them still failing. The top meets the
 # bound's targets at the default, with fewer changes in its crowded spine.
@@ -412,7 +413,8 @@ foreach moves $coupling_rounds {
   extract_parasitics -for_timing -ext_model_file $bound_rules
   lassign [corner_slack SS max] round_worst round_total
   # A round stays only if the routed result gains: the repair times its new nets before they have wires
-  set gains [expr {$round_total > $total && $round_worst >= $worst - $coupling_worst_loss}]
+  set gains [expr {$round_total > $total && ($round_worst >= $worst - $coupling_worst_loss \
+    || $round_worst >= $coupling_worst_floor)}]
   puts [format "bound's model, round %d (%s): setup %.1f ps, TNS %.1f ps at SS (before %.1f, %.1f), %s;\
     %d start cells put back, %d sizes that did not fit taken back" $round $moves $round_worst $round_total $worst \
     $total [expr {$gains ? "kept" : "taken back"}] $restored [llength $kept]]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-"""Setup endpoints that fail the coupling bound after the 1.0.1 ECO, sorted by level, net class and cause."""
+"""Setup endpoints that fail the coupling bound, sorted by level, net class and cause, and compared between layouts."""
 import argparse
+import hashlib
 import json
 import os
 import re
@@ -18,6 +19,10 @@ PCLK_INSTANCE = re.compile(r"^(u_regs\.|u_rst\.u_apb_sync\.)")
 FANOUT_LIMIT = 16
 LONG_NET_UM = 100.0
 CHUNK = 1000
+LEVELS = ("engine-internal", "top-internal", "crossing")
+CLASSES = ("scan and APB", "engine ports", "spine bus on M7", "fan-out tree", "other logic")
+MOST_LABELS = 3
+DIGESTS = {}
 
 CLASS_RULE = (
     "Net class, the first that applies: (1) scan and APB: shift mode, a start or end on a scan_*, apb_*, "
@@ -135,6 +140,10 @@ def read_paths(path):
             points.append((parts[0], arrival, parts[2], parts[3]))
         if points and (points[0][0] != fields[2] or points[-1][0] != fields[0]):
             fail(f"{path}:{number}: points do not run from {fields[2]} to {fields[0]}")
+        # The tab-separated form leaves a start port's net empty, the JSON form names it after the port: name it
+        # here too, so that both forms class and stage the path alike
+        if points and "/" not in points[0][0] and not points[0][3]:
+            points[0] = points[0][:3] + (points[0][0],)
         paths.append(Path(fields[0], fields[1], fields[2], points))
     if not paths:
         fail(f"{path}: no endpoint")
@@ -527,12 +536,21 @@ def group_rows(records, key, order):
 
 def parse_arguments(argv):
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("action", choices=("ends", "pins", "report"),
+    parser.add_argument("action", choices=("ends", "pins", "report", "compare"),
                         help="ends: start and end of every failing ECO path; pins: their pins for each layout; "
-                             "report: the diagnosis")
+                             "report: the diagnosis; compare: failing endpoints by level and net class, per dump")
     for mode in MODES:
-        parser.add_argument(f"--{mode}-eco", required=True, help=f"{mode} path dump of the ECO layouts, SS x2")
-        parser.add_argument(f"--{mode}-frozen", required=True, help=f"{mode} path dump of the frozen layouts, SS x2")
+        parser.add_argument(f"--{mode}-eco", help=f"{mode} path dump of the ECO layouts, SS x2")
+        parser.add_argument(f"--{mode}-frozen", help=f"{mode} path dump of the frozen layouts, SS x2")
+    parser.add_argument("--dump", nargs=5, action="append", default=[],
+                        metavar=("MODE", "LABEL", "DUMP", "TOP_DEF", "ENGINE_DEF"),
+                        help="compare: a path dump at SS x2 with its label and the DEFs of the layouts it was timed "
+                             f"on; at most {MOST_LABELS} labels a mode")
+    parser.add_argument("--allow-empty", nargs=2, action="append", default=[], metavar=("MODE", "LABEL"),
+                        help="compare: this dump is an empty file, since no endpoint fails")
+    parser.add_argument("--stand-in-layout", nargs=2, action="append", default=[], metavar=("MODE", "LABEL"),
+                        help="compare: this dump's DEFs stand in for layouts that were not kept; its path nets "
+                             "missing from them are counted and noted instead of refused")
     parser.add_argument("--timed", nargs="+", action="append", default=[], metavar="MODE SETTING FILE",
                         help="PATH_PINS timings: mode, setting (eco_x2, eco_x1, eco_x0, frozen_x1, frozen_x0) and one "
                              "or more of its files (the timer's JSON or the tab-separated form)")
@@ -544,8 +562,10 @@ def parse_arguments(argv):
     parser.add_argument("--out-dir", help="folder of the pin files (ends, pins)")
     parser.add_argument("-o", "--output", help="report file (default stdout)")
     arguments = parser.parse_args(argv)
-    needed = {"pins": ("out_dir", "frozen_engine_netlist"), "ends": ("out_dir",),
-              "report": ("top_def", "engine_def", "top_spef", "engine_spef")}[arguments.action]
+    dumps = tuple(f"{mode}_{layout}" for mode in MODES for layout in ("eco", "frozen"))
+    needed = {"pins": ("out_dir", "frozen_engine_netlist") + dumps, "ends": ("out_dir",) + dumps,
+              "report": ("top_def", "engine_def", "top_spef", "engine_spef") + dumps,
+              "compare": ("dump",)}[arguments.action]
     for name in needed:
         if not getattr(arguments, name):
             parser.error(f"{arguments.action} needs --{name.replace('_', '-')}")
@@ -720,29 +740,26 @@ def action_report(arguments):
                        f"{ps(sum(r['slack'] for r in both))} ps after")
             out.append("")
         headers = ["group", "count", "new", "worst", "TNS", "unique"]
-        for key, order in (("level", ("engine-internal", "top-internal", "crossing")),
-                           ("class", ("scan and APB", "engine ports", "spine bus on M7", "fan-out tree",
-                                      "other logic")),
+        for key, order in (("level", LEVELS), ("class", CLASSES),
                            ("cause", ("wire length", "driver strength", "strong driver, short net"))):
             out.append(f"{mode}: by {key} (unique: engine-relative endpoints)")
             out.append(table(headers, group_rows(mode_records, key, order)))
             out.append("")
         out.append(f"{mode}: level by class, count (worst ps)")
-        classes = ("scan and APB", "engine ports", "spine bus on M7", "fan-out tree", "other logic")
         cross = []
-        for level in ("engine-internal", "top-internal", "crossing"):
+        for level in LEVELS:
             row = [level]
-            for name in classes:
+            for name in CLASSES:
                 members = [r for r in mode_records if r["level"] == level and r["class"] == name]
                 row.append(f"{len(members)} ({ps(min(r['slack'] for r in members))})" if members else "0")
             cross.append(row)
-        out.append(table(["level"] + list(classes), cross))
+        out.append(table(["level"] + list(CLASSES), cross))
         out.append("")
         out.append(f"{mode}: cause by class, count")
         causes = ("wire length", "driver strength", "strong driver, short net")
         out.append(table(["class"] + list(causes),
                          [[name] + [sum(1 for r in mode_records if r["class"] == name and r["cause"] == c)
-                                    for c in causes] for name in classes]))
+                                    for c in causes] for name in CLASSES]))
         out.append("")
         stage_counts = defaultdict(list)
         for r in mode_records:
@@ -819,10 +836,212 @@ def stage_table(mode, path, timed, design):
     return lines
 
 
+# Comparison of dumps
+
+
+class Compared:
+    def __init__(self, mode, label, path, top_def, engine_def):
+        self.mode = mode
+        self.label = label
+        self.path = path
+        self.top_def = top_def
+        self.engine_def = engine_def
+        self.empty = False
+        self.stand_in = False
+        self.endpoints = 0
+        self.failing = []
+        self.records = []
+        self.foreign = []
+        self.absent = set()
+
+
+def compared_dumps(arguments):
+    dumps = {}
+    for mode, label, path, top_def, engine_def in arguments.dump:
+        if mode not in MODES:
+            fail(f"--dump {mode} {label}: the mode is not one of {', '.join(MODES)}")
+        if (mode, label) in dumps:
+            fail(f"--dump {mode} {label}: given twice")
+        dumps[(mode, label)] = Compared(mode, label, path, top_def, engine_def)
+    for mode in MODES:
+        count = sum(1 for key in dumps if key[0] == mode)
+        if not count:
+            fail(f"no {mode} dump")
+        if count > MOST_LABELS:
+            fail(f"{count} {mode} dumps, at most {MOST_LABELS}")
+    for option, attribute in (("allow_empty", "empty"), ("stand_in_layout", "stand_in")):
+        for mode, label in getattr(arguments, option):
+            if (mode, label) not in dumps:
+                fail(f"--{option.replace('_', '-')} {mode} {label}: no such --dump")
+            setattr(dumps[(mode, label)], attribute, True)
+    return list(dumps.values())
+
+
+def read_compared(dump):
+    if dump.empty:
+        if not os.path.isfile(dump.path):
+            fail(f"missing file {dump.path}")
+        with open(dump.path) as source:
+            if source.read().strip():
+                fail(f"{dump.path}: given as empty (--allow-empty {dump.mode} {dump.label}) but it is not")
+        return
+    if os.path.isfile(dump.path) and not os.path.getsize(dump.path):
+        fail(f"{dump.path} is empty; give --allow-empty {dump.mode} {dump.label} if no endpoint fails there")
+    paths = read_dump(dump.path)
+    dump.endpoints = len(paths)
+    for item in paths.values():
+        if not item.negative:
+            continue
+        if not item.points:
+            fail(f"{dump.path}: {item.endpoint} fails without path points, so its level and class cannot be read")
+        dump.failing.append(item)
+
+
+def digest(path):
+    name = os.path.realpath(path)
+    if name not in DIGESTS:
+        hasher = hashlib.sha256()
+        with open(name, "rb") as source:
+            for block in iter(lambda: source.read(1 << 20), b""):
+                hasher.update(block)
+        DIGESTS[name] = hasher.hexdigest()
+    return DIGESTS[name]
+
+
+def classify_compared(dumps):
+    routed = {}
+    for dump in dumps:
+        top = routed.setdefault(os.path.realpath(need(dump.top_def)), set())
+        routed.setdefault(os.path.realpath(need(dump.engine_def)), set())
+        for item in dump.failing:
+            for point in item.points:
+                if point[3] and split_level(point[3])[0] is None:
+                    top.add(point[3])
+
+    # Each DEF once, with the top nets of every dump timed on it
+    layouts = {name: read_def(name, nets) for name, nets in routed.items()}
+
+    for dump in dumps:
+        design = Design(layouts[os.path.realpath(dump.top_def)], layouts[os.path.realpath(dump.engine_def)], {}, {})
+        for item in dump.failing:
+            absent = set()
+            for point in item.points:
+                if point[3]:
+                    side, local = Design.key(point[3])
+                    if local not in design.layouts[side].connections:
+                        absent.add((side, local))
+            if absent:
+                dump.foreign.append(item.endpoint)
+                dump.absent |= absent
+            dump.records.append((level_of(item), net_class(dump.mode, item, design), item.slack))
+        if dump.foreign and not dump.stand_in:
+            side, local = sorted(dump.absent, key=lambda key: (key[0] or "", key[1]))[0]
+            fail(f"{dump.path}: {len(dump.foreign)} failing endpoints pass {len(dump.absent)} nets missing from "
+                 f"{dump.top_def if side is None else dump.engine_def}, such as {local} on the path to "
+                 f"{dump.foreign[0]}; give the DEFs it was timed on, or --stand-in-layout {dump.mode} {dump.label}")
+
+
+def figures(slacks):
+    if not slacks:
+        return ["0", "0.0", "0.0"]
+    return [f"{len(slacks):,}", ps(min(slacks)), ps(sum(slacks))]
+
+
+def span_table(title, corner, groups, group_headers, first_header, rows):
+    size = len(group_headers)
+    headers = [first_header] + list(group_headers) * len(groups)
+    cells = [[str(value) for value in row] for row in rows]
+    widths = [max([len(headers[i])] + [len(row[i]) for row in cells]) for i in range(len(headers))]
+    widths[0] = max(widths[0], len(corner))
+    for number, group in enumerate(groups):
+        first = 1 + number * size
+        room = sum(widths[first:first + size]) + 2 * (size - 1)
+        widths[first + size - 1] += max(0, len(group) - room)
+    spans = [sum(widths[1 + n * size:1 + (n + 1) * size]) + 2 * (size - 1) for n in range(len(groups))]
+    rule = "  ".join("=" * width for width in widths)
+
+    def row_text(values):
+        parts = [f"{values[0]:<{widths[0]}}"] + [f"{v:>{w}}" for v, w in zip(values[1:], widths[1:])]
+        return "  ".join(parts).rstrip()
+
+    lines = [f".. table:: {title}", ""]
+    body = [rule,
+            "  ".join([f"{corner:<{widths[0]}}"] + [f"{g:<{s}}" for g, s in zip(groups, spans)]).rstrip(),
+            "  ".join(["-" * widths[0]] + ["-" * s for s in spans]),
+            row_text(headers), rule]
+    body += [row_text(row) for row in cells] + [rule]
+    lines += ["   " + line for line in body]
+    return lines
+
+
+def compare_notes(dump):
+    notes = []
+    name = f"The {dump.mode} dump of {dump.label}"
+    if dump.empty:
+        notes.append(f"{name} was given as an empty file, so no endpoint fails there.")
+    elif not dump.failing:
+        notes.append(f"{name} holds {dump.endpoints:,} endpoints and none of them fails.")
+    if dump.stand_in:
+        notes.append(f"{name} was classed on DEFs that stand in for the layouts it was timed on "
+                     f"({dump.top_def} and {dump.engine_def}).")
+        if dump.foreign:
+            notes.append(f"Of its {len(dump.failing):,} failing endpoints, {len(dump.foreign):,} pass "
+                         f"{len(dump.absent):,} nets missing from them. Such a net counts as having no M7 wire "
+                         "and no sinks, so these endpoints may fall to a later class than on their own layout.")
+    return notes
+
+
+def action_compare(arguments):
+    dumps = compared_dumps(arguments)
+    for dump in dumps:
+        read_compared(dump)
+    classify_compared(dumps)
+
+    out = [".. generated by scripts/coupling_diagnosis.py compare from the path dumps and the DEFs they were timed "
+           "on, as listed here with their SHA-256; do not edit"]
+    width = max(len(f"{d.mode}, {d.label}, engine DEF") for d in dumps)
+    for dump in dumps:
+        for kind, path in (("dump", dump.path), ("top DEF", dump.top_def), ("engine DEF", dump.engine_def)):
+            out.append(f"   {f'{dump.mode}, {dump.label}, {kind}':<{width}}  {path}  {digest(path)}")
+    out.append("")
+    out.append("Endpoints failing setup at SS with every coupling capacitance doubled, classed by level and net "
+               "class as in the diagnosis. Worst slack and TNS are in ps and summed from the dumps' slacks, "
+               "which are rounded to 0.1 ps.")
+    out.append("")
+    for mode in MODES:
+        chosen = [dump for dump in dumps if dump.mode == mode]
+        rows = []
+        for key, names in ((0, LEVELS), (1, CLASSES)):
+            for name in names:
+                row = [name]
+                for dump in chosen:
+                    row += figures([record[2] for record in dump.records if record[key] == name])
+                rows.append(row)
+        row = ["all"]
+        for dump in chosen:
+            row += figures([record[2] for record in dump.records])
+        rows.append(row)
+        out += span_table(f"Coupling bound in {mode} mode, failing endpoints by level and net class", "layout",
+                          [dump.label for dump in chosen], ("count", "worst", "TNS"), "level or class", rows)
+        out.append("")
+        notes = [note for dump in chosen for note in compare_notes(dump)]
+        if notes:
+            out.append(" ".join(notes))
+            out.append("")
+    text = "\n".join(out).rstrip("\n") + "\n"
+    if arguments.output:
+        with open(arguments.output, "w") as target:
+            target.write(text)
+    else:
+        sys.stdout.write(text)
+    return 0
+
+
 def main(argv=None):
     arguments = parse_arguments(argv)
     try:
-        return {"ends": action_ends, "pins": action_pins, "report": action_report}[arguments.action](arguments)
+        actions = {"ends": action_ends, "pins": action_pins, "report": action_report, "compare": action_compare}
+        return actions[arguments.action](arguments)
     except DiagnosisError as error:
         print(f"coupling_diagnosis: FAIL {error}", file=sys.stderr)
         return 1

@@ -101,7 +101,8 @@ def view_figures(work, level):
 def check_records(top, records, hashes, engine):
     """The top's layout stages name the engine's views and GDS they were built with; they must be the hand-off's.
     Only files under the hand-off's engine folder count: the ECO's stamp of the top also names the frozen
-    engine's views, which its timing of the frozen layout read."""
+    engine's views, which its timing of the frozen layout read, and the coupling repair's names the engine's
+    view under the bound's model (views_bound), which is no hand-off view."""
     matched = set()
     folder = os.path.abspath(engine) + os.sep
     for name in records:
@@ -112,6 +113,8 @@ def check_records(top, records, hashes, engine):
                 continue
             base = os.path.basename(parts[2])
             if base not in hashes or not os.path.abspath(parts[2]).startswith(folder):
+                continue
+            if os.path.relpath(os.path.abspath(parts[2]), folder) not in (f"views/{base}", f"final/{base}"):
                 continue
             if parts[1] != hashes[base]:
                 raise Refusal(f"{path}: the top was built with another {base} than the hand-off's")

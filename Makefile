@@ -795,8 +795,8 @@ RELEASE_DIR := coupling
 else
 $(error RELEASE $(RELEASE): expected 1.0.1 or 1.0.2)
 endif
-EER := $(EE)/$(RELEASE_DIR)
-ETR := $(ET)/$(RELEASE_DIR)
+EER := $(if $(filter coupling,$(RELEASE_DIR)),$(EC),$(EE))
+ETR := $(if $(filter coupling,$(RELEASE_DIR)),$(TC),$(ET))
 
 eco-engine: $(EER)/final/kwle_engine.gds $(EER)/views/kwle_engine.lef
 eco-top: $(ETR)/final/kwle_top.gds

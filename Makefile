@@ -491,13 +491,13 @@ bump-sources: $(T)/final/kwle_top.def
 	$(PYTHON) scripts/bump_sources.py $(T)/final/kwle_top.def $(BUMP_SOURCES_ARGS) -o $(BUMP_SOURCES)
 check-sources:
 	$(PYTHON) scripts/bump_sources.py $(T)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
-	$(PYTHON) scripts/bump_sources.py $(ET)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
+	$(PYTHON) scripts/bump_sources.py $(ETR)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
 
 # The same drop check on the ECO's top, fed from the same bump array, with each engine at the ECO engine's
 # sign-off power
 .PHONY: ir-top-eco
 ir-top-eco:
-	$(MAKE) ir-top TOP_LAYOUT=$(ET)/final/kwle_top.def IR_ENGINE_LEF=$(EE)/views/kwle_engine.lef IR_OUT=$(ET)/ir \
+	$(MAKE) ir-top TOP_LAYOUT=$(ETR)/final/kwle_top.def IR_ENGINE_LEF=$(EER)/views/kwle_engine.lef IR_OUT=$(ETR)/ir \
 		IR_ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) \
 		IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
 

@@ -798,8 +798,9 @@ endif
 EER := $(if $(filter coupling,$(RELEASE_DIR)),$(EC),$(EE))
 ETR := $(if $(filter coupling,$(RELEASE_DIR)),$(TC),$(ET))
 
-eco-engine: $(EER)/final/kwle_engine.gds $(EER)/views/kwle_engine.lef
-eco-top: $(ETR)/final/kwle_top.gds
+# 1.0.2 builds 1.0.1's ECO layouts whole on the way, GDS files too, so that make layout-digest compares them
+eco-engine: $(EE)/final/kwle_engine.gds $(EER)/final/kwle_engine.gds $(EER)/views/kwle_engine.lef
+eco-top: $(ET)/final/kwle_top.gds $(ETR)/final/kwle_top.gds
 eco: eco-engine eco-top
 
 # The ECO's own checks: no cell that the update bans at either level, and at each level the cells added,

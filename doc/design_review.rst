@@ -3,8 +3,10 @@ Design review
 
 The plan was reviewed by reviewers who had only the requirements and the
 plan, and who worked concrete cases through it. A second review of the plan
-added the cases R2-1 to R2-4, and a reading of release 1.0's sign-off
-reports against the specification added M-1. Each row gives the failing case, its severity,
+added the cases R2-1 to R2-4, a reading of release 1.0's sign-off
+reports against the specification added M-1, and a reading of release
+1.0.1's records against the specification's known risks, and of the release
+1.0.2 plan, added R4-1 to R4-6. Each row gives the failing case, its severity,
 the fix (or the reason for none) and the test or run that covers it.
 
 .. list-table::
@@ -137,3 +139,59 @@ the fix (or the reason for none) and the test or run that covers it.
        an engine (19.70 specified and 0.36 of output switching) and 6.45 mW
        for the top's four SRAMs; engine 31.76 mW, top 218.98 mW, top drop
        0.74% (runs/macro_power.rst)
+   * - R4-1
+     - The kit update's ECO left the update's coupling exposure at the spine
+       as it found it: with every coupling capacitance doubled at SS the
+       flat worst setup went from -83.4 ps and -2,803 ps TNS frozen to
+       -146.6 ps and -27,629 ps after the ECO, on the spine's paths, and
+       the top after the ECO was not signed off.
+     - high
+     - A coupling repair as a stage of the ECO at both levels, after a
+       diagnosis by level, net class and cause, within the ECO's rules
+       (``flow/coupling.tcl``).
+     - run xd1 (runs/coupling_diagnosis.rst); runs cr0 to cr7
+       (runs/coupling_repair.rst); ``make signoff`` runs s12, st14, se8
+       and ste8 with the bound step (runs/signoff_1_0_2.rst)
+   * - R4-2
+     - The late launch leaf of ``u_ingress.skid_valid`` (65 ps, frozen
+       too) would meet the worst figure if corrected, without repairing a
+       coupled net.
+     - high
+     - The leaf stays for release 1.1's clock-tree work; the repair works
+       on the listed coupled nets only, and the record gives each worst
+       path's growth from coupling grounded once to doubled.
+     - run xd1 (worst path by stage); the bound before and after by net
+       class (runs/coupling_timing.rst)
+   * - R4-3
+     - An ECO edited in place would leave 1.0.1's ECO layouts unbuildable.
+     - high
+     - ``RELEASE`` chooses the release; the coupling repair is a stage of
+       its own in ``ECO_DIR/LEVEL/coupling`` with its own checkpoint, and
+       sign-off's ECO configurations follow it (``release_dir``).
+     - ``make layout-digest`` in run s12's ``make signoff``: the 1.0.1 ECO
+       layouts rebuilt from the 1.0.2 checkout equal release 1.0.1's
+       digests (runs/layout_digests.txt)
+   * - R4-4
+     - The hold target was the data nets' figure (-16.4 ps), 1.9 ps looser
+       than the bound on every net (-14.5 ps frozen).
+     - high
+     - Hold targets of -14.5 ps on every net and -16.4 ps on data nets, and
+       sign-off's hold no worse than the frozen design's +8.6 ps.
+     - ``make coupling-bound`` in run s12's ``make signoff``; se8, ste8
+   * - R4-5
+     - "No other change" conflicted with the repair of limits, hold and
+       setup that a resized driver can call for.
+     - medium
+     - Such changes are allowed and written as a class of their own
+       (limits and hold) within the change budget.
+     - ``coupling_changes.txt`` and the change report's tables by class
+   * - R4-6
+     - Nothing checked the bound, and its worst paths cross the engine's
+       boundary, which neither level's ECO session sees whole.
+     - medium
+     - ``make coupling-bound`` compares the bound with its targets in each
+       mode and fails on a miss (seen failing in ``make ci-scripts``); the
+       repair's nets come from a net list that ``make coupling-nets``
+       derives from the 1.0.1 ECO layouts' flat timing.
+     - run s12's ``make signoff``; ``make coupling-nets`` (the lists equal
+       the committed ones)

@@ -56,9 +56,51 @@ corner extracted with the update's rules. The flat timing of the top with the
 six engines' netlists and parasitics is run on the frozen layouts and on the
 ECO's.
 
-At the engine the repair added one hold buffer; the top needed no change. The
-tables give the counts. The hand-off of the design after the ECO is described
-in the Integration notes, section Hand-off views.
+At the engine the kit update's repair added one hold buffer; the top needed
+no change. That is release 1.0.1.
+
+The coupling repair (release 1.0.2)
+-----------------------------------
+
+Sign-off grounds each coupling capacitance once, and with it every path met
+after the kit update. The project's coupling bound, flat timing with every
+coupling capacitance doubled at SS, did not: the update's 10% more
+capacitance took it from the frozen design's figures to far below them,
+mostly on the top's long spine paths driven by small cells. Release 1.0.2
+adds a second stage to the ECO of both levels, ``flow/coupling.tcl``, on the
+kit update ECO's databases, the engine first. ``RELEASE=1.0.1`` builds the
+kit update's ECO alone, and the same checkout rebuilds its layouts byte for
+byte (``make layout-digest``).
+
+1. The nets to work on come from the failing paths of the 1.0.1 ECO layouts
+   in flat timing, since the worst paths cross the engines' boundary and
+   neither level's session sees them whole. ``make coupling-nets`` derives
+   the lists from sign-off's parasitics of those layouts and checks them
+   against the committed ones in ``flow/coupling_nets``.
+2. Each level is timed under a model of the bound: the update's extraction
+   rules with their coupling column scaled, by a factor that gives the flat
+   bound's slack on the 1.0.1 layouts' worst paths. At the engine, the
+   ports on failing crossing paths take the budget that leaves them their
+   flat slack; the top reads the engine's view written under the model.
+3. Only the listed nets and their drivers may change, in rounds: threshold
+   swaps first, which keep every wire, then sizes and buffers. A size that
+   does not fit where its cell stands goes back, no start cell moves, and
+   each round's changes are routed again, with double spacing for nets of a
+   large coupling share where the router leaves no marker. A round stays
+   only if its routed result gains.
+4. Under the update's rules with coupling once, the limits, hold at the
+   misses and setup up to the kit update ECO's own slack are repaired. These
+   changes form a class of their own.
+5. ``make coupling-bound``, a step of ``make signoff``, compares the bound
+   with the frozen design's figures in each mode, on every net and on data
+   nets alone, and fails on a miss.
+
+The late launch leaf of ``u_ingress.skid_valid`` stays as it is: correcting
+it would meet the worst figure without repairing a coupled net, and it
+belongs to release 1.1's clock-tree work. The tables give the changes by
+stage and class, the moves, the paths served and the bound against its
+targets. The hand-off of the design after the ECO is described in the
+Integration notes, section Hand-off views.
 
 .. include:: eco_tables.rst
 
@@ -67,11 +109,10 @@ Not checked
 
 - Crosstalk. No run here analyses it. Coupling counts as plain load, so
   delay shifts and glitches caused by switching neighbours are not judged.
-  A bound only (``make coupling-timing``, every coupling capacitance doubled
-  at SS and left out at FF, no timing windows): after the ECO the flat
-  worst setup reads -146.6 ps and the worst hold -14.1 ps, against -83.4
-  and -14.5 ps frozen (runs xc2 and xc1); with the factor on data nets
-  alone, -142.1 and -16.3 ps against -79.5 and -16.4 ps (runs xc4 and xc3).
+  The coupling repair works to a bound only (every coupling capacitance
+  doubled at SS and left out at FF, no timing windows), whose figures the
+  tables give; how much of it a real alignment of neighbours would leave was
+  not measured.
 - The SRAMs and register files. Their timing views are typical only, so
   paths through them at SS and FF are estimates, as sign-off's notes in the
   tables say. The update leaves their own views unchanged.
@@ -95,9 +136,6 @@ Not checked
   paths into and out of an engine are estimates. The flat timing checks
   those paths through the engines' own netlists and parasitics, at SS and FF
   only.
-- The top after the ECO against its frozen layout. Its final layout is the
-  frozen one, and sign-off will not compare a layout with itself. The count
-  from ``make check-eco`` stands in; the pending list gives the entry.
 - DRC and LVS as noted in the sign-off tables. The deck runs on a sample of
   windows. Markers in rules that the kit's own blocks also break are not
   judged. The kit has no LVS deck, so LVS traces metal and vias to the cells'

@@ -122,17 +122,20 @@ energy, so sign-off reads copies without their power groups
 (``make macro-power-views``); timing reads the kit's views. At the top each
 engine counts with its own sign-off power, so the top's macro figure is six
 engines (190.55 mW), the top's four SRAMs (6.40 mW) and their outputs'
-switching. After the ECO the engine reads 31.91 mW and the top 220.15 mW
-(runs se6 and ste6). No memory compiler's figures stand behind the macro
+switching. After the ECO of release 1.0.2 the engine reads 31.95 mW and the
+top 220.64 mW (runs se8 and ste8). No memory compiler's figures stand behind the macro
 power, so these totals and the drop are estimates.
 
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views of the frozen design's two levels into
-``build/handoff`` and those of the design after the kit update's ECO into
+``build/handoff`` and those of the design after the ECO into
 ``build/handoff_eco`` (``make handoff-frozen`` and ``make handoff-eco`` make
-one of them), one folder for each level:
+one of them), one folder for each level. The design after the ECO is the
+release that ``RELEASE`` names: 1.0.2 by default, the kit update's ECO and
+the coupling repair after it; ``RELEASE=1.0.1`` gives the kit update's ECO
+alone. Each level's folder:
 
 ======================  =======================================================
 file                    view
@@ -267,9 +270,10 @@ Timing of the views
 ~~~~~~~~~~~~~~~~~~~
 
 Worst slack of each level inside it, as its timing models were written, in
-ps: the frozen design (``build/handoff``) and the design after the ECO
-(``build/handoff_eco``), from the hand-off of the clean sign-off build of
-commit ``9e8e122`` (runs s8 and st10, se4 and ste4). All are estimates: the
+ps: the frozen design (``build/handoff``), from the hand-off of the clean
+sign-off build of commit ``9e8e122`` (runs s8 and st10), and the design after
+release 1.0.2's ECO (``build/handoff_eco``), from the hand-off of run s12's
+build (runs se8 and ste8). All are estimates: the
 SRAMs and register files are timed by typical-only views, and the top's
 figures also rest on the engines' timing models and abstracts.
 
@@ -279,9 +283,9 @@ design  corner  engine setup  engine hold  top setup  top hold
 frozen  SS      18.5          27.1         26.4       24.5
 frozen  TT      223.1         17.4         195.4      11.3
 frozen  FF      315.6         9.1          237.0      -2.1
-ECO     SS      12.1          27.1         20.2       27.2
-ECO     TT      215.7         17.9         187.0      13.4
-ECO     FF      308.9         10.4         227.1      -0.5
+1.0.2   SS      16.8          27.1         23.9       27.4
+1.0.2   TT      217.8         17.9         190.9      13.3
+1.0.2   FF      308.3         10.4         229.7      -0.5
 ======  ======  ============  ===========  =========  ==========
 
 The model session times every input with an ideal transition, since the
@@ -306,15 +310,9 @@ worst in its view sessions is +9.1 ps frozen and +10.4 ps after the ECO.
 Open items
 ~~~~~~~~~~
 
-The engine is signed off, frozen and after the ECO, and the top frozen
-(runs s11, st13 and se7). The top after the ECO is not: its sign-off is
-open on the first item below, a row of signoff/pending with its figure and
-cause, and the second item is open too.
+Both levels are signed off, frozen and after release 1.0.2's ECO (runs s12,
+st14, se8 and ste8). One item stays open, a row of signoff/pending:
 
-* The top after the ECO against its frozen layout: the ECO changed no cell
-  at the top, so its final DEF is the frozen one, which sign-off's frozen
-  check and its change goal will not compare with itself. The project's
-  change count reads 0 cells added, removed, resized or moved.
 * An engine's worst band: periodic content loses 0.42 and six-colour noise
   0.83 cycles a pixel against 0.40 (Functional description of the
   specification, throughput by content class); the workload gives 4.73
@@ -322,10 +320,13 @@ cause, and the second item is open too.
 
 Not judged by any run here: crosstalk (coupling counts as load only; a
 bound, every coupling capacitance doubled at SS and left out at FF on every
-net with no timing windows, reads flat worst setup -83.4 ps and hold
--14.5 ps frozen, -146.6 and -14.1 ps after the ECO, ``make
-coupling-timing``; on data nets alone, with the clock nets as extracted,
--79.5 and -16.4 ps frozen, ``make coupling-timing-data``; the hold paths are the stream's ``s_axis_tdata`` inputs
+net with no timing windows, reads flat worst setup -69.8 ps and -1,278 ps
+TNS and hold -14.0 ps after release 1.0.2's coupling repair, against
+-83.4 ps, -2,803 ps and -14.5 ps frozen and -146.6 ps, -27,629 ps and
+-14.1 ps after the kit update's ECO alone; on data nets alone, with the
+clock nets as extracted, -53.5 ps and -16.0 ps against -79.5 and -16.4 ps
+frozen; ``make coupling-bound`` compares these with the frozen figures in
+each mode; the hold paths are the stream's ``s_axis_tdata`` inputs
 into ``u_ingress``, so the SoC's stream driver gains from hold margin), the
 SRAMs' and register files' timing beyond their typical-only views (derated
 10%), and the engines' interiors at the top other than by flat timing at SS

@@ -93,3 +93,47 @@ aggressor alignment would leave was not measured. This is a weakness listed
 in the README and the integration notes, not a pending row, since no limit
 asks for it. Not done: a crosstalk analysis with timing windows, and the
 repair's own buffering against crosstalk on the frozen layout.
+
+Release 1.0.2: the bound before and after the coupling repair
+-------------------------------------------------------------
+
+Release 1.0.2 repairs the paths that fail the bound by ECO at both levels
+(runs/coupling_repair.rst). ``make coupling-bound``, a step of ``make
+signoff``, now runs ``coupling-timing`` and ``coupling-timing-data`` on
+sign-off's parasitics of the release's ECO layouts and compares the figures
+with the frozen design's (``scripts/coupling_bound.py``; it fails on a
+miss, as ``make ci-scripts`` shows on a written case). Clean ``make
+signoff`` of commit ``2797151`` (run s12), in ps:
+
+=====  ====================  ======  =========  =========  ========  ===============
+mode   figure                frozen  1.0.1 ECO  1.0.2      target    step
+=====  ====================  ======  =========  =========  ========  ===============
+func   SS x2, worst          -83.4   -146.6     -69.8      -83.4     pass
+func   SS x2, TNS            -2,803  -27,629    -1,278.3   -2,803.3  pass
+func   data nets, worst      -79.5   -142.1     -53.5      -79.5     pass
+func   data nets, TNS        -2,581  -24,584    -798.4     -2,581.0  pass
+shift  SS x2, worst          -47.1   -116.9     +43.6      -47.1     pass
+shift  SS x2, TNS            -55.7   -547.9     0.0        -55.7     pass
+shift  data nets, worst      -48.1   -118.2     +43.5      -48.1     pass
+shift  data nets, TNS        -57.1   -554.5     0.0        -57.1     pass
+both   FF x0 hold, worst     -14.5   -14.1      -14.0      -14.5     pass
+both   FF x0 data, worst     -16.4   -16.3      -16.0      -16.4     pass
+=====  ====================  ======  =========  =========  ========  ===============
+
+The failing endpoints by level and net class, classed by the diagnosis's
+rules (run xd1) on each layout's own dump and DEFs, follow; the 1.0.2 dumps
+are flat timing of run s12's sign-off parasitics, the others those of run
+xd1. In func mode the repair takes the failing endpoints from 1,279 to 160:
+the top's spine buses from 444 to 73 (worst -146.6 to -33.7 ps), the
+engines' ports from 276 to 9, and the engines' fan-out trees from 393 to
+36. The worst is now a crossing path, ``u_engine_0/u_stats.tbl_rdata[35]`` to
+``u_codes.u_table.even_word[35]`` (-69.8 ps), and the worst of the top's own
+is -33.7 ps, into a code bank's address. In shift mode no endpoint fails.
+
+.. include:: coupling_bound_1_0_2.rst
+
+Reading: the bound now meets the frozen design's figures in both modes, on
+every net and on data nets alone, and hold with the coupling left out is
+within them too. Its worst hold paths are unchanged, the stream's inputs
+into ``u_ingress``, which the repair does not touch. The bound is still no
+crosstalk analysis; it doubles every coupling at once.

@@ -109,3 +109,18 @@ st13,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"same run: SIGNOFF PASS (29 
 se7,kwle_engine_eco,signoff,24.0,0.0,9.8,0,0,4367.3,28160,"same run: SIGNOFF PASS (29 passed); 31.91 mW; 1 cell added; signoff_1_0_1.rst"
 ste7,kwle_top_eco,signoff,33.1,0.0,10.6,0,0,8060.5,53247,"same run: SIGNOFF OPEN (28 passed; frozen, goals: tool); 220.14 mW; drop 0.745% / 0.687%; 0 changes; signoff_1_0_1.rst"
 e9,kwle_engine,function checks,,,,,,,,"aa76f9f (lost_second_w8 added): signoff --only lock,design,bench,coverage,mutants,gatesim on s10's build: all PASS; mutants 29 of 30, 19 of 20; lines 99.0%, branches 97.1%; mutants.rst"
+xd1,flat,coupling diagnosis,-146.6,-27629.1,,,,,,"2797151 (scripts/coupling_diagnosis.py) on the 1.0.1 ECO layouts: 1,279 func endpoints fail the coupling bound (1,092 new), 18 shift; driver strength on the top's M7 paths dominates; coupling_diagnosis.rst"
+cr0,flat,coupling model,,,,,,,,"session under the update's rules with the coupling column scaled against the flat bound on the 1.0.1 ECO layouts: top factor 1.8, engine 1.9; coupling_repair.rst"
+cr1,kwle_engine_eco,coupling repair,-50.6 (model),,,,0,,28283,"factor 2.0, one repair: 123 added, 156 resized, 73 start cells moved (refused); coupling_repair.rst"
+cr2,kwle_top_eco,coupling repair (stopped),,,,19842,30186,,,"factor 2.0: 1,074 buffers, 820 nets with double spacing; detailed route not converging; coupling_repair.rst"
+cr3,flat,coupling repair,-45.8 (layout tool's extraction),-318.8,-11.1,,0,,,"rounds without routing: engine 44 resized (stopped on its price of area), top 802 added, 1,045 resized; coupling_repair.rst"
+cr4,flat,coupling repair,-107.8,-4125.3,-14.5,,0,,,"engine 175 added, 248 resized; top 775 added, 1,028 resized; sign-off's parasitics; 137 top endpoints newly failing (changed nets timed without wires); coupling_repair.rst"
+cr5,kwle_engine_eco,coupling repair,-102.0 (model),,,,0,,,"rounds routed: a round worse once routed; wires of swapped cells' nets left out; coupling_repair.rst"
+cr6,kwle_engine_eco,coupling repair,-77.5 (model),-1538.2 (model),,,0,4384.7,28333,"rounds kept only if the routed result gains: 173 added, 248 resized; top's second round taken back; coupling_repair.rst"
+cr7,flat,coupling repair,-69.8,-1278.3,-14.0,,0,,,"e30581d: top 827 added, 1,045 resized (54,074 cells); sign-off's parasitics: every bound target met (data nets -53.5 / -798.4 ps, shift +43.6 ps, data hold -16.0 ps); flat x1 +27.1 setup, +9.8 hold; coupling_repair.rst"
+s12,kwle_engine,signoff,29.4,0.0,8.6,0,0,4367.2,28159,"release 1.0.2: make signoff (--record) from a clean checkout of 2797151: SIGNOFF PASS (28 passed); 31.76 mW; drop 0.652%; signoff_1_0_2.rst"
+st14,kwle_top,signoff,38.1,0.0,8.6,0,0,8060.5,53247,"same run: SIGNOFF PASS (29 passed); 218.97 mW; drop 0.741%; layouts equal release 1.0.1's; signoff_1_0_2.rst"
+se8,kwle_engine_eco,signoff,27.2,0.0,9.8,0,0,4384.7,28333,"same run: SIGNOFF PASS (29 passed); 31.95 mW; drop 0.679%; 174 added, 248 resized (goal 422 of 1126); signoff_1_0_2.rst"
+ste8,kwle_top_eco,signoff,39.6,0.0,10.4,0,0,8191.8,54074,"same run: SIGNOFF PASS (30 passed, frozen and goals among them); 220.64 mW; drop 0.746% / 0.688%; 827 added, 1045 resized (goal 1872 of 2129); ir-top-eco 0.991% / 1.014% after the pull to 66f648a; signoff_1_0_2.rst"
+xb1,flat,coupling bound,-69.8,-1278.3,-14.0,,,,,"same run's coupling-bound: 12 of 12 targets met; data nets -53.5 / -798.4 ps, hold -16.0 ps; shift +43.6 ps; 160 func endpoints negative (1,279 after 1.0.1); coupling_timing.rst"
+eb1,eco (1.0.1),rebuild,,,,,0,,,"make RELEASE=1.0.1 ECO_DIR=build/eco101 eco at d8b45ee: both levels' final DEFs and GDS equal release 1.0.1's digests; signoff_1_0_2.rst"

@@ -11,19 +11,19 @@ kwle_engine,setup_slack_ns,0.029385
 kwle_engine,synth_cells,22001
 kwle_engine,timed_endpoints,26526
 kwle_engine,wire_length_um,261467
-kwle_engine_eco,cell_area_um2,4367.29
+kwle_engine_eco,cell_area_um2,4384.72
 kwle_engine_eco,core_area_um2,14987.7
 kwle_engine_eco,die_area_um2,15254.4
-kwle_engine_eco,eco_changes,1
+kwle_engine_eco,eco_changes,422
 kwle_engine_eco,excepted_endpoints,0
 kwle_engine_eco,exceptions,2
 kwle_engine_eco,hold_slack_ns,0.00984
 kwle_engine_eco,period_ns,0.943
-kwle_engine_eco,power_mw,31.9126
-kwle_engine_eco,setup_slack_ns,0.023979
+kwle_engine_eco,power_mw,31.95
+kwle_engine_eco,setup_slack_ns,0.027185
 kwle_engine_eco,synth_cells,22001
 kwle_engine_eco,timed_endpoints,26526
-kwle_engine_eco,wire_length_um,261508
+kwle_engine_eco,wire_length_um,262282
 kwle_top,bench_cycles,30476
 kwle_top,bench_pixels_per_cycle,4.732
 kwle_top,bench_stream_end_ns,28769.4
@@ -45,16 +45,17 @@ kwle_top_eco,bench_cycles,30476
 kwle_top_eco,bench_pixels_per_cycle,4.732
 kwle_top_eco,bench_stream_end_ns,28769.4
 kwle_top_eco,bench_stream_start_ns,79.4
-kwle_top_eco,cell_area_um2,8060.51
+kwle_top_eco,cell_area_um2,8191.79
 kwle_top_eco,core_area_um2,129339
 kwle_top_eco,die_area_um2,130133
+kwle_top_eco,eco_changes,1872
 kwle_top_eco,excepted_endpoints,7370
 kwle_top_eco,exceptions,12
-kwle_top_eco,hold_slack_ns,0.010594
+kwle_top_eco,hold_slack_ns,0.010424
 kwle_top_eco,max_delays_ns,0.943
 kwle_top_eco,period_ns,0.943
-kwle_top_eco,power_mw,220.142
-kwle_top_eco,setup_slack_ns,0.033111
+kwle_top_eco,power_mw,220.639
+kwle_top_eco,setup_slack_ns,0.039624
 kwle_top_eco,synth_cells,42713
 kwle_top_eco,timed_endpoints,49423
-kwle_top_eco,wire_length_um,802197
+kwle_top_eco,wire_length_um,813944

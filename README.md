@@ -19,102 +19,105 @@ supply layers are not drawn (runs/pictures/kwle_top_floorplan.svg; the
 static drop that sign-off solved, fed at the modelled bump array, is drawn in
 runs/pictures/kwle_top_drop_VDD.svg and kwle_top_drop_VSS.svg).*
 
-## Status: release 1.0.1
+## Status: release 1.0.2
 
-**Both levels are signed off as frozen, and the engine also after the kit
-update's ECO. The top after the ECO is not signed off: its sign-off is
-SIGNOFF OPEN on two items listed as faults of the sign-off command. Every
-own check of the project passes.** One `make signoff`, from a clean
-checkout of commit `a235914` on an empty build folder with
-`SIGNOFF_RECORD=--record`, gave the verdicts below
-(runs/signoff_1_0_1.rst). Commit `aa76f9f` then added one lost-cycle case to
-the engine bench; sign-off's bench, coverage, mutant and gate-level checks
-of the engine passed again on it (run e9: mutants 29 of 30 and 19 of 20).
-Later commits change documents, records and the way `make bench-checks`
-runs its two benches (side by side); CI passes on them.
+**Both levels are signed off, frozen and after the kit update's ECO with
+release 1.0.2's coupling repair: SIGNOFF PASS in all four configurations,
+the top after the ECO for the first time. The coupling bound after the ECO
+meets the frozen design's figures in both modes.** One `make signoff`, from
+a clean checkout of commit `2797151` on an empty build folder with
+`SIGNOFF_RECORD=--record`, gave the verdicts below (runs/signoff_1_0_2.rst).
 
 | configuration | verdict | run |
 |---|---|---|
-| engine, frozen | SIGNOFF PASS (28 checks) | s11 |
-| top, frozen | SIGNOFF PASS (29 checks) | st13 |
-| engine, after the ECO | SIGNOFF PASS (29 checks) | se7 |
-| top, after the ECO | SIGNOFF OPEN (28 pass; frozen and change goal open) | ste7 |
+| engine, frozen | SIGNOFF PASS (28 checks) | s12 |
+| top, frozen | SIGNOFF PASS (29 checks) | st14 |
+| engine, after the ECO | SIGNOFF PASS (29 checks) | se8 |
+| top, after the ECO | SIGNOFF PASS (30 checks) | ste8 |
 
-What changed from release 1.0: sign-off's power and drop counted each SRAM
-and register file at the power of the kit's placeholder views (a fixed
-energy on every clock edge) plus the specified figure, so an engine read
-96.4 mW where the specified macro figures give 31.8 mW. They now read copies
-of those views without their power groups (`make macro-power-views`), so
-each macro counts the specification's 1.6, 1.1 or 0.7 mW and nothing else.
-With each engine at its corrected power the top's drop passes, and the top
-is signed off (runs/macro_power.rst, first shown by runs s10 to ste6 on
-commit `779dc3d`). The benches gained runs for the mutants that survived
-1.0: lost cycles counted at the engine's ports, a count past 2^19, stall
-and claim checkers bound into the units, and beat times and cache holds at
-the top (runs/mutants.rst).
+Every own step of that run passed but one: `make layout-digest` failed
+because `make eco` did not build the kit update ECO's GDS files under
+1.0.2. Commit `66f648a` mends that (and `d44b917` points `ir-top-eco` and
+`check-sources` at the release's top); on the same build, after a pull,
+all eight frozen and 1.0.1 ECO files equal release 1.0.1's digests and the
+two drop and feed-point steps pass on the 1.0.2 top. Both commits change
+the Makefile only. A second clean run of `66f648a` is recorded in
+runs/signoff_1_0_2.rst if it ended in time.
 
-Every own step of the target passed: the floorplan and scan checks of both
-levels, the check that each corner's timing model of the engine carries its
-own corner's delays, the target checks, the check of sign-off's bump feed
-points against the final layouts, the scan shift simulation through every
-chain (the engine's 4 alone, and the top's 32 with the engines' 24 among
-them), the four-state reset simulation on RTL and netlists, flat timing in
-both modes on the frozen layouts and on the ECO's, the top's own drop
-check fed from the modelled bump array, frozen and after the ECO, the ECO's
-change count, both benches with their bound checkers, and the layout
-digests. The target itself exits with an error while the top after the ECO
-is open.
+What changed from release 1.0.1: the kit update's ECO changed one engine
+cell and no top cell, since sign-off grounds each coupling capacitance once
+and every path met. The project's coupling bound (flat timing with every
+coupling capacitance doubled at SS) read -146.6 ps worst and -27,629 ps
+TNS after it, against -83.4 and -2,803 ps frozen. Release 1.0.2 adds the
+coupling repair, a stage of its own after the kit update's ECO at both
+levels (`flow/coupling.tcl`, in `build/eco/LEVEL/coupling`):
 
-The design is frozen at commit `9e8e122` for the kit update: its RTL,
-constraints and flow rebuild both levels' databases exactly. The final DEFs
-of the clean run equal those of the clean build of `5336ffb` (runs s9 to
-ste5), whose layout inputs are `9e8e122`'s, byte for byte, and so do the
-GDS files without their time stamps; runs/signoff_1_0_1.rst gives the
-SHA-256 of each (`make layout-digest`). Later commits changed sign-off's
-macro power views and pending list, benches, tests, documents, records and
-report scripts; none of them is an input of a layout.
+* Diagnosis first (run xd1, runs/coupling_diagnosis.rst): 1,279 endpoints
+  failed, mostly the top's long M7 spine paths driven by small, often L-Vt,
+  cells; the engines' 540 are 90 endpoints six times over.
+* The repair works on the nets of the failing paths of the 1.0.1 ECO
+  layouts, listed by `make coupling-nets` (flow/coupling_nets), under a
+  model of the bound in each level's session (the update's extraction
+  rules with the coupling column scaled, calibrated against the flat bound,
+  run cr0). It swaps thresholds first, then sizes and buffers, keeps every
+  start cell in place, routes each round's changes (double spacing for
+  nets of a large coupling share) and keeps a round only if the routed
+  result gains (runs cr1 to cr7, runs/coupling_repair.rst). Changes that
+  keep limits, hold and setup after it form a class of their own.
+* Changes against the frozen layouts: engine 174 added and 248 resized
+  (1.50%), top 827 added and 1,045 resized (3.52%), none moved or removed.
+  The late launch leaf of `u_ingress.skid_valid` is left for release 1.1.
+* `RELEASE` chooses the release (1.0.2 by default); `make RELEASE=1.0.1
+  ECO_DIR=build/eco101 eco` rebuilt 1.0.1's ECO layouts from this checkout
+  byte for byte (run eb1), and `make layout-digest` compares the frozen and
+  1.0.1 ECO layouts of every build with runs/layout_digests.txt.
+* `make coupling-bound`, a step of `make signoff`, compares the bound with
+  the frozen design's figures and fails on a miss.
 
-Why the top after the ECO is open: the update needed no change at the top,
-so the ECO's final DEF is the frozen DEF and sign-off's frozen check will
-not compare a layout with itself; its change goal reads that check.
-`make check-eco` stands in: 0 cells added, removed, resized or moved. Both
-stand in signoff/pending.
+The frozen layouts did not change: their digests equal release 1.0.1's.
+The figures below come from commit `2797151` and the runs named (rows in
+runs/runs.csv); earlier releases are recorded in runs/signoff_1_0_1.rst,
+runs/signoff_clean_9e8e122.rst and runs/signoff_retry_5336ffb.rst.
 
-The figures below come from commit `a235914` and the runs named, whose rows
-stand in runs/runs.csv, except where a row names another run. The earlier
-frozen design (`b5b1cdc`, runs s5 to ste1 and their repeats) is recorded in
-runs/signoff_clean.rst, and release 1.0 in runs/signoff_clean_9e8e122.rst
-and runs/signoff_retry_5336ffb.rst.
+<img src="runs/pictures/kwle_top_eco_1_0_2.png" width="600" alt="top after the ECO">
+
+*The top after release 1.0.2's ECO (run s12's layout, the same DEF as run
+cr7's): 827 cells added (red) and 1,045 resized (blue) against the frozen
+layout, none moved or removed; most sit on the spine between the engine
+rows (`make eco-pictures`).*
 
 ## Targets and measured results
 
 | target | specification | frozen design | after the ECO | run |
 |---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | engine +29.4 ps, top +38.1 ps; flat +28.3 ps | engine +24.0 ps, top +33.1 ps; flat +22.9 ps | s11, st13, se7, ste7, flat |
-| hold, also at FF | met | engine +8.6 ps, top +8.6 ps; flat +8.6 ps | engine +9.8 ps, top +10.6 ps; flat +9.8 ps | s11, st13, se7, ste7, flat |
-| scan shift at 10 ns | met | flat +190.4 ps setup, +8.6 ps hold; all 32 chains of the top shift | flat +165.9 ps setup, +9.8 ps hold | flat, scan-sim |
+| core clock at SS, 0.63 V, 100 C | 943 ps | engine +29.4 ps, top +38.1 ps; flat +28.3 ps | engine +27.2 ps, top +39.6 ps; flat +27.1 ps (1.0.1: +24.0, +33.1, +22.9) | s12, st14, se8, ste8, flat |
+| hold, also at FF | met | engine +8.6 ps, top +8.6 ps; flat +8.6 ps | engine +9.8 ps, top +10.4 ps; flat +9.8 ps | s12, st14, se8, ste8, flat |
+| scan shift at 10 ns | met | flat +190.4 ps setup, +8.6 ps hold; all 32 chains of the top shift | flat +185.4 ps setup, +9.8 ps hold | flat, scan-sim |
 | scan chains balanced within 10% | every clk chain | 31 clk chains of 1,433 to 1,491 flops (3.9%); pclk chain of 564 | unchanged | check-engine, check-top |
-| throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | unchanged | st13 |
+| throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | unchanged | st14 |
 | 1440x3200 screenshot | about 2.2 ms | 1.84 ms (model's cycle estimate) | unchanged | model |
-| engine cells | 25,000 placed (estimate); corrected plan 28,200 | 22,001 synthesized, 28,159 placed | 28,160 placed | s11, check-targets, check-eco |
-| top cells | 16,000 placed (estimate); corrected plan 54,600 | 42,713 synthesized, 53,247 placed | 53,247 placed | st13, check-targets, check-eco |
+| engine cells | 25,000 placed (estimate); corrected plan 28,200 | 22,001 synthesized, 28,159 placed | 28,333 placed | s12, check-targets, check-eco |
+| top cells | 16,000 placed (estimate); corrected plan 54,600 | 42,713 synthesized, 53,247 placed | 54,074 placed | st14, check-targets, check-eco |
 | SRAM macros | 94 | 94 (6 x 15 + 4) | unchanged | |
-| SLVT share | at most 28% | engine 3.2%, top 7.1%, block 4.1% of 222,201 cells | unchanged (one buffer added) | check-targets |
+| SLVT share | at most 28% | engine 3.2%, top 7.1%, block 4.1% of 222,201 cells | engine 4.1%, top 10.0%, block 5.6% of 224,072 cells | check-targets, check-eco |
 | cells the kit update bans | none | 0 at both levels | 0 at both levels | check-targets, check-eco |
-| ECO change | at most 4% of instances | | engine 1 cell added (0.004%), top none | check-eco, se7 |
+| ECO change | at most 4% of instances (engine 1,126, top 2,129) | | engine 422 (1.50%: 174 added, 248 resized), top 1,872 (3.52%: 827 added, 1,045 resized); none moved or removed | check-eco, se8, ste8 |
+| coupling bound: flat, every coupling doubled at SS, left out at FF | no worse than frozen in each mode | func -83.4 ps, TNS -2,803 ps (data nets -79.5, -2,581); shift -47.1, -55.7 (-48.1, -57.1); hold -14.5 ps (data -16.4) | func -69.8 ps, TNS -1,278.3 ps (data nets -53.5, -798.4); shift +43.6, 0 (+43.5, 0); hold -14.0 ps (data -16.0); 1.0.1's ECO: -146.6 ps, -27,629 ps | coupling-bound in s12 |
 | engine utilization | 53% at RTL freeze | 52.7% at the floorplan; 59.8% in the final layout | unchanged | check-targets |
 | channels between engines | at most 12 um | 11.72 um | unchanged | check-targets |
-| outline | about 3:2; lock: engine 15,255 um2, top 130,134 um2 | die 442.58 x 294.03 um (130,133 um2, 1.51:1); engine 135.16 x 112.86 um (15,254 um2) | unchanged | s11, st13 |
+| outline | about 3:2; lock: engine 15,255 um2, top 130,134 um2 | die 442.58 x 294.03 um (130,133 um2, 1.51:1); engine 135.16 x 112.86 um (15,254 um2) | unchanged | s12, st14 |
 | M7 reservation | one third of the tracks | 33.3% over every engine and across the die, 42 corridors, open in the top's abstract | unchanged | check-targets, handoff |
 | pin sides | stream and write south, APB and scan west | all 610 ports on their sides | unchanged | check-targets |
-| static IR drop | 2.5% per rail, 1.0% in an engine, 1.5% at the top; mesh fed at the modelled bump array | engine 0.65%; top: engines' points 0.74% VDD, 0.68% VSS, top's cells 0.42% and 0.39%; own check 0.99% and 1.01% | engine 0.68%; top: engines' points 0.75% and 0.69%, top's cells 0.43% and 0.39%; own check 0.99% and 1.02% | s11, st13, se7, ste7, ir-top-bumps, ir-top-eco |
-| power at TT, workload | no target; macros at 1.6, 1.1 and 0.7 mW each | engine 31.76 mW (macros 20.07); top 218.97 mW (six engines 190.54, its four SRAMs 6.40) | engine 31.91 mW, top 220.14 mW | s11, st13, se7, ste7 |
-| DRC, LVS | clean | clean at both levels | clean at both levels | s11, st13, se7, ste7 |
+| static IR drop | 2.5% per rail, 1.0% in an engine, 1.5% at the top; mesh fed at the modelled bump array | engine 0.65%; top: engines' points 0.74% VDD, 0.68% VSS, top's cells 0.42% and 0.39%; own check 0.99% and 1.01% | engine 0.68%; top: engines' points 0.75% and 0.69%; own check 0.99% and 1.01% | s12, st14, se8, ste8, ir-top-bumps, ir-top-eco |
+| power at TT, workload | no target; macros at 1.6, 1.1 and 0.7 mW each | engine 31.76 mW (macros 20.07); top 218.97 mW (six engines 190.54, its four SRAMs 6.40) | engine 31.95 mW, top 220.64 mW | s12, st14, se8, ste8 |
+| DRC, LVS | clean | clean at both levels | clean at both levels | s12, st14, se8, ste8 |
 | timing under the update, before the ECO | a margin | with the update's RC and rules before repair, in the ECO run's own timing: engine +12.1 ps, top +20.2 ps setup at SS, +9.2 and +10.6 ps hold at FF; no endpoint fails | | doc, "Kit update: change report" |
 
 The kit update's change report (doc, "Kit update: change report") gives the
-ECO's tables by corner and mode; the integration notes (section "Hand-off
-views") list the views of both levels, frozen and after the ECO.
+ECO's tables by stage, class and corner, the coupling repair's moves and the
+paths they serve, and the bound against its targets; the integration notes
+(section "Hand-off views") list the views of both levels, frozen and after
+the ECO (rebuilt by `make handoff-eco` on run s12's build).
 
 ## Repository
 
@@ -126,8 +129,8 @@ views") list the views of both levels, frozen and after the ECO.
 | tb/ | top and engine testbenches, scan and reset benches, macro simulation models |
 | tests/ | test-case generator, cases with the model's expected outputs, decode test |
 | constraints/ | SDC by level and mode |
-| flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl) and the hand-off views |
-| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing, the views' worst hold paths, cell breakdown, kit update, ECO change count and report, pictures |
+| flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl), the coupling repair (flow/coupling.tcl, with its net lists in flow/coupling_nets) and the hand-off views |
+| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing, the coupling bound and its diagnosis, the views' worst hold paths, cell breakdown, kit update, ECO change count and report, pictures |
 | tools/ | the synthesis script, the layout tool's repair settings and everything that names the team's tools (tools/README.rst) |
 | signoff/ | sign-off configurations (frozen and after the ECO), locked limits and the pending list |
 | runs/ | runs table, run records and layout pictures |
@@ -141,9 +144,13 @@ venv (the decode test installs Pillow into build/venv).
 
 ```
 make ci                  # the test command (below)
-make signoff             # both levels and their ECO built and signed off, with every own check (about 100 minutes)
+make signoff             # both levels and their ECO built and signed off, with every own check (about 120 minutes)
+                         # RELEASE=1.0.1 builds and signs off the kit update's ECO alone (1.0.2 by default)
 make engine top          # both levels to GDS and the engine's views
 make kit-update eco      # the kit update derived from the installed kit, and the ECO of both levels
+make coupling-nets       # the coupling repair's net lists from the 1.0.1 ECO layouts, compared with the committed ones
+make coupling-bound      # the coupling bound after the ECO against the frozen design's figures
+make eco-pictures        # both levels after the ECO with the changed cells marked
 make handoff             # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC of both levels, frozen
                          # (build/handoff) and after the ECO with the update's rules (build/handoff_eco)
 make ir-top-bumps        # the top's own static drop check, fed at the modelled bump array
@@ -155,7 +162,7 @@ make check-views         # each corner's timing model of the engine carries its 
 make eco-report          # the change report's tables (doc/eco_tables.rst)
 make bench-checks        # every run of both benches with the checkers bound into the units
 make macro-power-views   # the kit macros' views without power groups, for sign-off's power and drop
-make layout-digest       # SHA-256 of the final DEFs and of the GDS files without their time stamps
+make layout-digest       # SHA-256 of the final DEFs and GDS files, the frozen and 1.0.1 ECO ones compared with runs/layout_digests.txt
 make cell-breakdown picture-floorplan-top picture-drop-top
 tests/run_bench.sh top   # the top bench's runs by hand
 ```
@@ -164,8 +171,9 @@ tests/run_bench.sh top   # the top bench's runs by hand
 rebuilds the model's expected outputs and decodes every case with a standard
 WebP decoder, takes the engine through placement with the floorplan check and
 proves the placed netlist equal to the RTL, runs the timing-view check, the
-feed-point generator and the macro power views on written cases, one of each
-of which it must fail (`make ci-scripts`), runs both benches with their bound
+feed-point generator, the macro power views, the bound's rules, its
+comparison and the layout digests on written cases, one of each of which it
+must fail (`make ci-scripts`), runs both benches with their bound
 checkers (`make bench-checks`), and runs the early sign-off of the engine's
 placed layout and the top's synthesized netlist. `build/` holds every result
 and may be a link to a cache folder.
@@ -174,8 +182,6 @@ and may be a link to a cache folder.
 
 Every open item stands in signoff/pending with its figure and cause:
 
-* The top's ECO changed nothing, so sign-off's frozen check and the change
-  goal cannot compare it with itself; `make check-eco` stands in (0 changes).
 * An engine's worst band: periodic content loses 0.42 and six-colour noise
   0.83 cycles a pixel against 0.40 (the workload gives 4.73 pixels a cycle
   against 4.0).
@@ -198,12 +204,23 @@ Known weaknesses, not pending rows:
   and the project's own check with the current spread along the pins reads
   0.99%. The macros' power is the specification's assumption, so power and
   drop are estimates.
-* Crosstalk is not analysed by sign-off, and the project only bounds it
-  (`make coupling-timing` and `coupling-timing-data`, runs xc1 to xc4: with
-  the coupling capacitances doubled at SS the flat worst setup reads
-  -83.4 ps, -79.5 on data nets alone, and -146.6 after the ECO; with them
-  left out at FF the worst hold reads -16.4 ps, on the stream's inputs; a
-  bound with no timing windows, runs/coupling_timing.rst).
+* Crosstalk is not analysed by sign-off, and the project only bounds it,
+  with every coupling doubled at once and no timing windows (`make
+  coupling-bound`, runs/coupling_timing.rst). After release 1.0.2 the bound
+  meets the frozen design's figures, but 160 func endpoints still read
+  negative under it (worst -69.8 ps, an engine's `tbl_rdata` into the code
+  table), as 187 did frozen; hold with coupling left out reads -14.0 ps on
+  the stream's inputs, which the repair does not touch.
+* The coupling repair times each level under a model of the bound, the
+  layout tool's extraction with the coupling scaled by 1.8 (top) and 1.9
+  (engine), fitted on a few worst paths of the 1.0.1 layouts (run cr0); on
+  other paths the model and the flat bound differ by tens of ps, which is
+  why the repair's rounds are judged routed and the release is judged by
+  the flat bound. The engine's ports on crossing paths take the whole flat
+  miss in the engine's session, so both levels repair them. The late launch
+  leaf of `u_ingress.skid_valid` (65 ps) stays for release 1.1.
+* The repair spent 3.52% of the top's cells of the 4% allowed, and raised
+  the SLVT share at the top from 7.1% to 10.0%.
 * The top's 1,511 hold buffers, 1,119 of them in the writer (`make
   cell-breakdown` on st10's layout, which st13 repeats), sit mostly on the
   engines' words into the writer's queues and come from timing the engines'

@@ -21,16 +21,16 @@ whose coupling column is multiplied by a factor (``scripts/bound_rules.py``),
 and the factor was chosen so that the session reads the flat bound's slack
 on the worst endpoints of the 1.0.1 ECO layouts (run cr0, SS, in ps):
 
-=================================  =========  ======  ======  ======  ======  ======
-endpoint                           flat, x2   x1      x1.5    x1.7    x1.8    x2.0
-=================================  =========  ======  ======  ======  ======  ======
-top ``pix_data_q[3][18]``          -146.6     +104.5  -54.4   -120.8  -155.1  -224.9
-top ``pix_data_q[0][72]``          -69.9      +162.1  +20.7   -38.2   -68.6   -129.6
-top ``pix_last_q[3]``              -52.8      +158.6  +26.1   -31.0   -61.0   -121.8
-top, worst and TNS                 -146.6,    +20.2,  -73.1,  -137.0, -169.4, -234.9,
-                                   -27,629    0       -930    -13,343 -30,148 -85,162
-engine ``u_pack.pair_high[12]``    -87.3                      -47.7   -70.7   -116.5
-=================================  =========  ======  ======  ======  ======  ======
+===============================  ========  ======  ======  =======  =======  =======
+endpoint                         flat x2   x1      x1.5    x1.7     x1.8     x2.0
+===============================  ========  ======  ======  =======  =======  =======
+top ``pix_data_q[3][18]``        -146.6    +104.5  -54.4   -120.8   -155.1   -224.9
+top ``pix_data_q[0][72]``        -69.9     +162.1  +20.7   -38.2    -68.6    -129.6
+top ``pix_last_q[3]``            -52.8     +158.6  +26.1   -31.0    -61.0    -121.8
+top, worst                       -146.6    +20.2   -73.1   -137.0   -169.4   -234.9
+top, TNS                         -27,629   0       -930    -13,343  -30,148  -85,162
+engine ``u_pack.pair_high[12]``  -87.3                     -47.7    -70.7    -116.5
+===============================  ========  ======  ======  =======  =======  =======
 
 The top takes 1.8 (its TNS under the model is within 10% of the flat one)
 and the engine 1.9, which puts its worst endpoint near the flat -87.3 ps

@@ -1,5 +1,5 @@
 Release 1.0.2: clean sign-off with the coupling repair (runs s12, st14, se8, ste8)
-=================================================================================
+==================================================================================
 
 ``make signoff SIGNOFF_RECORD=--record`` ran from a fresh clone of commit
 ``2797151`` on an empty build folder, four threads throughout, from

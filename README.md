@@ -106,7 +106,7 @@ rows (`make eco-pictures`).*
 | engine utilization | 53% at RTL freeze | 52.7% at the floorplan; 59.8% in the final layout | unchanged | check-targets |
 | channels between engines | at most 12 um | 11.72 um | unchanged | check-targets |
 | outline | about 3:2; lock: engine 15,255 um2, top 130,134 um2 | die 442.58 x 294.03 um (130,133 um2, 1.51:1); engine 135.16 x 112.86 um (15,254 um2) | unchanged | s12, st14 |
-| M7 reservation | one third of the tracks | 33.3% over every engine and across the die, 42 corridors, open in the top's abstract | unchanged | check-targets, handoff |
+| M7 reservation | one third of the tracks | 33.3% over every engine and across the die, 42 corridors, open in the top's abstract | unchanged; 0 of the 26,196 M7 shapes of the top's signal wires in a corridor after the coupling repair | check-targets, check-eco, handoff |
 | pin sides | stream and write south, APB and scan west | all 610 ports on their sides | unchanged | check-targets |
 | static IR drop | 2.5% per rail, 1.0% in an engine, 1.5% at the top; mesh fed at the modelled bump array | engine 0.65%; top: engines' points 0.74% VDD, 0.68% VSS, top's cells 0.42% and 0.39%; own check 0.99% and 1.01% | engine 0.68%; top: engines' points 0.75% and 0.69%; own check 0.99% and 1.01% | s12, st14, se8, ste8, ir-top-bumps, ir-top-eco |
 | power at TT, workload | no target; macros at 1.6, 1.1 and 0.7 mW each | engine 31.76 mW (macros 20.07); top 218.97 mW (six engines 190.54, its four SRAMs 6.40) | engine 31.95 mW, top 220.64 mW | s12, st14, se8, ste8 |

@@ -124,3 +124,4 @@ se8,kwle_engine_eco,signoff,27.2,0.0,9.8,0,0,4384.7,28333,"same run: SIGNOFF PAS
 ste8,kwle_top_eco,signoff,39.6,0.0,10.4,0,0,8191.8,54074,"same run: SIGNOFF PASS (30 passed, frozen and goals among them); 220.64 mW; drop 0.746% / 0.688%; 827 added, 1045 resized (goal 1872 of 2129); ir-top-eco 0.991% / 1.014% after the pull to 66f648a; signoff_1_0_2.rst"
 xb1,flat,coupling bound,-69.8,-1278.3,-14.0,,,,,"same run's coupling-bound: 12 of 12 targets met; data nets -53.5 / -798.4 ps, hold -16.0 ps; shift +43.6 ps; 160 func endpoints negative (1,279 after 1.0.1); coupling_timing.rst"
 eb1,eco (1.0.1),rebuild,,,,,0,,,"make RELEASE=1.0.1 ECO_DIR=build/eco101 eco at d8b45ee: both levels' final DEFs and GDS equal release 1.0.1's digests; signoff_1_0_2.rst"
+s13,all four,signoff,,,,,,,,"make signoff (--record) from a clean checkout of 66f648a: four SIGNOFF PASS (28, 29, 29, 30), every own step passes incl. layout-digest and coupling-bound; signoff_1_0_2.rst"

@@ -120,3 +120,12 @@ in run s12.
 of the design after the ECO (``build/handoff_eco``) holds the 1.0.2
 layouts of both levels; its manifest gives the figures in the integration
 notes.
+
+Second clean run of ``66f648a`` (run s13)
+-----------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` from a fresh clone of ``66f648a``
+on an empty build folder: the four configurations SIGNOFF PASS with the
+same check counts (28, 29, 29, 30), and every own step passed, the
+``layout-digest`` step among them (the frozen and 1.0.1 ECO layouts equal
+release 1.0.1's digests), as did ``coupling-bound`` (12 of 12 targets met).

@@ -41,8 +41,10 @@ because `make eco` did not build the kit update ECO's GDS files under
 `check-sources` at the release's top); on the same build, after a pull,
 all eight frozen and 1.0.1 ECO files equal release 1.0.1's digests and the
 two drop and feed-point steps pass on the 1.0.2 top. Both commits change
-the Makefile only. A second clean run of `66f648a` is recorded in
-runs/signoff_1_0_2.rst if it ended in time.
+the Makefile only. A second clean `make signoff` of `66f648a` (run s13)
+gave the same four verdicts and passed every own step, `layout-digest` and
+`coupling-bound` among them. Later commits change records and documents
+only; CI passed on `ec8c5f5` (23.7 minutes, beside a sign-off run).
 
 What changed from release 1.0.1: the kit update's ECO changed one engine
 cell and no top cell, since sign-off grounds each coupling capacitance once

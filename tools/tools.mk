@@ -7,6 +7,8 @@ VIEWER := openroad -no_init -exit
 
 # Settings of the layout tool's own repairs, for the clock-tree, routing and finish stages
 REPAIR_HOOK := tools/repair_hook.tcl
+# The layout tool's own commands and options that the layout scripts call, as procedures
+PNR_PROCS := tools/pnr_procs.tcl
 # The ECO stages' repairs in the layout tool's own commands
 ECO_HOOK := tools/eco_hook.tcl
 TOOL_VERSIONS := gatesyn --version; laypnr -version; openroad -version; poppy --version

@@ -30,7 +30,9 @@ KLAYOUT ?= klayout -zz
 
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_ORDERED := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
-FLOW_COMMON := flow/common.tcl flow/settings.tcl $(REPAIR_HOOK)
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(REPAIR_HOOK) $(PNR_PROCS)
+# Every layout script reads the layout tool's own commands through flow/common.tcl
+export LAYOUT_PROCS := $(abspath $(PNR_PROCS))
 STAMP = $(PYTHON) scripts/content_stamp.py
 
 KIT_DIR := $(BUILD)/kit

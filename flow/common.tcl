@@ -5,6 +5,11 @@ set build $::env(BUILD_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
+# The layout tool's own commands, as procedures (extraction for timing, the clock tree's build, port buffers)
+if {![info exists ::env(LAYOUT_PROCS)] || ![file exists $::env(LAYOUT_PROCS)]} {
+  error "common.tcl: LAYOUT_PROCS names no file of the layout tool's procedures"
+}
+source $::env(LAYOUT_PROCS)
 set repository [file dirname [file dirname [file normalize [info script]]]]
 set sdc_file $repository/constraints/$level.sdc
 set SIGNOFF_MODE func

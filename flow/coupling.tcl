@@ -233,7 +233,7 @@ if {$step eq "figures"} {
   load_corners $build/final/$level.odb {SS TT FF}
   set start [clock seconds]
   update_layer_rc
-  extract_parasitics -for_timing -ext_model_file $update/rcx_patterns.rules
+  extract_for_timing $update/rcx_patterns.rules
   stage_figures coupling_final {SS TT FF} $start [list banned [llength [banned_instances]]]
   exit
 }
@@ -254,7 +254,7 @@ foreach inst [[block] getInsts] { dict set start_instances [$inst getName] 1 }
 set start_masters [master_table]
 set table [read_net_list]
 set listed [dict get $table net]
-extract_parasitics -for_timing -ext_model_file $bound_rules
+extract_for_timing $bound_rules
 puts "bound's model, before: setup [format %.1f [lindex [corner_slack SS max] 0]] ps at SS"
 set tightened [expr {$level eq "kwle_engine" ? [port_context $table] : 0}]
 puts "ports with the flat budget: $tightened"
@@ -410,7 +410,7 @@ foreach moves $coupling_rounds {
   set restored [restore_places]
   set kept [keep_in_place]
   set routed [legalize_and_route $nets_before round$round]
-  extract_parasitics -for_timing -ext_model_file $bound_rules
+  extract_for_timing $bound_rules
   lassign [corner_slack SS max] round_worst round_total
   # A round stays only if the routed result gains: the repair times its new nets before they have wires
   set gains [expr {$round_total > $total && ($round_worst >= $worst - $coupling_worst_loss \
@@ -446,7 +446,7 @@ set coupling_masters [master_table]
 # coupling once: any cell may change
 
 own_budgets
-extract_parasitics -for_timing -ext_model_file $update/rcx_patterns.rules
+extract_for_timing $update/rcx_patterns.rules
 set eco_setup [dict get [read_figures_of $::env(ECO_IN)/eco_final_timing.txt] setup_worst_SS_ps]
 set nets_before [route_table]
 global_route -start_incremental
@@ -458,7 +458,7 @@ set kept [keep_in_place]
 puts "limits and hold: $restored start cells put back, [llength $kept] sizes that did not fit taken back"
 set limit_masters [master_table]
 note_route [legalize_and_route $nets_before limits]
-extract_parasitics -for_timing -ext_model_file $update/rcx_patterns.rules
+extract_for_timing $update/rcx_patterns.rules
 puts "update's rules: setup [format %.1f [lindex [corner_slack SS max] 0]] ps at SS, after the kit update's ECO $eco_setup ps"
 set rerouted [lsort -unique $rerouted_all]
 set spaced [lsort -unique $spaced_all]

@@ -13,7 +13,7 @@ set_routing_layers -signal M2-$top_layer($level) -clock M4-$top_layer($level)
 set_wire_rc -clock -layer M5
 
 # A buffer at each port that switches, kept by later repairs
-set_opt_config -keep_port_buffers 1
+keep_port_buffers
 buffer_ports
 estimate_parasitics -placement
 
@@ -23,7 +23,7 @@ set macro_pins [unhook_macro_clock_pins]
 puts "macro clock pins off the tree: [llength $macro_pins]"
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -max_skew $cts_max_skew
+build_clock_tree $clock_buffers BUFx16f_ASAP7_75t_L $cts_max_skew
 hang_macro_clock_pins $macro_pins $macro_clock_buffer
 
 # Scan chains again, now by clock leaf

@@ -21,7 +21,7 @@ if {$step eq "before"} {
   file copy -force $frozen $copy
   load_corners $copy $corners
   set start [clock seconds]
-  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+  extract_for_timing $platform/rcx_patterns.rules
   stage_figures eco_before $corners $start [list banned [llength [banned_instances]]]
   exit
 }
@@ -37,7 +37,7 @@ set_global_routing_layer_adjustment M2-$top_layer($level) $route_adjustment($lev
 update_layer_rc
 set frozen_cells [cell_table]
 set banned_before [llength [banned_instances]]
-extract_parasitics -for_timing -ext_model_file $update/rcx_patterns.rules
+extract_for_timing $update/rcx_patterns.rules
 stage_figures eco_update $corners $start [list banned $banned_before]
 
 # Fillers out, edits in one incremental route
@@ -156,7 +156,7 @@ dict for {name row} $frozen_cells {
 set banned_after [llength [banned_instances]]
 
 # Timing on the update's extraction
-extract_parasitics -for_timing -ext_model_file $update/rcx_patterns.rules
+extract_for_timing $update/rcx_patterns.rules
 stage_figures eco_final $corners $start [list banned $banned_after drc_markers $markers antenna_violations $antennas \
   nets_rerouted [llength $rerouted]]
 file delete $copy

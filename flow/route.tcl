@@ -48,7 +48,7 @@ file delete -force $build/6_route_drc.rpt
 detailed_route -output_drc $build/6_route_drc.rpt -verbose 1
 set markers [drc_markers $build/6_route_drc.rpt]
 
-# A few knots left beside macro pins, which further calls and finish_route did not untie: the nets at the
+# A few knots left beside macro pins, which further calls and the router's finishing pass did not untie: the nets at the
 # markers lose their wires and are routed again, each round with its own seed.
 for {set round 1} {$round <= $route_retries && $markers > 0 && $markers <= $route_mend_markers} {incr round} {
   set nets [marker_nets $build/6_route_drc.rpt]
@@ -70,5 +70,5 @@ puts "detailed route: $markers markers, $antennas antenna violations"
 checkpoint 6_route
 if {$markers > 0} { error "detailed route left $markers markers; see 6_route_drc.rpt" }
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 stage_figures 6_route $corners $start [list drc_markers $markers antenna_violations $antennas]

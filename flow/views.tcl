@@ -9,7 +9,7 @@ set SDC_VIEW 1
 # One corner a session: with several loaded, every view would get the slow corner's clock-to-output.
 load_corners $build/final/$level.odb [list $corner]
 
-extract_parasitics -for_timing -ext_model_file $rules
+extract_for_timing $rules
 file mkdir $views
 write_timing_model -library_name ${level}_$corner $views/${level}_$corner.lib
 lassign [corner_slack $corner max] setup

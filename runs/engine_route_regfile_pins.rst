@@ -67,8 +67,8 @@ In a later run (synthesis's netlist of 22,001 cells, while the macros' M5
 straps were being changed for the static drop; see Engine static drop) the
 same placement rule left three markers at ``u_stats.u_alpha`` (an M4 wire
 of one net met a VSS bar at the pin edge). Two more calls of ``detailed_route`` with other seeds left
-one marker (a V5 cut spacing at the same pin edge), and ``finish_route``
-mended none. ``flow/route.tcl`` now takes the nets named at up to 50
+one marker (a V5 cut spacing at the same pin edge), and the router's
+finishing pass mended none. ``flow/route.tcl`` now takes the nets named at up to 50
 markers, removes their wires and routes them again, with a new seed in each
 of up to three rounds; the first round left 0 markers (run e14).
 

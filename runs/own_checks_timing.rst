@@ -84,8 +84,8 @@ At global route the top missed setup by -49.5 ps (its own report read
 and 5 (-45.3 to -39.3 ps), which cross the hierarchy. The final top puts
 those scan ports on the east edge. That closed the paths but breaks the
 pin-side target (below). The routed stage was kept only as a DEF. It was
-extracted with ``-allow_connection_faults``, which the script now always
-sets (1,478 faults there, 0 on the final top).
+extracted with connection faults allowed (warnings only), which the script
+now always asks for (1,478 faults there, 0 on the final top).
 
 ``sta`` read the same inputs within 5 ps:
 

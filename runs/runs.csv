@@ -24,7 +24,7 @@ t10,kwle_top,6_route (detailed),-6.4,-6.4,10.0,0,6348,8967.4,64225,engines on 0.
 t11,kwle_top,6_route,28.4,0.0,9.1,0,0,9351.2,67866,pairs at both ends + east scan ports + engine grid; kept
 e11,kwle_engine,6_route,23.6,0.0,10.1,0,3,,,new netlist (22001 cells) and macro grid in change; knot at u_stats.u_alpha pin edge
 e12,kwle_engine,6_route,,,,0,1,,,two further detailed_route calls with other seeds
-e13,kwle_engine,6_route,,,,0,3,,,finish_route after detailed_route; mended none
+e13,kwle_engine,6_route,,,,0,3,,,the router's finishing pass after detailed_route; mended none
 e14,kwle_engine,gds+views,40.3,0.0,7.1,0,0,4420.6,28958,marker nets routed again with a new seed; final extracted figures
 ir1,kwle_engine,signoff ir,,,,,,,,e10 layout: static drop 1.37% VDD / 1.23% VSS at the colour-cache register file against 1.0%; engine_ir.rst
 ir2,kwle_engine,6_route,,,,0,3,,,macro M5 straps at 1.35 um: 3 router markers at a register-file pin; dropped; engine_ir.rst

@@ -42,7 +42,7 @@ foreach net [[block] getNets] {
 if {$routed} {
   # A stage that the router left with shorts or opens is still timed, so faults only warn here; sign-off's
   # own extraction judges the final layout.
-  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  extract_allowing_faults $rules
   write_spef $out/parasitics/SS.spef
   set source extracted
 } else {

@@ -14,7 +14,7 @@ if {$side ni {min max}} { error "view_paths: PATH_SIDE must be min or max, not $
 if {![file exists $::env(RULES)]} { error "view_paths: no extraction rules $::env(RULES)" }
 set SDC_VIEW 1
 load_corners $build/final/$level.odb [list $corner]
-extract_parasitics -for_timing -ext_model_file $::env(RULES)
+extract_for_timing $::env(RULES)
 lassign [corner_slack $corner $side] worst
 set out [open $::env(REPORT) w]
 puts $out "# $level at $corner, [expr {$side eq {min} ? {hold} : {setup}}], as its timing model's session sees it"

@@ -884,6 +884,16 @@ ci-scripts:
 	$(PYTHON) scripts/layout_digest.py --expect tests/cases/layout_digest/expect.txt --root tests/cases/layout_digest \
 		tests/cases/layout_digest/tiny.def > $(CI_OUT)/layout_digest.txt; status=$$?; cat $(CI_OUT)/layout_digest.txt; \
 		test $$status = 1 && grep -q '^FAIL  tiny.def differs from the recorded digest' $(CI_OUT)/layout_digest.txt
+	$(MAKE) portability
+	$(PYTHON) scripts/check_portability.py --words tests/cases/portability/words.txt --root tests/cases/portability/tree \
+		> $(CI_OUT)/portability.txt; status=$$?; cat $(CI_OUT)/portability.txt; test $$status = 1 \
+		&& grep -q '^FAIL portability: flow/stage.tcl:2: -frob_option' $(CI_OUT)/portability.txt \
+		&& ! grep -q 'tools/hook.tcl' $(CI_OUT)/portability.txt
+
+# The tools' own words (tools/own_words.txt) stand only in tools/, in committed files and commit messages
+.PHONY: portability
+portability:
+	$(PYTHON) scripts/check_portability.py --words tools/own_words.txt --keep tools --commits
 
 # The engine's views as the top read them, frozen and after the ECO
 check-views:

@@ -889,11 +889,17 @@ ci-scripts:
 		> $(CI_OUT)/portability.txt; status=$$?; cat $(CI_OUT)/portability.txt; test $$status = 1 \
 		&& grep -q '^FAIL portability: flow/stage.tcl:2: -frob_option' $(CI_OUT)/portability.txt \
 		&& ! grep -q 'tools/hook.tcl' $(CI_OUT)/portability.txt
+	$(PYTHON) scripts/option_audit.py --openroad "$(OPENROAD)" tests/cases/option_audit/stage.tcl \
+		> $(CI_OUT)/option_audit.txt; status=$$?; cat $(CI_OUT)/option_audit.txt; test $$status = 1 \
+		&& grep -q '^FAIL option_audit: extract_parasitics -frob_option is no OpenROAD option' $(CI_OUT)/option_audit.txt \
+		&& ! grep -q 'define_pdn_grid' $(CI_OUT)/option_audit.txt
 
-# The tools' own words (tools/own_words.txt) stand only in tools/, in committed files and commit messages
+# The tools' own words (tools/own_words.txt) stand only in tools/, in committed files and commit messages;
+# the layout scripts, the flat scripts and the constraints call OpenROAD's commands with its options only
 .PHONY: portability
 portability:
 	$(PYTHON) scripts/check_portability.py --words tools/own_words.txt --keep tools --commits
+	$(PYTHON) scripts/option_audit.py --openroad "$(OPENROAD)" flow/*.tcl scripts/*.tcl constraints/*.sdc
 
 # The engine's views as the top read them, frozen and after the ECO
 check-views:

@@ -273,7 +273,8 @@ Worst slack of each level inside it, as its timing models were written, in
 ps: the frozen design (``build/handoff``), from the hand-off of the clean
 sign-off build of commit ``9e8e122`` (runs s8 and st10), and the design after
 release 1.0.2's ECO (``build/handoff_eco``), from the hand-off of run s12's
-build (runs se8 and ste8). All are estimates: the
+build (runs se8 and ste8); the hand-off of run s14's build (commit
+``349b893``) gave the same figures. All are estimates: the
 SRAMs and register files are timed by typical-only views, and the top's
 figures also rest on the engines' timing models and abstracts.
 
@@ -311,7 +312,7 @@ Open items
 ~~~~~~~~~~
 
 Both levels are signed off, frozen and after release 1.0.2's ECO (runs s12,
-st14, se8 and ste8). One item stays open, a row of signoff/pending:
+st14, se8 and ste8; again in runs s13 and s14). One item stays open, a row of signoff/pending:
 
 * An engine's worst band: periodic content loses 0.42 and six-colour noise
   0.83 cycles a pixel against 0.40 (Functional description of the

@@ -125,3 +125,4 @@ ste8,kwle_top_eco,signoff,39.6,0.0,10.4,0,0,8191.8,54074,"same run: SIGNOFF PASS
 xb1,flat,coupling bound,-69.8,-1278.3,-14.0,,,,,"same run's coupling-bound: 12 of 12 targets met; data nets -53.5 / -798.4 ps, hold -16.0 ps; shift +43.6 ps; 160 func endpoints negative (1,279 after 1.0.1); coupling_timing.rst"
 eb1,eco (1.0.1),rebuild,,,,,0,,,"make RELEASE=1.0.1 ECO_DIR=build/eco101 eco at d8b45ee: both levels' final DEFs and GDS equal release 1.0.1's digests; signoff_1_0_2.rst"
 s13,all four,signoff,,,,,,,,"make signoff (--record) from a clean checkout of 66f648a: four SIGNOFF PASS (28, 29, 29, 30), every own step passes incl. layout-digest and coupling-bound; signoff_1_0_2.rst"
+s14,all four,signoff,,,,,,,,"make signoff (--record) from a clean checkout of 349b893 (layout tool's own commands moved into tools/): four SIGNOFF PASS (28, 29, 29, 30), every own step passes; all 12 final DEFs and GDS equal s13's; signoff.csv unchanged; signoff_1_0_2.rst"

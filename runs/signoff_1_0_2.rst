@@ -129,3 +129,36 @@ on an empty build folder: the four configurations SIGNOFF PASS with the
 same check counts (28, 29, 29, 30), and every own step passed, the
 ``layout-digest`` step among them (the frozen and 1.0.1 ECO layouts equal
 release 1.0.1's digests), as did ``coupling-bound`` (12 of 12 targets met).
+
+Third clean run, of ``349b893`` (run s14)
+-----------------------------------------
+
+Commits ``4c52554`` and ``ba37940`` moved the layout tool's own extraction,
+clock-tree and port-buffer commands out of the layout scripts into
+procedures of the tools' folder (the scripts now keep to OpenROAD's
+commands), and ``35ec5d0`` and ``349b893`` add ``make portability``, which
+fails on those words outside the tools' folder. No layout setting changed.
+``make signoff SIGNOFF_RECORD=--record`` from a fresh clone of ``349b893``
+on an empty build folder, four threads, 15:13 to 17:09:
+
+.. code-block:: text
+
+   SIGNOFF PASS kwle_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kwle_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF PASS kwle_engine_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS kwle_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every own step passed (the 16 of ``make signoff``'s step list). All 12
+final DEF and time-stamp-free GDS files, frozen, 1.0.1 ECO and 1.0.2, equal
+run s13's byte for byte, and the frozen and 1.0.1 ECO ones equal
+runs/layout_digests.txt; sign-off's figures (runs/signoff.csv) came out
+equal to the committed ones. The figures: setup after the ECO +27.2 ps
+(engine), +39.6 ps (top), flat +27.1 ps; hold +9.8, +10.4, flat +9.8 ps;
+changes engine 422 (1.50%), top 1,872 (3.52%); coupling bound func -69.8
+and -1,278.3 ps (data nets -53.5 and -798.4), shift +43.6 and 0 (+43.5 and
+0), hold -14.0 ps (data -16.0): 12 of 12 targets met; own drop check on the
+1.0.2 top 0.991% and 1.014%. ``make handoff-eco`` then ran on this build
+(views written with the new scripts, one corner a session) and passed; its
+manifest gives the same view-session figures as run s12's hand-off (engine
+setup 16.8, 217.8, 308.3 ps and hold 27.1, 17.9, 10.4 ps at SS, TT, FF; top
+setup 23.9, 190.9, 229.7 ps and hold 27.4, 13.3, -0.5 ps).

@@ -24,27 +24,32 @@ runs/pictures/kwle_top_drop_VDD.svg and kwle_top_drop_VSS.svg).*
 **Both levels are signed off, frozen and after the kit update's ECO with
 release 1.0.2's coupling repair: SIGNOFF PASS in all four configurations,
 the top after the ECO for the first time. The coupling bound after the ECO
-meets the frozen design's figures in both modes.** One `make signoff`, from
-a clean checkout of commit `2797151` on an empty build folder with
-`SIGNOFF_RECORD=--record`, gave the verdicts below (runs/signoff_1_0_2.rst).
+meets the frozen design's figures in both modes.** The figures below
+come from commit `349b893`: one `make signoff` from a clean checkout of it,
+on an empty build folder with `SIGNOFF_RECORD=--record` (run s14,
+runs/signoff_1_0_2.rst), gave these verdicts and passed every own step
+(16 of 16, `coupling-bound` and `layout-digest` among them):
 
 | configuration | verdict | run |
 |---|---|---|
-| engine, frozen | SIGNOFF PASS (28 checks) | s12 |
-| top, frozen | SIGNOFF PASS (29 checks) | st14 |
-| engine, after the ECO | SIGNOFF PASS (29 checks) | se8 |
-| top, after the ECO | SIGNOFF PASS (30 checks) | ste8 |
+| engine, frozen | SIGNOFF PASS (28 checks) | s14 |
+| top, frozen | SIGNOFF PASS (29 checks) | s14 |
+| engine, after the ECO | SIGNOFF PASS (29 checks) | s14 |
+| top, after the ECO | SIGNOFF PASS (30 checks) | s14 |
 
-Every own step of that run passed but one: `make layout-digest` failed
-because `make eco` did not build the kit update ECO's GDS files under
-1.0.2. Commit `66f648a` mends that (and `d44b917` points `ir-top-eco` and
-`check-sources` at the release's top); on the same build, after a pull,
-all eight frozen and 1.0.1 ECO files equal release 1.0.1's digests and the
-two drop and feed-point steps pass on the 1.0.2 top. Both commits change
-the Makefile only. A second clean `make signoff` of `66f648a` (run s13)
-gave the same four verdicts and passed every own step, `layout-digest` and
-`coupling-bound` among them. Later commits change records and documents
-only; CI passed on `ec8c5f5` (23.7 minutes, beside a sign-off run).
+Run s14 rebuilt all 12 final DEF and GDS files (frozen, 1.0.1 ECO, 1.0.2)
+byte for byte equal to those of the two earlier clean runs of this
+release, s12 (`2797151`, runs st14, se8, ste8 for its three other
+configurations) and s13 (`66f648a`), and sign-off's figures equal theirs.
+Run s12's `layout-digest` step failed on two 1.0.1 ECO GDS files that
+`make eco` did not build under 1.0.2, mended at `66f648a`; s13 and s14 pass
+it. After `66f648a`, commit `ba37940` has the layout scripts call the
+layout tool's own commands through procedures in tools/ (no setting
+changed), and `make portability` (`349b893`, with the option audit of
+`6fe4108`) checks that the tools' own words stand nowhere else and that
+the layout scripts give OpenROAD's commands only OpenROAD's options; later commits change records
+and documents only. CI passed on `349b893` (20 minutes, beside a sign-off
+run).
 
 What changed from release 1.0.1: the kit update's ECO changed one engine
 cell and no top cell, since sign-off grounds each coupling capacitance once
@@ -77,7 +82,8 @@ levels (`flow/coupling.tcl`, in `build/eco/LEVEL/coupling`):
   the frozen design's figures and fails on a miss.
 
 The frozen layouts did not change: their digests equal release 1.0.1's.
-The figures below come from commit `2797151` and the runs named (rows in
+The figures below come from commit `2797151` and the runs named, which
+run s14 of `349b893` repeated exactly (rows in
 runs/runs.csv); earlier releases are recorded in runs/signoff_1_0_1.rst,
 runs/signoff_clean_9e8e122.rst and runs/signoff_retry_5336ffb.rst.
 
@@ -133,7 +139,7 @@ the ECO (rebuilt by `make handoff-eco` on run s12's build).
 | constraints/ | SDC by level and mode |
 | flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl), the coupling repair (flow/coupling.tcl, with its net lists in flow/coupling_nets) and the hand-off views |
 | scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing, the coupling bound and its diagnosis, the views' worst hold paths, cell breakdown, kit update, ECO change count and report, pictures |
-| tools/ | the synthesis script, the layout tool's repair settings and everything that names the team's tools (tools/README.rst) |
+| tools/ | the synthesis script, the layout tool's repair settings and its own commands as procedures, the list of the tools' own words, and everything else that names the team's tools (tools/README.rst) |
 | signoff/ | sign-off configurations (frozen and after the ECO), locked limits and the pending list |
 | runs/ | runs table, run records and layout pictures |
 
@@ -164,6 +170,8 @@ make check-views         # each corner's timing model of the engine carries its 
 make eco-report          # the change report's tables (doc/eco_tables.rst)
 make bench-checks        # every run of both benches with the checkers bound into the units
 make macro-power-views   # the kit macros' views without power groups, for sign-off's power and drop
+make portability         # the tools' own words stand only in tools/ (files, commit messages), and the
+                         # layout scripts give OpenROAD's commands its own options only (runs/portability_audit.rst)
 make layout-digest       # SHA-256 of the final DEFs and GDS files, the frozen and 1.0.1 ECO ones compared with runs/layout_digests.txt
 make cell-breakdown picture-floorplan-top picture-drop-top
 tests/run_bench.sh top   # the top bench's runs by hand
@@ -174,8 +182,9 @@ rebuilds the model's expected outputs and decodes every case with a standard
 WebP decoder, takes the engine through placement with the floorplan check and
 proves the placed netlist equal to the RTL, runs the timing-view check, the
 feed-point generator, the macro power views, the bound's rules, its
-comparison and the layout digests on written cases, one of each of which it
-must fail (`make ci-scripts`), runs both benches with their bound
+comparison, the layout digests and the portability check on written
+cases, one of each of which it must fail, and the portability check on
+the checkout and its commit messages (`make ci-scripts`), runs both benches with their bound
 checkers (`make bench-checks`), and runs the early sign-off of the engine's
 placed layout and the top's synthesized netlist. `build/` holds every result
 and may be a link to a cache folder.
@@ -228,6 +237,12 @@ Known weaknesses, not pending rows:
   engines' words into the writer's queues and come from timing the engines'
   port registers at zero skew to the spine's (runs/cell_breakdown.rst, on an
   earlier top).
+* `make portability` finds only the words that tools/own_words.txt lists
+  (the layout tool's own commands from its guide, the own options in use,
+  the synthesis tool's own commands, the equivalence job's keys); the
+  simulator's options were not listed one by one. The option audit asks
+  OpenROAD as installed here and sees commands only where a command can
+  start on a line (runs/portability_audit.rst).
 * The top's timing models in the hand-off leave out the SDC's driving
   cells, so their worst FF hold reads -2.1 ps against +8.6 ps with the
   driver, on the path from `scan_in[24]` into the first flop of its chain

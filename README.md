@@ -49,7 +49,7 @@ changed), and `make portability` (`349b893`, with the option audit of
 `6fe4108`) checks that the tools' own words stand nowhere else and that
 the layout scripts give OpenROAD's commands only OpenROAD's options; later commits change records
 and documents only. CI passed on `349b893` (20 minutes, beside a sign-off
-run).
+run) and on `0bac39e` (19 minutes, with the option audit).
 
 What changed from release 1.0.1: the kit update's ECO changed one engine
 cell and no top cell, since sign-off grounds each coupling capacitance once

@@ -261,6 +261,8 @@ check-top: $(T)/4_place.odb
 # Scan shift through every chain of the final netlists, in the kit's cell models made for all three
 # thresholds; and no unknown control output after the resets, on the RTL
 SCAN_ENGINE_NETLIST ?= $(E)/final/kwle_engine.v
+SCAN_ENGINE_CHAINS ?= $(E)/chains.txt
+SCAN_TOP_CHAINS ?= $(T)/chains.txt
 SCAN_TOP_NETLIST ?= $(T)/final/kwle_top.v
 SCAN_DIR ?= $(BUILD)/scan_sim
 XCHECK_DIR ?= $(BUILD)/xcheck
@@ -273,10 +275,10 @@ CELL_MODELS := $(PLATFORM)/verilog/stdcell
 .PHONY: scan-sim xcheck xcheck-netlist
 scan-sim:
 	@status=0; \
-	$(PYTHON) scripts/scan_sim.py --level engine --engine-netlist $(SCAN_ENGINE_NETLIST) --engine-chains $(E)/chains.txt \
+	$(PYTHON) scripts/scan_sim.py --level engine --engine-netlist $(SCAN_ENGINE_NETLIST) --engine-chains $(SCAN_ENGINE_CHAINS) \
 		--kit $(CELL_MODELS) --work $(SCAN_DIR)/engine --sim '$(SIM_NETLIST)' --seed $(SEED) || status=1; \
-	$(PYTHON) scripts/scan_sim.py --level top --engine-netlist $(SCAN_ENGINE_NETLIST) --engine-chains $(E)/chains.txt \
-		--top-netlist $(SCAN_TOP_NETLIST) --top-chains $(T)/chains.txt \
+	$(PYTHON) scripts/scan_sim.py --level top --engine-netlist $(SCAN_ENGINE_NETLIST) --engine-chains $(SCAN_ENGINE_CHAINS) \
+		--top-netlist $(SCAN_TOP_NETLIST) --top-chains $(SCAN_TOP_CHAINS) \
 		--kit $(CELL_MODELS) --work $(SCAN_DIR)/top --sim '$(SIM_NETLIST)' --seed $(SEED) || status=1; \
 	exit $$status
 
@@ -303,12 +305,13 @@ xcheck-netlist:
 FLAT := $(BUILD)/flat
 ENGINE_SIGNOFF ?= $(BUILD)/signoff/kwle_engine
 TOP_SIGNOFF ?= $(BUILD)/signoff/kwle_top
+FLAT_TOP_SDC ?= constraints/kwle_top.sdc
 flat-timing:
 	@mkdir -p $(FLAT)/timing
 	@status=0; \
 	for mode in func shift; do for corner in SS FF; do \
 		run=$(FLAT)/timing/$${mode}_$$corner; \
-		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) TOP_SDC=$(abspath $(FLAT_TOP_SDC)) \
 			ENGINE_OUT=$(ENGINE_SIGNOFF) REPORT=$$run.txt $(PNR) scripts/flat_timing.tcl > $$run.log 2>&1 || status=1; \
 		grep -E '^(pass|FAIL) ' $$run.log || { tail -5 $$run.log; status=1; }; \
 	done; done; \
@@ -323,7 +326,7 @@ coupling-timing:
 	@status=0; \
 	for mode in func shift; do for pair in SS=2 FF=0; do corner=$${pair%=*}; factor=$${pair#*=}; \
 		run=$(FLAT)/coupling/$${mode}_$${corner}_x$$factor; \
-		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) TOP_SDC=$(abspath $(FLAT_TOP_SDC)) \
 			ENGINE_OUT=$(ENGINE_SIGNOFF) COUPLING_FACTOR=$$factor REPORT=$$run.txt $(PNR) scripts/flat_timing.tcl \
 			> $$run.log 2>&1 || status=1; \
 		grep -E '^(pass|FAIL) ' $$run.log || { tail -5 $$run.log; status=1; }; \
@@ -342,7 +345,7 @@ coupling-timing-data:
 		$(PYTHON) scripts/spef_coupling.py --factor $$factor -o $(FLAT)/coupling_data/engine_$$corner.spef \
 			$(ENGINE_SIGNOFF)/parasitics/$$corner.spef || exit 1; \
 		for mode in func shift; do run=$(FLAT)/coupling_data/$${mode}_$${corner}_x$$factor; \
-			FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) \
+			FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=$$corner TOP_OUT=$(TOP_SIGNOFF) TOP_SDC=$(abspath $(FLAT_TOP_SDC)) \
 				ENGINE_OUT=$(ENGINE_SIGNOFF) TOP_SPEF=$(FLAT)/coupling_data/top_$$corner.spef \
 				ENGINE_SPEF=$(FLAT)/coupling_data/engine_$$corner.spef TIMING_LABEL="data coupling x$$factor" \
 				REPORT=$$run.txt $(PNR) scripts/flat_timing.tcl > $$run.log 2>&1 || status=1; \
@@ -381,7 +384,7 @@ coupling-nets: macro-power-views
 # so their exit status is left aside and scripts/coupling_bound.py judges the reports they write; a report
 # that is missing or unread fails it.
 COUPLING_FLAT ?= $(BUILD)/flat_eco
-COUPLING_TARGETS := coupling/func_SS_x2:setup_worst_ps=-83.4 coupling/func_SS_x2:setup_tns_ps=-2803.3 \
+COUPLING_TARGETS ?= coupling/func_SS_x2:setup_worst_ps=-83.4 coupling/func_SS_x2:setup_tns_ps=-2803.3 \
 	coupling_data/func_SS_x2:setup_worst_ps=-79.5 coupling_data/func_SS_x2:setup_tns_ps=-2581.0 \
 	coupling/shift_SS_x2:setup_worst_ps=-47.1 coupling/shift_SS_x2:setup_tns_ps=-55.7 \
 	coupling_data/shift_SS_x2:setup_worst_ps=-48.1 coupling_data/shift_SS_x2:setup_tns_ps=-57.1 \
@@ -787,15 +790,182 @@ $(TC)/final/kwle_top.odb $(TC)/final/kwle_top.def $(TC)/final/kwle_top.v &: $(TC
 $(eval $(call stream,kwle_engine,$(EC),$(KIT_LEFS),$(KIT_GDS)))
 $(eval $(call stream,kwle_top,$(TC),$(KIT_LEFS) $(EC)/views/kwle_engine.lef,$(KIT_GDS) $(EC)/final/kwle_engine.gds))
 
-# Release after the kit update that make builds, checks and signs off: 1.0.1 is the kit update's ECO alone,
-# 1.0.2 adds the coupling repair. RELEASE_DIR is the stage's folder within each level's ECO folder.
-RELEASE ?= 1.0.2
+# Release 1.1: both levels synthesized and laid out again from the same RTL on the updated kit, in R11. Every
+# stage reads the update: its banned cells as don't-use, its layer RC and its extraction rules. The release's
+# constraints (constraints/release_1_1) and its settings and clock plan (flow/release_1_1) are files of their
+# own, so that the folders above still rebuild release 1.0.2.
+R11 := $(BUILD)/release_1_1
+E11 := $(R11)/kwle_engine
+T11 := $(R11)/kwle_top
+R11_SDC := constraints/release_1_1
+R11_SETTINGS := flow/release_1_1/settings.tcl
+R11_CLOCK_PLAN := flow/release_1_1/clock_plan.tcl
+ENGINE_VIEWS_11 := $(E11)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E11)/views/kwle_engine_$(c).lib)
+R11_ENV = $(LAYOUT_ENV) BANNED_CELLS=$(abspath $(ECO_BANNED)) LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) \
+	EXTRACTION_RULES=$(abspath $(ECO_RULES)) RELEASE_SETTINGS=$(abspath $(R11_SETTINGS)) \
+	CLOCK_PLAN=$(abspath $(R11_CLOCK_PLAN)) ENGINE_LEF=$(abspath $(E11)/views/kwle_engine.lef) \
+	ENGINE_LIB=$(abspath $(E11)/views/kwle_engine_SS.lib)
+R11_STAMP_INPUTS = $(FLOW_COMMON) $(R11_SETTINGS) $(KIT_UPDATE_FILES) $(KIT)
+.PHONY: synth-engine-1-1 synth-top-1-1 engine-1-1 top-1-1 release-1-1 check-engine-1-1 check-top-1-1
+
+# Synthesis
+$(E11)/sources.f $(T11)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(RTL_ORDERED)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(E11)/synth.sha: FORCE $(E11)/sources.f $(KIT_UPDATE_FILES)
+	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R11_SDC)/kwle_engine.sdc $(E11)/sources.f $(RTL_ORDERED) \
+		$(ECO_BANNED) $(KIT) --setting "threads $(THREADS)"
+$(E11)/synth.v: $(E11)/synth.sha $(E11)/sources.f
+	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_engine $(E11) $(E11)/sources.f $(R11_SDC)/kwle_engine.sdc \
+		$(ECO_BANNED) > $(E11)/synth.log 2>&1 || { tail -20 $(E11)/synth.log; exit 1; }
+	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_engine \
+		-o $(E11)/synth_mix.txt $@
+$(T11)/synth.sha: FORCE $(T11)/sources.f $(KIT_UPDATE_FILES) $(E11)/views/kwle_engine_SS.lib
+	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R11_SDC)/kwle_top.sdc $(T11)/sources.f $(RTL_ORDERED) \
+		$(ECO_BANNED) $(KIT) $(E11)/views/kwle_engine_SS.lib --setting "threads $(THREADS)"
+$(T11)/synth.v: $(T11)/synth.sha $(T11)/sources.f $(E11)/views/kwle_engine_SS.lib
+	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_top $(T11) $(T11)/sources.f $(R11_SDC)/kwle_top.sdc $(ECO_BANNED) \
+		$(E11)/views/kwle_engine_SS.lib > $(T11)/synth.log 2>&1 || { tail -20 $(T11)/synth.log; exit 1; }
+	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_top \
+		--block kwle_engine -o $(T11)/synth_mix.txt $@
+synth-engine-1-1: $(E11)/synth.v
+synth-top-1-1: $(T11)/synth.v
+
+# stage_1_1(level, directory, stage, script, sourced scripts, inputs, settings given to the script)
+define stage_1_1
+$(2)/$(3).sha: FORCE $(6) $$(KIT_UPDATE_FILES)
+	@$$(STAMP) $$@ $(4) $(5) $$(R11_STAMP_INPUTS) $$(R11_SDC)/$(1).sdc $(6) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
+$(2)/$(3).odb: $(2)/$(3).sha $(6)
+	$$(R11_ENV) $(7) LEVEL=$(1) SDC_FILE=$$(abspath $$(R11_SDC)/$(1).sdc) BUILD_DIR=$$(abspath $(2)) \
+		NETLIST=$$(abspath $(2)/synth.v) $$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
+endef
+
+$(eval $(call stage_1_1,kwle_engine,$(E11),1_floorplan,flow/floorplan_engine.tcl,flow/spares.tcl,$(E11)/synth.v))
+$(eval $(call stage_1_1,kwle_engine,$(E11),2_scan,flow/scan_swap.tcl,,$(E11)/1_floorplan.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),3_pdn,flow/pdn_engine.tcl,,$(E11)/2_scan.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),4_place,flow/place.tcl,flow/scan_stitch.tcl,$(E11)/3_pdn.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R11_CLOCK_PLAN),$(E11)/4_place.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),6_route,flow/route.tcl,$(CLOSING),$(E11)/5_cts.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),7_final,flow/finish.tcl,$(CLOSING),$(E11)/6_route.odb))
+$(eval $(call stage_1_1,kwle_top,$(T11),1_floorplan,flow/floorplan_top.tcl,flow/spares.tcl flow/top_pins.tcl,$(T11)/synth.v $(E11)/views/kwle_engine.lef))
+$(eval $(call stage_1_1,kwle_top,$(T11),2_scan,flow/scan_swap.tcl,,$(T11)/1_floorplan.odb))
+$(eval $(call stage_1_1,kwle_top,$(T11),3_pdn,flow/pdn_top.tcl,,$(T11)/2_scan.odb))
+$(eval $(call stage_1_1,kwle_top,$(T11),4_place,flow/place.tcl,flow/scan_stitch.tcl flow/top_pins.tcl,$(T11)/3_pdn.odb,PLACE_DENSITY=$(TOP_PLACE_DENSITY)))
+$(eval $(call stage_1_1,kwle_top,$(T11),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R11_CLOCK_PLAN),$(T11)/4_place.odb $(ENGINE_VIEWS_11)))
+$(eval $(call stage_1_1,kwle_top,$(T11),6_route,flow/route.tcl,$(CLOSING),$(T11)/5_cts.odb $(ENGINE_VIEWS_11)))
+$(eval $(call stage_1_1,kwle_top,$(T11),7_final,flow/finish.tcl,$(CLOSING),$(T11)/6_route.odb $(ENGINE_VIEWS_11)))
+$(E11)/final/kwle_engine.odb $(E11)/final/kwle_engine.def: $(E11)/7_final.odb ;
+$(T11)/final/kwle_top.odb $(T11)/final/kwle_top.def: $(T11)/7_final.odb ;
+
+# Engine views for the top, one corner a session, extracted with the update's rules
+$(E11)/views.sha: FORCE $(E11)/final/kwle_engine.odb
+	@$(STAMP) $@ flow/views.tcl $(R11_STAMP_INPUTS) $(CLOSING) $(R11_SDC)/kwle_engine.sdc $(E11)/final/kwle_engine.odb \
+		--setting "threads $(THREADS)"
+$(ENGINE_VIEWS_11) &: $(E11)/views.sha $(E11)/final/kwle_engine.odb
+	@mkdir -p $(E11)/views
+	for corner in SS TT FF; do \
+		$(R11_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R11_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E11)) \
+			CORNER=$$corner $(PNR) flow/views.tcl > $(E11)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(E11)/views_$$corner.log; exit 1; }; \
+	done
+	$(call check_views,$(E11)/views,kwle_engine)
+
+$(eval $(call stream,kwle_engine,$(E11),$(KIT_LEFS),$(KIT_GDS)))
+$(eval $(call stream,kwle_top,$(T11),$(KIT_LEFS) $(E11)/views/kwle_engine.lef,$(KIT_GDS) $(E11)/final/kwle_engine.gds))
+$(E11)/synth/kwle_engine.v: $(E11)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(T11)/synth/kwle_top.v: $(T11)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+engine-1-1: $(E11)/final/kwle_engine.gds $(ENGINE_VIEWS_11) $(E11)/synth/kwle_engine.v
+top-1-1: $(T11)/final/kwle_top.gds $(T11)/synth/kwle_top.v
+release-1-1: engine-1-1 top-1-1
+
+check-engine-1-1: $(E11)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level kwle_engine --build $(E11) --platform $(PLATFORM)
+check-top-1-1: $(T11)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level kwle_top --build $(T11) --platform $(PLATFORM) \
+		--engine-lef $(E11)/views/kwle_engine.lef --engine-chains $(E11)/chains.txt
+
+# Release 1.1's own checks, on its final layouts and on its sign-off's netlists and parasitics
+E11_SIGNOFF := $(BUILD)/signoff/kwle_engine_1_1
+T11_SIGNOFF := $(BUILD)/signoff/kwle_top_1_1
+R11_FLAT := $(R11)/flat
+.PHONY: check-views-1-1 check-targets-1-1 check-sources-1-1 scan-sim-1-1 xcheck-netlist-1-1 flat-timing-1-1 \
+	input-budget ir-top-1-1 coupling-bound-1-1 rebuild-1-0-2
+check-views-1-1:
+	$(call check_views,$(E11)/views,kwle_engine)
+check-targets-1-1:
+	$(PYTHON) scripts/check_targets.py --engine-def $(E11)/final/kwle_engine.def --engine-floorplan $(E11)/2_scan.def \
+		--top-def $(T11)/final/kwle_top.def --engine-lef $(E11)/views/kwle_engine.lef --platform $(PLATFORM) \
+		--banned $(ECO_BANNED)
+check-sources-1-1:
+	$(PYTHON) scripts/bump_sources.py $(T11)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
+scan-sim-1-1:
+	$(MAKE) scan-sim SCAN_ENGINE_NETLIST=$(E11)/final/kwle_engine.v SCAN_TOP_NETLIST=$(T11)/final/kwle_top.v \
+		SCAN_ENGINE_CHAINS=$(E11)/chains.txt SCAN_TOP_CHAINS=$(T11)/chains.txt SCAN_DIR=$(R11)/scan_sim
+xcheck-netlist-1-1:
+	$(MAKE) xcheck-netlist XCHECK_ENGINE_NETLIST=$(E11)/synth.v XCHECK_TOP_NETLIST=$(T11)/synth.v XCHECK_DIR=$(R11)/xcheck
+flat-timing-1-1:
+	$(MAKE) flat-timing FLAT=$(R11_FLAT) ENGINE_SIGNOFF=$(E11_SIGNOFF) TOP_SIGNOFF=$(T11_SIGNOFF) \
+		FLAT_TOP_SDC=$(R11_SDC)/kwle_top.sdc
+ir-top-1-1:
+	$(MAKE) ir-top TOP_LAYOUT=$(T11)/final/kwle_top.def IR_ENGINE_LEF=$(E11)/views/kwle_engine.lef IR_OUT=$(R11)/ir \
+		IR_ENGINE_SIGNOFF=$(E11_SIGNOFF) IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
+
+# The engine's minimum input delay against what the top gives: the earliest arrival at the engines' data inputs,
+# from flat timing at FF and SS with every coupling left out, must be no less than the engine's constraints take
+INPUT_BUDGET_SDC := $(R11_SDC)/kwle_engine.sdc
+input-budget:
+	@mkdir -p $(R11_FLAT)/budget
+	@sdc=$$(sed -n 's/^set input_hold_budget \([0-9.]*\)$$/\1/p' $(INPUT_BUDGET_SDC)); \
+	test -n "$$sdc" || { echo "FAIL  input budget: no input_hold_budget in $(INPUT_BUDGET_SDC)"; exit 1; }; \
+	status=0; \
+	for corner in FF SS; do run=$(R11_FLAT)/budget/func_$$corner; rm -f $$run.budget; \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=func CORNER=$$corner TOP_OUT=$(T11_SIGNOFF) \
+			ENGINE_OUT=$(E11_SIGNOFF) TOP_SDC=$(abspath $(R11_SDC)/kwle_top.sdc) COUPLING_FACTOR=0 REPORT=$$run.txt \
+			INPUT_BUDGET=$$run.budget $(PNR) scripts/flat_timing.tcl > $$run.log 2>&1; \
+		budget=$$(sed -n 's/^budget_ps \(-*[0-9.]*\)$$/\1/p' $$run.budget 2>/dev/null); \
+		if [ -z "$$budget" ]; then echo "FAIL  input budget $$corner: no figure in $$run.budget"; tail -3 $$run.log; status=1; \
+		elif awk -v b=$$budget -v s=$$sdc 'BEGIN { exit !(b >= s) }'; then \
+			echo "pass  input budget $$corner: $$budget ps at the engines' inputs, the engine takes $$sdc ps"; \
+		else echo "FAIL  input budget $$corner: $$budget ps at the engines' inputs, the engine takes $$sdc ps"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The coupling bound of release 1.1 against release 1.0.2's after its ECO (run xb1)
+COUPLING_TARGETS_1_1 := coupling/func_SS_x2:setup_worst_ps=-69.8 coupling/func_SS_x2:setup_tns_ps=-1278.3 \
+	coupling_data/func_SS_x2:setup_worst_ps=-53.5 coupling_data/func_SS_x2:setup_tns_ps=-798.4 \
+	coupling/shift_SS_x2:setup_worst_ps=0.0 coupling/shift_SS_x2:setup_tns_ps=0.0 \
+	coupling_data/shift_SS_x2:setup_worst_ps=0.0 coupling_data/shift_SS_x2:setup_tns_ps=0.0 \
+	coupling/func_FF_x0:hold_worst_ps=-14.0 coupling/shift_FF_x0:hold_worst_ps=-14.0 \
+	coupling_data/func_FF_x0:hold_worst_ps=-16.0 coupling_data/shift_FF_x0:hold_worst_ps=-16.0
+coupling-bound-1-1:
+	$(MAKE) coupling-bound COUPLING_FLAT=$(R11_FLAT) ECO_ENGINE_SIGNOFF=$(E11_SIGNOFF) ECO_TOP_SIGNOFF=$(T11_SIGNOFF) \
+		FLAT_TOP_SDC=$(R11_SDC)/kwle_top.sdc COUPLING_TARGETS="$(COUPLING_TARGETS_1_1)"
+
+# Release 1.0.2 rebuilt from this checkout: frozen layouts, 1.0.1's ECO and 1.0.2's coupling repair, each final
+# DEF and GDS compared with the recorded digests
+rebuild-1-0-2:
+	$(MAKE) RELEASE=1.0.2 THREADS=4 engine top
+	$(MAKE) RELEASE=1.0.2 THREADS=4 kit-update eco
+	$(MAKE) RELEASE=1.0.2 layout-digest
+
+# Release that make builds, checks and signs off: 1.0.1 is the kit update's ECO alone, 1.0.2 adds the
+# coupling repair, and 1.1 lays both levels out again on the updated kit (R11). RELEASE_DIR is the stage's
+# folder within each level's ECO folder; under 1.1 the ECO's targets still build 1.0.2.
+RELEASE ?= 1.1
 ifeq ($(RELEASE),1.0.1)
 RELEASE_DIR := .
 else ifeq ($(RELEASE),1.0.2)
 RELEASE_DIR := coupling
+else ifeq ($(RELEASE),1.1)
+RELEASE_DIR := coupling
 else
-$(error RELEASE $(RELEASE): expected 1.0.1 or 1.0.2)
+$(error RELEASE $(RELEASE): expected 1.0.1, 1.0.2 or 1.1)
 endif
 EER := $(if $(filter coupling,$(RELEASE_DIR)),$(EC),$(EE))
 ETR := $(if $(filter coupling,$(RELEASE_DIR)),$(TC),$(ET))
@@ -899,7 +1069,8 @@ ci-scripts:
 .PHONY: portability
 portability:
 	$(PYTHON) scripts/check_portability.py --words tools/own_words.txt --keep tools --commits
-	$(PYTHON) scripts/option_audit.py --openroad "$(OPENROAD)" flow/*.tcl scripts/*.tcl constraints/*.sdc
+	$(PYTHON) scripts/option_audit.py --openroad "$(OPENROAD)" flow/*.tcl flow/release_1_1/*.tcl scripts/*.tcl constraints/*.sdc \
+		constraints/release_1_1/*.sdc
 
 # The engine's views as the top read them, frozen and after the ECO
 check-views:
@@ -950,14 +1121,20 @@ ci-early: $(E)/4_place.odb $(T)/synth.v macro-power-views
 # the first; SIGNOFF_RECORD=--record adds the verdicts to runs/.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
+ifeq ($(RELEASE),1.1)
+SIGNOFF_LEVELS ?= kwle_engine_1_1 kwle_top_1_1
+SIGNOFF_STEPS ?= check-engine-1-1 check-top-1-1 check-views-1-1 check-targets-1-1 check-sources-1-1 scan-sim-1-1 xcheck \
+	xcheck-netlist-1-1 flat-timing-1-1 input-budget ir-top-1-1 coupling-bound-1-1 bench-checks
+SIGNOFF_BUILD := kit-update release-1-1
+else
 SIGNOFF_LEVELS ?= kwle_engine kwle_top kwle_engine_eco kwle_top_eco
 SIGNOFF_STEPS ?= check-engine check-top check-views check-targets check-sources scan-sim xcheck xcheck-netlist flat-timing \
 	ir-top-bumps check-eco flat-timing-eco coupling-bound ir-top-eco bench-checks layout-digest
+SIGNOFF_BUILD := engine top kit-update eco
+endif
 .PHONY: signoff flat-timing-eco
 signoff:
-	$(MAKE) THREADS=4 engine
-	$(MAKE) THREADS=4 top
-	$(MAKE) THREADS=4 kit-update eco
+	for target in $(SIGNOFF_BUILD); do $(MAKE) THREADS=4 $$target || exit 1; done
 	$(MAKE) macro-power-views
 	@mkdir -p $(BUILD)
 	@: > $(SIGNOFF_LOG)

@@ -21,3 +21,6 @@ set route_mend_markers 50
 
 # Buffer that drives each macro's clock pins from beside the leaf buffers
 set macro_clock_buffer BUFx8_ASAP7_75t_L
+
+# Settings of a later release, over these
+if {[info exists ::env(RELEASE_SETTINGS)]} { source $::env(RELEASE_SETTINGS) }

@@ -12,6 +12,13 @@ if {![info exists ::env(LAYOUT_PROCS)] || ![file exists $::env(LAYOUT_PROCS)]} {
 source $::env(LAYOUT_PROCS)
 set repository [file dirname [file dirname [file normalize [info script]]]]
 set sdc_file $repository/constraints/$level.sdc
+if {[info exists ::env(SDC_FILE)]} { set sdc_file $::env(SDC_FILE) }
+
+# Layer RC and extraction rules of the kit, or of its update where the release names them
+set layer_rc $platform/setRC.tcl
+if {[info exists ::env(LAYER_RC)]} { set layer_rc $::env(LAYER_RC) }
+set extraction_rules $platform/rcx_patterns.rules
+if {[info exists ::env(EXTRACTION_RULES)]} { set extraction_rules $::env(EXTRACTION_RULES) }
 set SIGNOFF_MODE func
 
 # Routing layers: the engine stops at M6 and the top at M7
@@ -51,9 +58,9 @@ proc barred_cells {} {
 }
 
 proc timing_setup {} {
-  global platform sdc_file
+  global platform sdc_file layer_rc
   read_sdc $sdc_file
-  source $platform/setRC.tcl
+  source $layer_rc
   # The platform gives M8 and M9 no resistance; the extraction rules' values
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-01
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-01

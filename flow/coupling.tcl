@@ -447,7 +447,9 @@ set coupling_masters [master_table]
 
 own_budgets
 extract_for_timing $update/rcx_patterns.rules
-set eco_setup [dict get [read_figures_of $::env(ECO_IN)/eco_final_timing.txt] setup_worst_SS_ps]
+set start_figures $::env(ECO_IN)/eco_final_timing.txt
+if {[info exists ::env(START_FIGURES)]} { set start_figures $::env(START_FIGURES) }
+set eco_setup [dict get [read_figures_of $start_figures] setup_worst_SS_ps]
 set nets_before [route_table]
 global_route -start_incremental
 repair_design

@@ -23,8 +23,13 @@ set macro_pins [unhook_macro_clock_pins]
 puts "macro clock pins off the tree: [llength $macro_pins]"
 
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# A release's clock plan may split groups of sinks onto branches of their own before the build, and move
+# leaves after it
+if {[info exists ::env(CLOCK_PLAN)]} { source $::env(CLOCK_PLAN) }
+if {[info commands clock_plan_before] ne ""} { clock_plan_before }
 build_clock_tree $clock_buffers BUFx16f_ASAP7_75t_L $cts_max_skew
 hang_macro_clock_pins $macro_pins $macro_clock_buffer
+if {[info commands clock_plan_after] ne ""} { clock_plan_after }
 
 # Scan chains again, now by clock leaf
 order_chains_by_leaf

@@ -21,5 +21,5 @@ write_verilog -remove_cells $fillers $final/$level.v
 checkpoint 7_final
 
 # Timing on extracted wires
-extract_for_timing $platform/rcx_patterns.rules
+extract_for_timing $extraction_rules
 stage_figures 7_final $corners $start

@@ -70,5 +70,5 @@ puts "detailed route: $markers markers, $antennas antenna violations"
 checkpoint 6_route
 if {$markers > 0} { error "detailed route left $markers markers; see 6_route_drc.rpt" }
 
-extract_for_timing $platform/rcx_patterns.rules
+extract_for_timing $extraction_rules
 stage_figures 6_route $corners $start [list drc_markers $markers antenna_violations $antennas]

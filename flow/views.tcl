@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 set corner $::env(CORNER)
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
-set rules [expr {[info exists ::env(RULES)] ? $::env(RULES) : "$platform/rcx_patterns.rules"}]
+set rules [expr {[info exists ::env(RULES)] ? $::env(RULES) : $extraction_rules}]
 # The top counts its own driver, so the view leaves out the SDC's driving cells.
 set SDC_VIEW 1
 # One corner a session: with several loaded, every view would get the slow corner's clock-to-output.

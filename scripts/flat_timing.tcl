@@ -82,7 +82,7 @@ foreach engine $engines {
   lappend roots {*}$loads
 }
 set_disable_timing $roots
-read_sdc [input $repository/constraints/kwle_top.sdc]
+read_sdc [input [expr {[info exists ::env(TOP_SDC)] ? $::env(TOP_SDC) : "$repository/constraints/kwle_top.sdc"}]]
 unset_disable_timing $roots
 set_propagated_clock [all_clocks]
 foreach clock {clk pclk} {
@@ -164,6 +164,87 @@ if {[info exists ::env(PATH_PINS)]} {
   }
   close $source
   puts "paths: $count timed again through their pins in $out"
+}
+
+# With INPUT_BUDGET set, the earliest arrival at the engines' data inputs against the clock of each engine's own
+# registers, into that file: the minimum input delay that the engine's constraints may take. Each input net is
+# timed at its driver on the top's side, which leaves the wire to the engine's pin out on the safe side. The
+# engine times an input from the early arrival of its own tree and captures on the late one, so the engine's
+# clock pin counts late and its tree inside early; the common path's credit is left out.
+proc arrival_pair {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set pairs {}
+  foreach {all clock edge early late} [regexp -all -inline {\((\S+) (\^|v)\) [rf] (-?[0-9.e+-]+):(-?[0-9.e+-]+)} $text] {
+    if {$clock eq "clk"} { lappend pairs [list $edge $early $late] }
+  }
+  return $pairs
+}
+if {[info exists ::env(INPUT_BUDGET)]} {
+  set data_ports {rst_n cfg_* pix_valid pix_data* pix_prime pix_last tbl_req tbl_write tbl_addr* tbl_wdata* bits_credit}
+  set handle [open $::env(INPUT_BUDGET) w]
+  puts $handle "# engine  earliest_input_ps  input_pin  driver  clock_pin_early_ps  clock_pin_late_ps  registers_early_mean_ps  registers_late_mean_ps  registers_late_max_ps  budget_ps"
+  set budgets {}
+  foreach engine $engines {
+    set late_sum 0.0
+    set early_sum 0.0
+    set late_max -1e9
+    set count 0
+    foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+      if {![string match $engine/* [get_full_name $pin]]} continue
+      if {[get_property [$pin instance] is_macro]} continue
+      foreach pair [arrival_pair $pin] {
+        lassign $pair edge early late
+        if {$edge ne "^"} continue
+        set late_sum [expr {$late_sum + $late}]
+        set early_sum [expr {$early_sum + $early}]
+        set late_max [expr {max($late_max, $late)}]
+        incr count
+      }
+    }
+    if {!$count} { fail "$engine: no register clock arrival" }
+    set pin_early 1e9
+    set pin_late -1e9
+    foreach load [get_pins -quiet -of_objects [get_nets $engine/clk] -filter "direction == input && is_hierarchical == 0"] {
+      foreach pair [arrival_pair $load] {
+        lassign $pair edge early late
+        if {$edge ne "^"} continue
+        set pin_early [expr {min($pin_early, $early)}]
+        set pin_late [expr {max($pin_late, $late)}]
+      }
+    }
+    if {$pin_late < 0} { fail "$engine: no clock arrival at its clock pin" }
+    set earliest 1e9
+    set earliest_pin ""
+    set earliest_driver ""
+    foreach pattern $data_ports {
+      foreach pin [get_pins -quiet $engine/$pattern] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {![llength $net]} { fail "$engine: no net on [get_full_name $pin]" }
+        set drivers [get_pins -quiet -of_objects $net -filter "direction == output && is_hierarchical == 0"]
+        if {![llength $drivers]} { set drivers [get_ports -quiet -of_objects $net] }
+        if {[llength $drivers] != 1} { fail "$engine: [get_full_name $pin] has [llength $drivers] drivers" }
+        set pairs [arrival_pair $drivers]
+        if {![llength $pairs]} { fail "$engine: no clk arrival at [get_full_name $drivers]" }
+        foreach pair $pairs {
+          if {[lindex $pair 1] < $earliest} {
+            set earliest [lindex $pair 1]
+            set earliest_pin [get_full_name $pin]
+            set earliest_driver [get_full_name $drivers]
+          }
+        }
+      }
+    }
+    if {$earliest_pin eq ""} { fail "$engine: no data input found" }
+    set late_mean [expr {$late_sum / $count}]
+    set early_mean [expr {$early_sum / $count}]
+    set budget [expr {$earliest - $pin_late - ($early_mean - $pin_early)}]
+    lappend budgets $budget
+    puts $handle [format "%s  %.1f  %s  %s  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f" $engine $earliest $earliest_pin \
+      $earliest_driver $pin_early $pin_late $early_mean $late_mean $late_max $budget]
+  }
+  puts $handle [format "budget_ps %.1f" [tcl::mathfunc::min {*}$budgets]]
+  close $handle
+  puts [format "input budget: %.1f ps (%s)" [tcl::mathfunc::min {*}$budgets] $::env(INPUT_BUDGET)]
 }
 
 # Figures and verdict

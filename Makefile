@@ -1054,6 +1054,15 @@ ci-scripts:
 	$(PYTHON) scripts/layout_digest.py --expect tests/cases/layout_digest/expect.txt --root tests/cases/layout_digest \
 		tests/cases/layout_digest/tiny.def > $(CI_OUT)/layout_digest.txt; status=$$?; cat $(CI_OUT)/layout_digest.txt; \
 		test $$status = 1 && grep -q '^FAIL  tiny.def differs from the recorded digest' $(CI_OUT)/layout_digest.txt
+	$(PYTHON) scripts/cell_breakdown.py --def tests/cases/cell_breakdown/good.def --netlist tests/cases/cell_breakdown/tiny.v \
+		--platform $(PLATFORM) --lef tests/cases/cell_breakdown/engine.lef -o $(CI_OUT)/cell_breakdown_good.txt \
+		&& grep -q '^total  *1  *2  *1  *1  *2  *7$$' $(CI_OUT)/cell_breakdown_good.txt \
+		&& grep -q '^Hold buffers into engine input pins (alone or with other loads): 1; by driver input port 0, register 1' \
+		$(CI_OUT)/cell_breakdown_good.txt
+	$(PYTHON) scripts/cell_breakdown.py --def tests/cases/cell_breakdown/no_driver.def --netlist tests/cases/cell_breakdown/tiny.v \
+		--platform $(PLATFORM) --lef tests/cases/cell_breakdown/engine.lef > $(CI_OUT)/cell_breakdown_bad.txt 2>&1; status=$$?; \
+		cat $(CI_OUT)/cell_breakdown_bad.txt; test $$status = 1 \
+		&& grep -q '^cell_breakdown: FAIL: hold buffer hold5: net n_e has no driver' $(CI_OUT)/cell_breakdown_bad.txt
 	$(MAKE) portability
 	$(PYTHON) scripts/check_portability.py --words tests/cases/portability/words.txt --root tests/cases/portability/tree \
 		> $(CI_OUT)/portability.txt; status=$$?; cat $(CI_OUT)/portability.txt; test $$status = 1 \

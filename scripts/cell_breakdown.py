@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Placed cells of one level by class and by unit, from its final DEF, the cell LEFs and synthesis's netlist."""
+"""Placed cells of one level by class and by unit, and its hold buffers by driver and by load, from its final DEF,
+the cell LEFs and synthesis's netlist."""
 import argparse
 import collections
 import csv
@@ -39,6 +40,8 @@ NAME_PATTERNS = (
 )
 ANONYMOUS = re.compile(r"_\d+_$")
 BUFFER_MASTER = re.compile(r"(BUF|HB)")
+PASS_MASTER = re.compile(r"(BUF|HB\d|INV|CKINV)")
+DRIVER_CLASSES = ("input port", "register", "engine output (registered)", "macro", "logic")
 TO_ENGINES = "to engines"
 TO_PORTS = "to ports"
 NO_LOAD = "no load"
@@ -179,7 +182,10 @@ class Layout:
         self.fill = collections.Counter()
         self.ports = {}
         self.outputs = collections.defaultdict(list)
+        self.inputs = collections.defaultdict(dict)
         self.sinks = []
+        self.drivers = []
+        self.net_names = []
         self.read_def()
 
     def master(self, name, where):
@@ -259,13 +265,16 @@ class Layout:
             raise InputError(f"{where}: unparsed NETS line '{statement[:80]}'")
         net = len(self.sinks)
         loads = []
+        drivers = []
         for instance, pin in connection.findall(text):
             instance = instance.replace("\\", "")
             pin = pin.replace("\\", "")
             if instance == "PIN":
                 if pin not in self.ports:
                     raise InputError(f"{where}: port {pin} not in PINS")
-                if self.ports[pin] != "INPUT":
+                if self.ports[pin] == "INPUT":
+                    drivers.append((-1, pin))
+                else:
                     loads.append((-1, pin))
                 continue
             if instance not in self.index:
@@ -276,9 +285,13 @@ class Layout:
                 raise InputError(f"{where}: {self.cell_master[cell]} has no pin {pin} in its LEF")
             if pins[pin] == "OUTPUT":
                 self.outputs[cell].append(net)
+                drivers.append((cell, pin))
             else:
                 loads.append((cell, pin))
+                self.inputs[cell][pin] = net
         self.sinks.append(loads)
+        self.drivers.append(drivers)
+        self.net_names.append(body[0].replace("\\", "") if body else "")
 
     def is_endpoint(self, cell):
         return self.cell_class[cell] == "block" or self.masters[self.cell_master[cell]]["clocked"]
@@ -379,8 +392,8 @@ class Layout:
         return "logic gate input"
 
     def hold_loads(self):
-        """What each hold buffer drives, past any further buffers."""
-        kinds = collections.Counter()
+        """What each hold buffer drives, past any further buffers, by cell."""
+        drives = {}
         for cell, kind in enumerate(self.cell_class):
             if kind != "hold":
                 continue
@@ -399,8 +412,74 @@ class Layout:
                                 stack.append(target)
                         else:
                             found.add(self.load_kind(target, pin))
-            kinds[" + ".join(sorted(found)) if found else "nothing"] += 1
-        return kinds
+            drives[cell] = " + ".join(sorted(found)) if found else "nothing"
+        return drives
+
+    def signal_inputs(self, cell):
+        return [pin for pin, direction in self.masters[self.cell_master[cell]]["pins"].items()
+                if direction == "INPUT"]
+
+    def passes(self, cell, synthesized=False):
+        """A buffer or inverter that the layout added (or, with synthesized, any one-input buffer or inverter)."""
+        if self.cell_class[cell] == "block" or self.is_endpoint(cell):
+            return False
+        if self.cell_class[cell] == "synth" and not synthesized:
+            return False
+        return bool(PASS_MASTER.match(self.cell_master[cell])) and len(self.signal_inputs(cell)) == 1
+
+    def driver_class(self, cell):
+        if cell < 0:
+            return "input port"
+        if self.cell_class[cell] == "block":
+            master = self.cell_master[cell]
+            if master == "kwle_engine":
+                return "engine output (registered)"
+            if master.startswith(("fakeram", "fakeregfile")):
+                return "macro"
+            raise InputError(f"{self.path}: {self.names[cell]} ({master}) is a block of no known kind")
+        if self.masters[self.cell_master[cell]]["clocked"]:
+            return "register"
+        return "logic"
+
+    def walk_back(self, start, cell, synthesized):
+        """The first driver behind cell that the walk does not pass through; -1 for an input port."""
+        name = self.names[start]
+        walked = [cell]
+        while True:
+            pin = self.signal_inputs(cell)[0]
+            net = self.inputs[cell].get(pin)
+            if net is None:
+                raise InputError(f"hold buffer {name}: input {pin} of {self.names[cell]} is unconnected")
+            sources = self.drivers[net]
+            if not sources:
+                raise InputError(f"hold buffer {name}: net {self.net_names[net]} has no driver")
+            if len(sources) > 1:
+                raise InputError(f"hold buffer {name}: net {self.net_names[net]} has {len(sources)} drivers")
+            source = sources[0][0]
+            if source < 0 or not self.passes(source, synthesized):
+                return source
+            if source in walked:
+                path = " -> ".join(self.names[item] for item in walked[walked.index(source):] + [source])
+                raise InputError(f"hold buffer {name}: the walk back loops ({path})")
+            walked.append(source)
+            cell = source
+
+    def hold_drivers(self):
+        """The class of the first driver behind each hold buffer, by cell. Where that driver is one of
+        synthesis's buffers or inverters, the walk also goes on through them, for self.behind_synthesized."""
+        drivers = {}
+        self.behind_synthesized = collections.Counter()
+        for start, kind in enumerate(self.cell_class):
+            if kind != "hold":
+                continue
+            if not self.passes(start):
+                raise InputError(f"hold buffer {self.names[start]}: master {self.cell_master[start]} is not a "
+                                 "one-input buffer")
+            source = self.walk_back(start, start, False)
+            drivers[start] = self.driver_class(source)
+            if source >= 0 and self.passes(source, True):
+                self.behind_synthesized[self.driver_class(self.walk_back(start, source, True))] += 1
+        return drivers
 
 
 def thousands(value):
@@ -496,14 +575,78 @@ def report(layout, level):
                            f"fillers.", 110)
     lines.append("")
 
-    # Hold buffers
-    kinds = layout.hold_loads()
-    lines.append("Hold buffers by what they drive, past further buffers")
-    kind_width = max([len(kind) for kind in kinds] + [10]) + 2
-    for kind, count in sorted(kinds.items(), key=lambda item: -item[1]):
-        lines.append(f"{kind:<{kind_width}}{thousands(count):>9}")
+    # Hold buffers by driver and by load
+    drives = layout.hold_loads()
+    drivers = layout.hold_drivers()
+    kinds = collections.Counter(drives.values())
+    cross = collections.defaultdict(collections.Counter)
+    for cell, kind in drives.items():
+        cross[kind][drivers[cell]] += 1
+    lines += textwrap.wrap("Hold buffers by the driver their path starts from (columns) and by what they drive, past "
+                           "further buffers (rows). The walk back from each hold buffer passes through every buffer "
+                           "and inverter that is not in synthesis's netlist (hold, port, setup, slew and length "
+                           "repair, clock tree) and stops at the first other driver: an input port, a register or "
+                           "latch (a cell with a clock pin), an engine's output pin (registered inside the engine), "
+                           "a macro's output pin, or logic (any other cell, synthesis's buffers included).", 110)
+    kind_width = max([len(kind) for kind in kinds] + [len("what they drive")]) + 2
+    widths = [len(title) + 2 for title in DRIVER_CLASSES]
+    lines.append(f"{'what they drive':<{kind_width}}" +
+                 "".join(f"{title:>{width}}" for title, width in zip(DRIVER_CLASSES, widths)) + f"{'total':>9}")
+    for kind, count in sorted(kinds.items(), key=lambda item: (-item[1], item[0])):
+        cells = "".join(f"{thousands(cross[kind][title]):>{width}}" for title, width in zip(DRIVER_CLASSES, widths))
+        lines.append(f"{kind:<{kind_width}}{cells}{thousands(count):>9}")
         rows.append((level, "hold", kind, "cells", count))
-    lines.append(f"{'total':<{kind_width}}{thousands(sum(kinds.values())):>9}")
+        for title in DRIVER_CLASSES:
+            rows.append((level, "hold by driver", kind, title, cross[kind][title]))
+    by_driver = collections.Counter(drivers.values())
+    lines.append(f"{'total':<{kind_width}}" +
+                 "".join(f"{thousands(by_driver[title]):>{width}}" for title, width in zip(DRIVER_CLASSES, widths)) +
+                 f"{thousands(sum(kinds.values())):>9}")
+    for title in DRIVER_CLASSES:
+        rows.append((level, "hold driver", title, "cells", by_driver[title]))
+    behind = layout.behind_synthesized
+    lines += textwrap.wrap(f"Of the {thousands(by_driver['logic'])} logic drivers, {thousands(sum(behind.values()))} "
+                           "are buffers or inverters of synthesis's netlist; walking on through those, the first "
+                           "other driver is " + ", ".join(f"{title} {thousands(behind[title])}"
+                                                          for title in DRIVER_CLASSES) + ".", 110)
+    for title in DRIVER_CLASSES:
+        rows.append((level, "hold behind synthesized buffers", title, "cells", behind[title]))
+    engines = any(layout.cell_master[cell] == "kwle_engine" for cell, kind in enumerate(layout.cell_class)
+                  if kind == "block")
+    into_engines = [cell for cell, kind in drives.items() if "engine input" in kind]
+    if engines:
+        split = collections.Counter(drivers[cell] for cell in into_engines)
+        lines.append("Hold buffers into engine input pins (alone or with other loads): "
+                     f"{thousands(len(into_engines))}; by driver " +
+                     ", ".join(f"{title} {thousands(split[title])}" for title in DRIVER_CLASSES) + ".")
+        rows.append((level, "hold", "into engine input pins", "cells", len(into_engines)))
+    lines.append("")
+
+    # Hold buffers by unit
+    lines.append("Hold buffers by unit (as traced above) and by driver")
+    by_unit = collections.defaultdict(collections.Counter)
+    for cell in drivers:
+        by_unit[unit[cell][0]][drivers[cell]] += 1
+    entering = collections.Counter(unit[cell][0] for cell in into_engines)
+    hold_order = [name for name in order if name in by_unit]
+    extra = [("into engines", entering)] if engines else []
+    heading = "".join(f"{title:>{width}}" for title, width in zip(DRIVER_CLASSES, widths))
+    lines.append(f"{'unit':<{name_width}}{heading}{'total':>9}" + "".join(f"{title:>14}" for title, _ in extra))
+    for name in hold_order:
+        counts = by_unit[name]
+        lines.append(f"{name:<{name_width}}" +
+                     "".join(f"{thousands(counts[title]):>{width}}" for title, width in zip(DRIVER_CLASSES, widths)) +
+                     f"{thousands(sum(counts.values())):>9}" +
+                     "".join(f"{thousands(column[name]):>14}" for _, column in extra))
+        for title in DRIVER_CLASSES:
+            rows.append((level, "hold by unit", name, title, counts[title]))
+        for title, column in extra:
+            rows.append((level, "hold by unit", name, title, column[name]))
+    lines.append(f"{'total':<{name_width}}" +
+                 "".join(f"{thousands(by_driver[title]):>{width}}" for title, width in zip(DRIVER_CLASSES, widths)) +
+                 f"{thousands(len(drivers)):>9}" + "".join(f"{thousands(len(into_engines)):>14}" for _ in extra))
+    if len(drivers) != classes["hold"]:
+        raise InputError(f"hold tables hold {len(drivers)} buffers, the class {classes['hold']}")
     return lines, rows
 
 

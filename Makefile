@@ -528,9 +528,13 @@ HANDOFF_RULE_FILES = $(foreach c,SS TT FF,$(HANDOFF_RULES_$(c)))
 HANDOFF_VIEW_NAMES = $(1).lef $(foreach c,SS TT FF,$(1)_$(c).lib)
 HANDOFF_ENGINE_VIEWS := $(addprefix $(HANDOFF_ENGINE)/views/,$(call HANDOFF_VIEW_NAMES,kwle_engine))
 HANDOFF_ENV = $(LAYOUT_ENV) ENGINE_LEF=$(abspath $(HANDOFF_ENGINE)/views/kwle_engine.lef) \
-	ENGINE_LIB=$(abspath $(HANDOFF_ENGINE)/views/kwle_engine_SS.lib)
+	ENGINE_LIB=$(abspath $(HANDOFF_ENGINE)/views/kwle_engine_SS.lib) $(HANDOFF_EXTRA_ENV)
+# Constraints of each level that the hand-off reads and writes back, by release
+HANDOFF_SDC_DIR ?= constraints
+HANDOFF_EXTRA_ENV ?=
+handoff_sdc_env = SDC_FILE=$(abspath $(HANDOFF_SDC_DIR))/$(1).sdc
 handoff_folder = $(if $(filter kwle_top,$(1)),$(HANDOFF_TOP),$(HANDOFF_ENGINE))
-handoff_inputs = $(FLOW_COMMON) flow/corners.tcl constraints/$(1).sdc $(SDC_HELPER) \
+handoff_inputs = $(FLOW_COMMON) flow/corners.tcl $(HANDOFF_SDC_DIR)/$(1).sdc $(SDC_HELPER) \
 	$(call handoff_folder,$(1))/final/$(1).odb $(CORNER_LIBS) $(KIT) $(BANNED) $(if $(filter kwle_top,$(1)),$(HANDOFF_ENGINE_VIEWS))
 HANDOFF_FILES := $(foreach l,kwle_engine kwle_top,$(addprefix $(HO)/$(l)/,$(l).gds $(l).v $(call HANDOFF_VIEW_NAMES,$(l)) \
 	$(foreach c,SS TT FF,$(l)_$(c).spef))) $(foreach l,kwle_engine kwle_top,$(foreach m,func shift,$(HO)/constraints/$(l)_$(m).sdc))
@@ -540,7 +544,7 @@ define handoff_views
 	@rm -rf $(2)/*.lib $(2)/*.lef
 	@for pair in $(HANDOFF_CORNER_RULES); do \
 		corner=$${pair%%=*}; log=$(HW)/$(1)/views_$$corner.log; \
-		$(HANDOFF_ENV) LEVEL=$(1) BUILD_DIR=$(abspath $(call handoff_folder,$(1))) CORNER=$$corner RULES=$${pair#*=} \
+		$(HANDOFF_ENV) $(call handoff_sdc_env,$(1)) LEVEL=$(1) BUILD_DIR=$(abspath $(call handoff_folder,$(1))) CORNER=$$corner RULES=$${pair#*=} \
 			VIEWS_DIR=$(abspath $(2)) $(PNR) flow/views.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
 		grep '^view ' $$log | sed 's/^/$(1) /'; \
 	done
@@ -581,7 +585,7 @@ define handoff_spef
 $(HW)/$(1)/spef_$(2).sha: FORCE $(BANNED)
 	@$$(STAMP) $$@ flow/handoff.tcl $$(call handoff_inputs,$(1)) $$(HANDOFF_RULES_$(2)) --setting "threads $$(THREADS)"
 $(HO)/$(1)/$(1)_$(2).spef: $(HW)/$(1)/spef_$(2).sha
-	$$(HANDOFF_ENV) STEP=spef LEVEL=$(1) BUILD_DIR=$$(abspath $$(call handoff_folder,$(1))) CORNER=$(2) \
+	$$(HANDOFF_ENV) $$(call handoff_sdc_env,$(1)) STEP=spef LEVEL=$(1) BUILD_DIR=$$(abspath $$(call handoff_folder,$(1))) CORNER=$(2) \
 		RULES=$$(abspath $$(HANDOFF_RULES_$(2))) OUT=$$(abspath $$@) $$(PNR) flow/handoff.tcl \
 		> $(HW)/$(1)/spef_$(2).log 2>&1 || { tail -20 $(HW)/$(1)/spef_$(2).log; exit 1; }
 endef
@@ -591,7 +595,7 @@ define handoff_sdc
 $(HW)/$(1)/sdc_$(2).sha: FORCE $(BANNED)
 	@$$(STAMP) $$@ flow/handoff.tcl $$(call handoff_inputs,$(1)) --setting "threads $$(THREADS)"
 $(HO)/constraints/$(1)_$(2).sdc: $(HW)/$(1)/sdc_$(2).sha
-	$$(HANDOFF_ENV) STEP=sdc LEVEL=$(1) BUILD_DIR=$$(abspath $$(call handoff_folder,$(1))) MODE=$(2) \
+	$$(HANDOFF_ENV) $$(call handoff_sdc_env,$(1)) STEP=sdc LEVEL=$(1) BUILD_DIR=$$(abspath $$(call handoff_folder,$(1))) MODE=$(2) \
 		OUT=$$(abspath $$@) $$(PNR) flow/handoff.tcl > $(HW)/$(1)/sdc_$(2).log 2>&1 || { tail -20 $(HW)/$(1)/sdc_$(2).log; exit 1; }
 endef
 
@@ -634,10 +638,15 @@ $(HO)/MANIFEST.txt: $(HW)/manifest.sha
 	$(PYTHON) scripts/handoff_manifest.py --out $(HO) --engine $(HANDOFF_ENGINE) --top $(HANDOFF_TOP) \
 		--kit-rules $(PLATFORM)/rcx_patterns.rules $(addprefix --rules ,$(HANDOFF_CORNER_RULES)) \
 		--records $(HANDOFF_RECORDS)
-# make handoff gathers both: the frozen design (handoff-frozen, into BUILD/handoff, or HANDOFF_OUT with the
-# HANDOFF_* settings above) and the design after the kit update's ECO (handoff-eco, into BUILD/handoff_eco).
+# make handoff builds the release's views: release 1.1 (handoff-1-1, into BUILD/handoff_1_1), or with
+# RELEASE=1.0.2 both the frozen design (handoff-frozen, into BUILD/handoff, or HANDOFF_OUT with the HANDOFF_*
+# settings above) and the design after the kit update's ECO (handoff-eco, into BUILD/handoff_eco).
 .PHONY: handoff handoff-frozen handoff-eco
+ifeq ($(RELEASE),1.1)
+handoff: handoff-1-1
+else
 handoff: handoff-frozen handoff-eco
+endif
 handoff-frozen: $(HO)/MANIFEST.txt
 	@for level in kwle_engine kwle_top; do for corner in SS TT FF; do \
 		sed -n "s/^view /$$level /p" $(HW)/$$level/views_$$corner.log; \
@@ -647,7 +656,7 @@ handoff-frozen: $(HO)/MANIFEST.txt
 # hand-off's FF rules): a report for reading, in the hand-off's work folder. view-paths-eco does the same on
 # the ECO's layouts with the update's rules.
 VIEW_PATH_COUNT ?= 10
-view_paths = $(HANDOFF_ENV) LEVEL=$(1) BUILD_DIR=$(abspath $(call handoff_folder,$(1))) CORNER=FF \
+view_paths = $(HANDOFF_ENV) $(call handoff_sdc_env,$(1)) LEVEL=$(1) BUILD_DIR=$(abspath $(call handoff_folder,$(1))) CORNER=FF \
 	RULES=$(abspath $(HANDOFF_RULES_FF)) PATH_SIDE=min PATH_COUNT=$(VIEW_PATH_COUNT) \
 	REPORT=$(abspath $(HW))/$(1)/paths_FF_hold.txt $(PNR) scripts/view_paths.tcl > $(HW)/$(1)/paths_FF_hold.log 2>&1 \
 	|| { tail -20 $(HW)/$(1)/paths_FF_hold.log; exit 1; }; grep '^view_paths' $(HW)/$(1)/paths_FF_hold.log
@@ -659,6 +668,15 @@ view-paths:
 view-paths-eco:
 	$(MAKE) view-paths HANDOFF_ENGINE=$(EER) HANDOFF_TOP=$(ETR) \
 		HANDOFF_OUT=$(BUILD)/handoff_eco HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules
+
+# Release 1.1: both levels after their coupling stage, extracted with the update's rules and timed with the
+# release's constraints; the coupling stages' stamps name the engine views and GDS that the top read.
+.PHONY: handoff-1-1
+handoff-1-1:
+	$(MAKE) handoff-frozen HANDOFF_ENGINE=$(E11C) HANDOFF_TOP=$(T11C) HANDOFF_OUT=$(BUILD)/handoff_1_1 \
+		HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules HANDOFF_RECORDS="stage.sha gds.sha" HANDOFF_SDC_DIR=$(R11_SDC) \
+		HANDOFF_FLOORPLAN=$(T11)/floorplan.txt HANDOFF_EXTRA_ENV="BANNED_CELLS=$(abspath $(ECO_BANNED)) \
+		LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) RELEASE_SETTINGS=$(abspath $(R11_SETTINGS))"
 
 # The design after the ECO: both levels' ECO layouts, extracted with the update's rules; the ECO's stamps
 # name the engine views and GDS that the top's ECO read.
@@ -805,7 +823,10 @@ R11_ENV = $(LAYOUT_ENV) BANNED_CELLS=$(abspath $(ECO_BANNED)) LAYER_RC=$(abspath
 	EXTRACTION_RULES=$(abspath $(ECO_RULES)) RELEASE_SETTINGS=$(abspath $(R11_SETTINGS)) \
 	CLOCK_PLAN=$(abspath $(R11_CLOCK_PLAN)) ENGINE_LEF=$(abspath $(E11)/views/kwle_engine.lef) \
 	ENGINE_LIB=$(abspath $(E11)/views/kwle_engine_SS.lib)
-R11_STAMP_INPUTS = $(FLOW_COMMON) $(R11_SETTINGS) $(KIT_UPDATE_FILES) $(KIT)
+R11_STAMP_INPUTS = $(FLOW_COMMON) $(KIT_UPDATE_FILES) $(KIT)
+# Constraints that each level's layout stages read: the engine's own, and at the top its own with the layout's aims
+R11_LAYOUT_SDC_kwle_engine := $(R11_SDC)/kwle_engine.sdc
+R11_LAYOUT_SDC_kwle_top := $(R11_SDC)/kwle_top_layout.sdc
 .PHONY: synth-engine-1-1 synth-top-1-1 engine-1-1 top-1-1 release-1-1 check-engine-1-1 check-top-1-1
 
 # Synthesis
@@ -835,9 +856,9 @@ synth-top-1-1: $(T11)/synth.v
 # stage_1_1(level, directory, stage, script, sourced scripts, inputs, settings given to the script)
 define stage_1_1
 $(2)/$(3).sha: FORCE $(6) $$(KIT_UPDATE_FILES)
-	@$$(STAMP) $$@ $(4) $(5) $$(R11_STAMP_INPUTS) $$(R11_SDC)/$(1).sdc $(6) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
+	@$$(STAMP) $$@ $(4) $(5) $$(R11_STAMP_INPUTS) $$(R11_SDC)/$(1).sdc $$(R11_LAYOUT_SDC_$(1)) $(6) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
 $(2)/$(3).odb: $(2)/$(3).sha $(6)
-	$$(R11_ENV) $(7) LEVEL=$(1) SDC_FILE=$$(abspath $$(R11_SDC)/$(1).sdc) BUILD_DIR=$$(abspath $(2)) \
+	$$(R11_ENV) $(7) LEVEL=$(1) SDC_FILE=$$(abspath $$(R11_LAYOUT_SDC_$(1))) BUILD_DIR=$$(abspath $(2)) \
 		NETLIST=$$(abspath $(2)/synth.v) $$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
 endef
 
@@ -845,22 +866,22 @@ $(eval $(call stage_1_1,kwle_engine,$(E11),1_floorplan,flow/floorplan_engine.tcl
 $(eval $(call stage_1_1,kwle_engine,$(E11),2_scan,flow/scan_swap.tcl,,$(E11)/1_floorplan.odb))
 $(eval $(call stage_1_1,kwle_engine,$(E11),3_pdn,flow/pdn_engine.tcl,,$(E11)/2_scan.odb))
 $(eval $(call stage_1_1,kwle_engine,$(E11),4_place,flow/place.tcl,flow/scan_stitch.tcl,$(E11)/3_pdn.odb))
-$(eval $(call stage_1_1,kwle_engine,$(E11),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R11_CLOCK_PLAN),$(E11)/4_place.odb))
-$(eval $(call stage_1_1,kwle_engine,$(E11),6_route,flow/route.tcl,$(CLOSING),$(E11)/5_cts.odb))
-$(eval $(call stage_1_1,kwle_engine,$(E11),7_final,flow/finish.tcl,$(CLOSING),$(E11)/6_route.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R11_SETTINGS) $(R11_CLOCK_PLAN),$(E11)/4_place.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),6_route,flow/route.tcl,$(CLOSING) $(R11_SETTINGS),$(E11)/5_cts.odb))
+$(eval $(call stage_1_1,kwle_engine,$(E11),7_final,flow/finish.tcl,$(CLOSING) $(R11_SETTINGS),$(E11)/6_route.odb))
 $(eval $(call stage_1_1,kwle_top,$(T11),1_floorplan,flow/floorplan_top.tcl,flow/spares.tcl flow/top_pins.tcl,$(T11)/synth.v $(E11)/views/kwle_engine.lef))
 $(eval $(call stage_1_1,kwle_top,$(T11),2_scan,flow/scan_swap.tcl,,$(T11)/1_floorplan.odb))
 $(eval $(call stage_1_1,kwle_top,$(T11),3_pdn,flow/pdn_top.tcl,,$(T11)/2_scan.odb))
 $(eval $(call stage_1_1,kwle_top,$(T11),4_place,flow/place.tcl,flow/scan_stitch.tcl flow/top_pins.tcl,$(T11)/3_pdn.odb,PLACE_DENSITY=$(TOP_PLACE_DENSITY)))
-$(eval $(call stage_1_1,kwle_top,$(T11),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R11_CLOCK_PLAN),$(T11)/4_place.odb $(ENGINE_VIEWS_11)))
-$(eval $(call stage_1_1,kwle_top,$(T11),6_route,flow/route.tcl,$(CLOSING),$(T11)/5_cts.odb $(ENGINE_VIEWS_11)))
-$(eval $(call stage_1_1,kwle_top,$(T11),7_final,flow/finish.tcl,$(CLOSING),$(T11)/6_route.odb $(ENGINE_VIEWS_11)))
+$(eval $(call stage_1_1,kwle_top,$(T11),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R11_SETTINGS) $(R11_CLOCK_PLAN),$(T11)/4_place.odb $(ENGINE_VIEWS_11)))
+$(eval $(call stage_1_1,kwle_top,$(T11),6_route,flow/route.tcl,$(CLOSING) $(R11_SETTINGS),$(T11)/5_cts.odb $(ENGINE_VIEWS_11)))
+$(eval $(call stage_1_1,kwle_top,$(T11),7_final,flow/finish.tcl,$(CLOSING) $(R11_SETTINGS),$(T11)/6_route.odb $(ENGINE_VIEWS_11)))
 $(E11)/final/kwle_engine.odb $(E11)/final/kwle_engine.def: $(E11)/7_final.odb ;
 $(T11)/final/kwle_top.odb $(T11)/final/kwle_top.def: $(T11)/7_final.odb ;
 
 # Engine views for the top, one corner a session, extracted with the update's rules
 $(E11)/views.sha: FORCE $(E11)/final/kwle_engine.odb
-	@$(STAMP) $@ flow/views.tcl $(R11_STAMP_INPUTS) $(CLOSING) $(R11_SDC)/kwle_engine.sdc $(E11)/final/kwle_engine.odb \
+	@$(STAMP) $@ flow/views.tcl $(R11_STAMP_INPUTS) $(CLOSING) $(R11_SETTINGS) $(R11_SDC)/kwle_engine.sdc $(E11)/final/kwle_engine.odb \
 		--setting "threads $(THREADS)"
 $(ENGINE_VIEWS_11) &: $(E11)/views.sha $(E11)/final/kwle_engine.odb
 	@mkdir -p $(E11)/views
@@ -882,7 +903,7 @@ $(T11)/synth/kwle_top.v: $(T11)/synth.v
 
 engine-1-1: $(E11)/final/kwle_engine.gds $(ENGINE_VIEWS_11) $(E11)/synth/kwle_engine.v
 top-1-1: $(T11)/final/kwle_top.gds $(T11)/synth/kwle_top.v
-release-1-1: engine-1-1 top-1-1
+release-1-1: engine-1-1 top-1-1 coupling-1-1
 
 check-engine-1-1: $(E11)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level kwle_engine --build $(E11) --platform $(PLATFORM)
@@ -890,7 +911,128 @@ check-top-1-1: $(T11)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level kwle_top --build $(T11) --platform $(PLATFORM) \
 		--engine-lef $(E11)/views/kwle_engine.lef --engine-chains $(E11)/chains.txt
 
-# Release 1.1's own checks, on its final layouts and on its sign-off's netlists and parasitics
+# Coupling stage of release 1.1, from each level's routed database (R11/LEVEL/coupling): the repair of release
+# 1.0.2's coupling stage, on release 1.1's own net lists (flow/release_1_1/coupling_nets, from make
+# coupling-nets-1-1 on the routed layouts before it) and under its own model factors (runs/coupling_1_1.rst)
+E11C := $(E11)/coupling
+T11C := $(T11)/coupling
+COUPLING_NETS_1_1 := flow/release_1_1/coupling_nets
+COUPLING_MODEL_1_1_kwle_engine := 1.9
+COUPLING_MODEL_1_1_kwle_top := 1.8
+bound_rules_1_1 = $(KIT_UPDATE)/rcx_bound_1_1_$(1).rules
+BOUND_RULES_1_1 := $(call bound_rules_1_1,kwle_engine) $(call bound_rules_1_1,kwle_top)
+COUPLING_ENGINE_VIEWS_1_1 := $(E11C)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E11C)/views/kwle_engine_$(c).lib)
+COUPLING_BOUND_VIEW_1_1 := $(E11C)/views_bound/kwle_engine_SS.lib
+R11_COUPLING_ENV = $(ECO_ENV) SDC_FILE=$(abspath $(R11_LAYOUT_SDC_$(1))) RELEASE_SETTINGS=$(abspath $(R11_SETTINGS)) \
+	LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) EXTRACTION_RULES=$(abspath $(ECO_RULES))
+
+$(KIT_UPDATE)/bound_1_1.sha: FORCE $(KIT_UPDATE_FILES)
+	@$(STAMP) $@ scripts/bound_rules.py $(KIT_UPDATE)/rcx_patterns.rules \
+		--setting "factors $(COUPLING_MODEL_1_1_kwle_engine) $(COUPLING_MODEL_1_1_kwle_top)"
+$(BOUND_RULES_1_1) &: $(KIT_UPDATE)/bound_1_1.sha
+	$(PYTHON) scripts/bound_rules.py --factor $(COUPLING_MODEL_1_1_kwle_engine) -o $(call bound_rules_1_1,kwle_engine) \
+		$(KIT_UPDATE)/rcx_patterns.rules
+	$(PYTHON) scripts/bound_rules.py --factor $(COUPLING_MODEL_1_1_kwle_top) -o $(call bound_rules_1_1,kwle_top) \
+		$(KIT_UPDATE)/rcx_patterns.rules
+
+# coupling_run_1_1(level, stage folder, routed folder, engine views)
+define coupling_run_1_1
+	@mkdir -p $(2)
+	$(call R11_COUPLING_ENV,$(1)) STEP=repair LEVEL=$(1) BUILD_DIR=$(abspath $(2)) ECO_IN=$(abspath $(3)) \
+		START_FIGURES=$(abspath $(3))/7_final_timing.txt BOUND_RULES=$(abspath $(call bound_rules_1_1,$(1))) \
+		NET_LIST=$(abspath $(COUPLING_NETS_1_1)/$(1).txt) $(4) $(PNR) flow/coupling.tcl > $(2)/coupling.log 2>&1 \
+		|| { tail -20 $(2)/coupling.log; exit 1; }
+	$(call R11_COUPLING_ENV,$(1)) STEP=figures LEVEL=$(1) BUILD_DIR=$(abspath $(2)) ECO_IN=$(abspath $(3)) \
+		START_FIGURES=$(abspath $(3))/7_final_timing.txt BOUND_RULES=$(abspath $(call bound_rules_1_1,$(1))) \
+		NET_LIST=$(abspath $(COUPLING_NETS_1_1)/$(1).txt) $(4) $(PNR) flow/coupling.tcl > $(2)/coupling_figures.log 2>&1 \
+		|| { tail -20 $(2)/coupling_figures.log; exit 1; }
+endef
+
+$(E11C)/stage.sha: FORCE $(E11)/final/kwle_engine.odb $(BOUND_RULES_1_1)
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(R11_SETTINGS) $(call bound_rules_1_1,kwle_engine) $(R11_SDC)/kwle_engine.sdc \
+		$(E11)/final/kwle_engine.odb $(E11)/7_final_timing.txt $(COUPLING_NETS_1_1)/kwle_engine.txt --setting "threads $(THREADS)"
+$(E11C)/final/kwle_engine.odb $(E11C)/final/kwle_engine.def $(E11C)/final/kwle_engine.v &: $(E11C)/stage.sha
+	$(call coupling_run_1_1,kwle_engine,$(E11C),$(E11),)
+
+$(E11C)/views.sha: FORCE $(E11C)/final/kwle_engine.odb
+	@$(STAMP) $@ flow/views.tcl $(R11_STAMP_INPUTS) $(CLOSING) $(R11_SETTINGS) $(R11_SDC)/kwle_engine.sdc \
+		$(E11C)/final/kwle_engine.odb $(call bound_rules_1_1,kwle_engine) --setting "threads $(THREADS)"
+$(COUPLING_ENGINE_VIEWS_1_1) $(COUPLING_BOUND_VIEW_1_1) &: $(E11C)/views.sha $(E11C)/final/kwle_engine.odb
+	@mkdir -p $(E11C)/views $(E11C)/views_bound
+	for corner in SS TT FF; do \
+		$(R11_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R11_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E11C)) \
+			CORNER=$$corner $(PNR) flow/views.tcl > $(E11C)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(E11C)/views_$$corner.log; exit 1; }; \
+	done
+	$(R11_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R11_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E11C)) CORNER=SS \
+		RULES=$(abspath $(call bound_rules_1_1,kwle_engine)) VIEWS_DIR=$(abspath $(E11C))/views_bound $(PNR) flow/views.tcl \
+		> $(E11C)/views_bound.log 2>&1 || { tail -20 $(E11C)/views_bound.log; exit 1; }
+	$(call check_views,$(E11C)/views,kwle_engine)
+
+$(T11C)/stage.sha: FORCE $(T11)/final/kwle_top.odb $(COUPLING_ENGINE_VIEWS_1_1) $(COUPLING_BOUND_VIEW_1_1) $(BOUND_RULES_1_1)
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(R11_SETTINGS) $(call bound_rules_1_1,kwle_top) $(R11_SDC)/kwle_top.sdc $(R11_LAYOUT_SDC_kwle_top) \
+		$(T11)/final/kwle_top.odb $(T11)/7_final_timing.txt $(COUPLING_ENGINE_VIEWS_1_1) $(COUPLING_BOUND_VIEW_1_1) \
+		$(COUPLING_NETS_1_1)/kwle_top.txt --setting "threads $(THREADS)"
+$(T11C)/final/kwle_top.odb $(T11C)/final/kwle_top.def $(T11C)/final/kwle_top.v &: $(T11C)/stage.sha
+	$(call coupling_run_1_1,kwle_top,$(T11C),$(T11),ENGINE_LEF=$(abspath $(E11C))/views/kwle_engine.lef \
+		ENGINE_LIB=$(abspath $(E11C))/views/kwle_engine_SS.lib ENGINE_BOUND_LIB=$(abspath $(COUPLING_BOUND_VIEW_1_1)))
+
+$(eval $(call stream,kwle_engine,$(E11C),$(KIT_LEFS),$(KIT_GDS)))
+$(eval $(call stream,kwle_top,$(T11C),$(KIT_LEFS) $(E11C)/views/kwle_engine.lef,$(KIT_GDS) $(E11C)/final/kwle_engine.gds))
+.PHONY: coupling-1-1 coupling-nets-1-1
+coupling-1-1: $(E11C)/final/kwle_engine.gds $(COUPLING_ENGINE_VIEWS_1_1) $(T11C)/final/kwle_top.gds
+
+# Nets of each level on the paths that fail the coupling bound on release 1.1's routed layouts before its coupling
+# stage: sign-off's parasitics of both, flat timing at SS with every coupling doubled, and the lists derived
+# from the failing paths by the script that made release 1.0.2's. The committed lists must equal what this writes.
+NETS_OUT_1_1 := $(R11)/coupling_nets
+coupling-nets-1-1: macro-power-views
+	@mkdir -p $(NETS_OUT_1_1)
+	for level in kwle_engine kwle_top; do \
+		signoff run signoff/$${level}_1_1.toml -D build=$(BUILD) -D stage_dir=. --only parasitics \
+			--out $(NETS_OUT_1_1)/$$level > $(NETS_OUT_1_1)/$$level.log 2>&1 || { tail -5 $(NETS_OUT_1_1)/$$level.log; exit 1; }; \
+	done
+	@: > $(NETS_OUT_1_1)/paths.txt
+	for mode in func shift; do \
+		rm -f $(NETS_OUT_1_1)/$$mode.json $(NETS_OUT_1_1)/$$mode.txt; \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=SS TOP_OUT=$(NETS_OUT_1_1)/kwle_top \
+			ENGINE_OUT=$(NETS_OUT_1_1)/kwle_engine TOP_SDC=$(abspath $(R11_SDC)/kwle_top.sdc) COUPLING_FACTOR=2 \
+			REPORT=$(NETS_OUT_1_1)/$$mode.txt PATHS=$(NETS_OUT_1_1)/$$mode.json $(PNR) scripts/flat_timing.tcl \
+			> $(NETS_OUT_1_1)/$$mode.log 2>&1; \
+		worst=$$(sed -n 's/^setup_worst_ps //p' $(NETS_OUT_1_1)/$$mode.txt); \
+		test -n "$$worst" || { echo "coupling nets: no setup figure for $$mode"; tail -5 $(NETS_OUT_1_1)/$$mode.log; exit 1; }; \
+		if awk -v w=$$worst 'BEGIN { exit !(w >= 0) }'; then echo "$$mode: no endpoint fails the bound ($$worst ps)"; continue; fi; \
+		$(PYTHON) scripts/path_table.py -o $(NETS_OUT_1_1)/$$mode.tsv $(NETS_OUT_1_1)/$$mode.json || exit 1; \
+		echo "$$mode=$(NETS_OUT_1_1)/$$mode.tsv" >> $(NETS_OUT_1_1)/paths.txt; \
+	done
+	$(PYTHON) scripts/coupling_nets.py --paths $$(cat $(NETS_OUT_1_1)/paths.txt) \
+		--top-spef $(NETS_OUT_1_1)/kwle_top/parasitics/SS.spef --engine-spef $(NETS_OUT_1_1)/kwle_engine/parasitics/SS.spef \
+		--source "flat timing at SS with every coupling doubled, both modes, on release 1.1's routed layouts before its coupling stage" \
+		-o $(COUPLING_NETS_1_1)
+	git diff --exit-code --stat -- $(COUPLING_NETS_1_1)
+	test -z "$$(git status --porcelain -- $(COUPLING_NETS_1_1))"
+
+# The model's factor of each level, fitted on release 1.1's routed layouts before the coupling stage: each
+# level's session under the update's rules with the coupling scaled, against the flat bound that
+# coupling-nets-1-1 writes (runs/coupling_1_1.rst)
+COUPLING_FIT_FACTORS ?= 1.5 1.7 1.8 1.9 2.0
+.PHONY: coupling-fit-1-1
+coupling-fit-1-1: $(KIT_UPDATE_FILES) $(ENGINE_VIEWS_11)
+	@mkdir -p $(NETS_OUT_1_1)/fit
+	@for factor in $(COUPLING_FIT_FACTORS); do \
+		$(PYTHON) scripts/bound_rules.py --factor $$factor -o $(NETS_OUT_1_1)/fit/rules_$$factor.rules \
+			$(KIT_UPDATE)/rcx_patterns.rules || exit 1; \
+	done
+	@pairs="$(foreach f,$(COUPLING_FIT_FACTORS),$(f) $(abspath $(NETS_OUT_1_1))/fit/rules_$(f).rules)"; \
+	for level in kwle_engine kwle_top; do \
+		folder=$(E11); [ $$level = kwle_engine ] || folder=$(T11); \
+		$(R11_ENV) LEVEL=$$level SDC_FILE=$(abspath $(R11_SDC))/$$level.sdc BUILD_DIR=$(abspath $(NETS_OUT_1_1))/fit \
+			DATABASE=$$folder/final/$$level.odb FACTOR_RULES="$$pairs" REPORT=$(NETS_OUT_1_1)/fit/$$level.txt \
+			$(PNR) scripts/coupling_fit.tcl > $(NETS_OUT_1_1)/fit/$$level.log 2>&1 || { tail -5 $(NETS_OUT_1_1)/fit/$$level.log; exit 1; }; \
+		cat $(NETS_OUT_1_1)/fit/$$level.txt; \
+	done
+
+# Release 1.1's own checks, on its final layouts (after the coupling stage) and on its sign-off's netlists and parasitics
 E11_SIGNOFF := $(BUILD)/signoff/kwle_engine_1_1
 T11_SIGNOFF := $(BUILD)/signoff/kwle_top_1_1
 R11_FLAT := $(R11)/flat
@@ -898,14 +1040,15 @@ R11_FLAT := $(R11)/flat
 	input-budget ir-top-1-1 coupling-bound-1-1 rebuild-1-0-2
 check-views-1-1:
 	$(call check_views,$(E11)/views,kwle_engine)
+	$(call check_views,$(E11C)/views,kwle_engine)
 check-targets-1-1:
-	$(PYTHON) scripts/check_targets.py --engine-def $(E11)/final/kwle_engine.def --engine-floorplan $(E11)/2_scan.def \
-		--top-def $(T11)/final/kwle_top.def --engine-lef $(E11)/views/kwle_engine.lef --platform $(PLATFORM) \
+	$(PYTHON) scripts/check_targets.py --engine-def $(E11C)/final/kwle_engine.def --engine-floorplan $(E11)/2_scan.def \
+		--top-def $(T11C)/final/kwle_top.def --engine-lef $(E11C)/views/kwle_engine.lef --platform $(PLATFORM) \
 		--banned $(ECO_BANNED)
 check-sources-1-1:
-	$(PYTHON) scripts/bump_sources.py $(T11)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
+	$(PYTHON) scripts/bump_sources.py $(T11C)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
 scan-sim-1-1:
-	$(MAKE) scan-sim SCAN_ENGINE_NETLIST=$(E11)/final/kwle_engine.v SCAN_TOP_NETLIST=$(T11)/final/kwle_top.v \
+	$(MAKE) scan-sim SCAN_ENGINE_NETLIST=$(E11C)/final/kwle_engine.v SCAN_TOP_NETLIST=$(T11C)/final/kwle_top.v \
 		SCAN_ENGINE_CHAINS=$(E11)/chains.txt SCAN_TOP_CHAINS=$(T11)/chains.txt SCAN_DIR=$(R11)/scan_sim
 xcheck-netlist-1-1:
 	$(MAKE) xcheck-netlist XCHECK_ENGINE_NETLIST=$(E11)/synth.v XCHECK_TOP_NETLIST=$(T11)/synth.v XCHECK_DIR=$(R11)/xcheck
@@ -913,7 +1056,7 @@ flat-timing-1-1:
 	$(MAKE) flat-timing FLAT=$(R11_FLAT) ENGINE_SIGNOFF=$(E11_SIGNOFF) TOP_SIGNOFF=$(T11_SIGNOFF) \
 		FLAT_TOP_SDC=$(R11_SDC)/kwle_top.sdc
 ir-top-1-1:
-	$(MAKE) ir-top TOP_LAYOUT=$(T11)/final/kwle_top.def IR_ENGINE_LEF=$(E11)/views/kwle_engine.lef IR_OUT=$(R11)/ir \
+	$(MAKE) ir-top TOP_LAYOUT=$(T11C)/final/kwle_top.def IR_ENGINE_LEF=$(E11C)/views/kwle_engine.lef IR_OUT=$(R11)/ir \
 		IR_ENGINE_SIGNOFF=$(E11_SIGNOFF) IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
 
 # The engine's minimum input delay against what the top gives: the earliest arrival at the engines' data inputs,

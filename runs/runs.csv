@@ -127,3 +127,4 @@ eb1,eco (1.0.1),rebuild,,,,,0,,,"make RELEASE=1.0.1 ECO_DIR=build/eco101 eco at 
 s13,all four,signoff,,,,,,,,"make signoff (--record) from a clean checkout of 66f648a: four SIGNOFF PASS (28, 29, 29, 30), every own step passes incl. layout-digest and coupling-bound; signoff_1_0_2.rst"
 s14,all four,signoff,,,,,,,,"make signoff (--record) from a clean checkout of 349b893 (layout tool's own commands moved into tools/): four SIGNOFF PASS (28, 29, 29, 30), every own step passes; all 12 final DEFs and GDS equal s13's; signoff.csv unchanged; signoff_1_0_2.rst"
 cb1,all four,cell breakdown,,,,,,,,"scripts/cell_breakdown.py with the hold buffers' drivers on run s14's final layouts (349b893), frozen and after the ECO: placed engine 28159 and 28333, top 53247 and 54074; hold buffers engine 3268 and 3269 (input ports 1060, registers 934 and 935, logic 1274), top 1511 (input ports 17, registers 244, engine outputs 265, logic 985; u_writer 1119; none into engine pins); power by class from s14's sign-off; baseline_1_0_2.rst"
+rb1,release 1.0.2,rebuild,,,,,0,,,"make rebuild-1-0-2 from a clean clone of f1cc5d0 (release 1.1 beside 1.0.2): frozen, 1.0.1 ECO and 1.0.2 coupling layouts of both levels, all 12 final DEF and GDS files equal the recorded digests (runs/layout_digests.txt, 1.0.2's four added); 17 minutes at 4 threads; signoff_1_1.rst"

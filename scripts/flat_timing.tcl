@@ -170,7 +170,8 @@ if {[info exists ::env(PATH_PINS)]} {
 # registers, into that file: the minimum input delay that the engine's constraints may take. Each input net is
 # timed at its driver on the top's side, which leaves the wire to the engine's pin out on the safe side. The
 # engine times an input from the early arrival of its own tree and captures on the late one, so the engine's
-# clock pin counts late and its tree inside early; the common path's credit is left out.
+# clock pin counts late and its tree inside early. The hold check through the earliest input adds the common
+# path's credit that the timer gives it, which the engine's own session cannot see.
 proc arrival_pair {pin} {
   with_output_to_variable text [list report_arrival -digits 6 $pin]
   set pairs {}
@@ -182,7 +183,7 @@ proc arrival_pair {pin} {
 if {[info exists ::env(INPUT_BUDGET)]} {
   set data_ports {rst_n cfg_* pix_valid pix_data* pix_prime pix_last tbl_req tbl_write tbl_addr* tbl_wdata* bits_credit}
   set handle [open $::env(INPUT_BUDGET) w]
-  puts $handle "# engine  earliest_input_ps  input_pin  driver  clock_pin_early_ps  clock_pin_late_ps  registers_early_mean_ps  registers_late_mean_ps  registers_late_max_ps  budget_ps"
+  puts $handle "# engine  earliest_input_ps  input_pin  driver  clock_pin_early_ps  clock_pin_late_ps  registers_early_mean_ps  registers_late_mean_ps  registers_late_max_ps  common_path_credit_ps  budget_ps"
   set budgets {}
   foreach engine $engines {
     set late_sum 0.0
@@ -237,10 +238,14 @@ if {[info exists ::env(INPUT_BUDGET)]} {
     if {$earliest_pin eq ""} { fail "$engine: no data input found" }
     set late_mean [expr {$late_sum / $count}]
     set early_mean [expr {$early_sum / $count}]
-    set budget [expr {$earliest - $pin_late - ($early_mean - $pin_early)}]
+    # Common-path credit of the hold check through that input, as the timer gives it
+    with_output_to_variable text [list report_checks -path_delay min -through [get_pins $earliest_pin] -digits 3]
+    set credit 0.0
+    if {[regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> found]} { set credit [expr {abs($found)}] }
+    set budget [expr {$earliest - $pin_late - ($early_mean - $pin_early) + $credit}]
     lappend budgets $budget
-    puts $handle [format "%s  %.1f  %s  %s  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f" $engine $earliest $earliest_pin \
-      $earliest_driver $pin_early $pin_late $early_mean $late_mean $late_max $budget]
+    puts $handle [format "%s  %.1f  %s  %s  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f  %.1f" $engine $earliest $earliest_pin \
+      $earliest_driver $pin_early $pin_late $early_mean $late_mean $late_max $credit $budget]
   }
   puts $handle [format "budget_ps %.1f" [tcl::mathfunc::min {*}$budgets]]
   close $handle

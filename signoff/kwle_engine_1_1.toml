@@ -5,11 +5,13 @@ design = "designs/kwle_engine.json"
 # Build folder; another one is given with -D build=FOLDER
 [vars]
 build = "build"
+# Stage of each level's layout: "coupling" after the coupling stage, "." the routed layout before it
+stage_dir = "coupling"
 
 [files]
 synth = "$build/release_1_1/kwle_engine/synth/kwle_engine.v"
-def = "$build/release_1_1/kwle_engine/final/kwle_engine.def"
-gds = "$build/release_1_1/kwle_engine/final/kwle_engine.gds"
+def = "$build/release_1_1/kwle_engine/$stage_dir/final/kwle_engine.def"
+gds = "$build/release_1_1/kwle_engine/$stage_dir/final/kwle_engine.gds"
 
 # Every corner extracted with the kit update's rules
 [[corner]]

@@ -6,12 +6,14 @@ design = "design.json"
 # Build folder; another one is given with -D build=FOLDER
 [vars]
 build = "build"
+# Stage of each level's layout: "coupling" after the coupling stage, "." the routed layout before it
+stage_dir = "coupling"
 patience = 4
 
 [files]
 synth = "$build/release_1_1/kwle_top/synth/kwle_top.v"
-def = "$build/release_1_1/kwle_top/final/kwle_top.def"
-gds = "$build/release_1_1/kwle_top/final/kwle_top.gds"
+def = "$build/release_1_1/kwle_top/$stage_dir/final/kwle_top.def"
+gds = "$build/release_1_1/kwle_top/$stage_dir/final/kwle_top.gds"
 
 # Every corner extracted with the kit update's rules
 [[corner]]
@@ -68,9 +70,9 @@ model = ["tb/macros/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "kwle_engine"
-lef = "$build/release_1_1/kwle_engine/views/kwle_engine.lef"
-gds = "$build/release_1_1/kwle_engine/final/kwle_engine.gds"
-lib = { slow = "$build/release_1_1/kwle_engine/views/kwle_engine_SS.lib", fast = "$build/release_1_1/kwle_engine/views/kwle_engine_FF.lib", typical = "$build/release_1_1/kwle_engine/views/kwle_engine_TT.lib" }
+lef = "$build/release_1_1/kwle_engine/$stage_dir/views/kwle_engine.lef"
+gds = "$build/release_1_1/kwle_engine/$stage_dir/final/kwle_engine.gds"
+lib = { slow = "$build/release_1_1/kwle_engine/$stage_dir/views/kwle_engine_SS.lib", fast = "$build/release_1_1/kwle_engine/$stage_dir/views/kwle_engine_FF.lib", typical = "$build/release_1_1/kwle_engine/$stage_dir/views/kwle_engine_TT.lib" }
 
 [[mode]]
 name = "func"

@@ -53,11 +53,7 @@ set apb_clock [at_mean_arrival pclk]
 # Stream: the read DMA abuts the block
 set stream_inputs [get_ports {s_axis_tvalid s_axis_tdata* s_axis_tdest* s_axis_tuser* s_axis_tlast}]
 set_input_delay {*}$core_clock -max 425 $stream_inputs
-# Their hold paths into u_ingress are the shortest of the block and about a third of their delay is coupling
-# capacitance, which a neighbour switching with them takes away (some 23 ps at FF). The minimum input delay
-# below 0 has the hold repair pad them by that much more than the port budget alone asks.
-set stream_hold_margin 10
-set_input_delay {*}$core_clock -min [expr {-$stream_hold_margin}] $stream_inputs
+set_input_delay {*}$core_clock -min 0 $stream_inputs
 set_output_delay {*}$core_clock -max 425 [get_ports s_axis_tready]
 set_output_delay {*}$core_clock -min 0 [get_ports s_axis_tready]
 

@@ -10,19 +10,20 @@
 # with 1,119 hold buffers. The engines' pins stay where the tree puts them; the queues get a branch of their
 # own, hung from the tree net whose arrival lets them clock with the engines' registers.
 
-# Mean arrival at FF of the engine's registers behind its clock pin (release 1.1's engine, views at FF)
-set engine_register_latency 105.0
+# Mean arrival at FF of the engine's registers behind its clock pin, midway between early and late (release 1.0.2: 114 ps)
+set engine_register_latency 113.0
 set queue_pattern {u_writer.queue_data*}
 set queue_leaf_fanout 24
 set queue_branch_fanout 12
 set queue_leaf_buffer BUFx8_ASAP7_75t_L
 set queue_branch_buffer BUFx16f_ASAP7_75t_L
 # Tree nets whose driver lies this far from the queues' centre may feed the branch, in um
-set queue_reach 60.0
+set queue_reach 100.0
 
-# The launch flop of the spine's pixel enable tree, whose leaf clocked 65 ps behind its capture leaf
+# The launch flop of the spine's pixel enable tree, whose leaf clocked 65 ps behind its capture leaf in 1.0.2
 set early_launch_flops {u_ingress.skid_valid*}
-set early_launch_reach 30.0
+set early_launch_capture {pix_data_q*}
+set early_launch_reach 100.0
 
 # Rise arrival at a pin in the FF corner, midway between early and late, in ps
 proc plan_arrival {iterm} {
@@ -103,7 +104,7 @@ proc plan_groups {iterms size} {
 proc plan_tree_drivers {} {
   set found {}
   foreach inst [[block] getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
+    if {![string match clkbuf_*_clk [$inst getName]]} continue
     set output [plan_output $inst]
     if {$output eq "" || [$output getNet] eq "NULL"} continue
     lappend found $inst
@@ -125,6 +126,71 @@ proc plan_engine_pins {} {
     dict set arrivals [$inst getName] [plan_arrival [$inst findITerm clk]]
   }
   return $arrivals
+}
+
+# Tree net for an input: the one, within reach of the sinks' centre, whose arrival brings the sinks' mean
+# arrival nearest the target, guessed from a first delay and measured again on each trial
+proc plan_hang {input sinks target reach delay} {
+  lassign [plan_centre $sinks] centre_x centre_y
+  set candidates {}
+  foreach inst [plan_tree_drivers] {
+    lassign [plan_centre [list [plan_output $inst]]] x y
+    if {hypot($x - $centre_x, $y - $centre_y) > $reach} continue
+    lappend candidates [list [[plan_output $inst] getNet] [plan_arrival [plan_output $inst]]]
+  }
+  if {![llength $candidates]} { error "clock plan: no tree net within $reach um of ([format %.1f $centre_x], [format %.1f $centre_y])" }
+  set best_net [$input getNet]
+  set best_mean 1e9
+  if {$best_net ne "NULL"} { set best_mean [plan_mean_arrival $sinks] }
+  set chosen ""
+  for {set trial 1} {$trial <= 3} {incr trial} {
+    set best ""
+    set best_gap 1e9
+    foreach candidate $candidates {
+      lassign $candidate net arrival
+      set gap [expr {abs($arrival + $delay - $target)}]
+      if {$gap < $best_gap} {
+        set best $candidate
+        set best_gap $gap
+      }
+    }
+    lassign $best net arrival
+    if {$chosen ne "" && $net eq $chosen} break
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+    set chosen $net
+    set after [plan_mean_arrival $sinks]
+    set delay [expr {$after - $arrival}]
+    puts [format "clock plan: trial %d on %s (%.1f ps): %.1f ps, target %.1f ps" $trial [$net getName] $arrival $after $target]
+    if {abs($after - $target) < abs($best_mean - $target)} {
+      set best_mean $after
+      set best_net $net
+    }
+  }
+  # The best trial stays, or the net the tree gave where no trial came nearer the target
+  if {[$input getNet] ne $best_net} {
+    $input disconnect
+    $input connect $best_net
+    plan_mean_arrival $sinks
+  }
+  return [$best_net getName]
+}
+
+# Leaves of the tree left without a load go, with their buffers
+proc plan_drop_empty {names} {
+  foreach name $names {
+    set net [[block] findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match clkbuf_* [$inst getName]]} {
+        [plan_input $inst] disconnect
+        [plan_output $inst] disconnect
+        odb::dbInst_destroy $inst
+      }
+    }
+    odb::dbNet_destroy $net
+  }
 }
 
 # Queues' branch: leaves of at most queue_leaf_fanout flops, branch buffers over them, hung from one tree net
@@ -182,89 +248,39 @@ proc plan_queue_branch {} {
   [plan_output $trunk] connect $trunk_net
   foreach branch $branches { $branch connect $trunk_net }
 
-  # Leaves of the old tree left without a load go
-  foreach name [dict keys $old_leaves] {
-    set net [[block] findNet $name]
-    if {$net eq "NULL" || [llength [$net getITerms]] > 1} continue
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match clkbuf_* [$inst getName]]} {
-        set input [plan_input $inst]
-        $input disconnect
-        [plan_output $inst] disconnect
-        odb::dbInst_destroy $inst
-      }
-    }
-    odb::dbNet_destroy $net
-  }
+  plan_drop_empty [dict keys $old_leaves]
 
-  # Tree nets near the queues, by their arrival; the branch hangs where its flops meet the target, taken
-  # from a first trial and measured again
-  set candidates {}
-  foreach inst [plan_tree_drivers] {
-    lassign [plan_centre [list [plan_output $inst]]] x y
-    if {hypot($x - $centre_x, $y - $centre_y) > $queue_reach} continue
-    set net [[plan_output $inst] getNet]
-    if {[string match clkplan_* [$net getName]]} continue
-    lappend candidates [list $net [plan_arrival [plan_output $inst]]]
-  }
-  if {![llength $candidates]} { error "clock plan: no tree net within $queue_reach um of the queues" }
-  set delay 60.0
-  set chosen ""
-  for {set trial 1} {$trial <= 3} {incr trial} {
-    set best ""
-    set best_gap 1e9
-    foreach candidate $candidates {
-      lassign $candidate net arrival
-      set gap [expr {abs($arrival + $delay - $target)}]
-      if {$gap < $best_gap} {
-        set best $candidate
-        set best_gap $gap
-      }
-    }
-    lassign $best net arrival
-    if {$chosen ne "" && $net eq [lindex $chosen 0]} break
-    set trunk_input [plan_input $trunk]
-    if {[$trunk_input getNet] ne "NULL"} { $trunk_input disconnect }
-    $trunk_input connect $net
-    set chosen $best
-    set after [plan_mean_arrival $sinks]
-    set delay [expr {$after - $arrival}]
-    puts [format "clock plan: trial %d, branch on %s (%.1f ps): queues at %.1f ps" $trial [$net getName] $arrival $after]
-  }
+  set chosen [plan_hang [plan_input $trunk] $sinks $target $queue_reach 60.0]
   set after [plan_mean_arrival $sinks]
   puts [format "clock plan: queues' branch on %s, %d leaves, %d branch buffers: %.1f ps -> %.1f ps, target %.1f ps" \
-    [[lindex $chosen 0] getName] [llength $leaves] [llength $branches] $before $after $target]
+    $chosen [llength $leaves] [llength $branches] $before $after $target]
   set ::clock_plan_figures [list queue_flops [llength $sinks] queue_before_ps [format %.1f $before] \
     queue_after_ps [format %.1f $after] queue_target_ps [format %.1f $target] engine_pins_ps [format %.1f $pin_mean]]
 }
 
-# A launch flop that its leaf clocks late moves to the earliest leaf within reach
+# The launch flop of the enable tree hangs where it clocks with the flops it enables
 proc plan_early_launch {} {
-  global early_launch_flops early_launch_reach
+  global early_launch_flops early_launch_capture early_launch_reach
+  set captures {}
+  foreach inst [[block] getInsts] {
+    if {![string match $early_launch_capture [$inst getName]]} continue
+    set clock [plan_clock_pin $inst]
+    if {$clock ne ""} { lappend captures $clock }
+  }
+  if {![llength $captures]} { error "clock plan: no flop matches $early_launch_capture" }
+  set target [plan_mean_arrival $captures]
   foreach inst [[block] getInsts] {
     if {![string match $early_launch_flops [$inst getName]]} continue
     set clock [plan_clock_pin $inst]
     if {$clock eq ""} continue
     set before [plan_arrival $clock]
-    lassign [plan_centre [list $clock]] x y
-    set best ""
-    set best_arrival $before
-    foreach driver [plan_tree_drivers] {
-      if {![string match clkbuf_leaf_* [$driver getName]]} continue
-      lassign [plan_centre [list [plan_output $driver]]] leaf_x leaf_y
-      if {hypot($leaf_x - $x, $leaf_y - $y) > $early_launch_reach} continue
-      set arrival [plan_arrival [plan_output $driver]]
-      if {$arrival < $best_arrival} {
-        set best $driver
-        set best_arrival $arrival
-      }
-    }
-    if {$best eq ""} continue
-    $clock disconnect
-    $clock connect [[plan_output $best] getNet]
-    estimate_parasitics -placement
-    puts [format "clock plan: %s from %.1f ps to %s, %.1f ps" [$inst getName] $before [$best getName] [plan_arrival $clock]]
+    set old [[$clock getNet] getName]
+    set net [plan_hang $clock [list $clock] $target $early_launch_reach 10.0]
+    plan_drop_empty [list $old]
+    puts [format "clock plan: %s from %.1f ps on %s to %.1f ps on %s, its capture flops at %.1f ps" [$inst getName] \
+      $before $old [plan_arrival $clock] $net $target]
+    lappend ::clock_plan_figures launch_before_ps [format %.1f $before] launch_after_ps [format %.1f [plan_arrival $clock]] \
+      capture_ps [format %.1f $target]
   }
 }
 

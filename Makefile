@@ -1012,6 +1012,13 @@ coupling-nets-1-1: macro-power-views
 	git diff --exit-code --stat -- $(COUPLING_NETS_1_1)
 	test -z "$$(git status --porcelain -- $(COUPLING_NETS_1_1))"
 
+# Picture of release 1.1's top after its coupling stage
+.PHONY: picture-1-1
+picture-1-1: $(T11C)/final/kwle_top.def $(COUPLING_ENGINE_VIEWS_1_1)
+	QT_QPA_PLATFORM=offscreen DEF=$(T11C)/final/kwle_top.def IMAGE=$(T11C)/final/kwle_top.png \
+		ENGINE_LEF=$(abspath $(E11C)/views/kwle_engine.lef) $(VIEWER) flow/picture.tcl > $(T11C)/final/picture.log 2>&1 \
+		|| { tail -20 $(T11C)/final/picture.log; exit 1; }
+
 # The model's factor of each level, fitted on release 1.1's routed layouts before the coupling stage: each
 # level's session under the update's rules with the coupling scaled, against the flat bound that
 # coupling-nets-1-1 writes (runs/coupling_1_1.rst)

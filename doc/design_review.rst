@@ -6,7 +6,9 @@ plan, and who worked concrete cases through it. A second review of the plan
 added the cases R2-1 to R2-4, a reading of release 1.0's sign-off
 reports against the specification added M-1, and a reading of release
 1.0.1's records against the specification's known risks, and of the release
-1.0.2 plan, added R4-1 to R4-6. Each row gives the failing case, its severity,
+1.0.2 plan, added R4-1 to R4-6. Readings of release 1.0's sign-off inputs
+and of release 1.0.2's records against the release 1.1 plan added R3-1 to
+R3-5 and R5-1 to R5-5. Each row gives the failing case, its severity,
 the fix (or the reason for none) and the test or run that covers it.
 
 .. list-table::
@@ -195,3 +197,92 @@ the fix (or the reason for none) and the test or run that covers it.
        derives from the 1.0.1 ECO layouts' flat timing.
      - run s12's ``make signoff``; ``make coupling-nets`` (the lists equal
        the committed ones)
+   * - R3-1
+     - The top's hold-buffer baseline came from an earlier layout (run t19,
+       2,683 hold buffers) and not from the signed-off top (st10, 1,511).
+     - high
+     - The baseline is the cell breakdown of the signed-off layouts of
+       release 1.0.2, frozen and after the ECO, by class and by driver.
+     - run cb1 (runs/baseline_1_0_2.rst), beside 1.1's figures in
+       runs/release_1_1.rst
+   * - R3-2
+     - The engines' input budget and the writer's hold pull on one skew:
+       moving the engines' pins later shrinks the budget, and the budget
+       must also cover ``tbl_*`` and ``bits_credit``.
+     - high
+     - The top's tree is settled first. The writer's queues get a clock
+       branch of their own; the engines' pins stay where the tree puts
+       them. The budget is derived afterwards from every launch into all
+       six engines' data inputs at FF and SS (``make input-budget``).
+     - ``make input-budget`` and ``make flat-timing-1-1`` in ``make
+       signoff``; the cell breakdown counts no top hold buffer into an
+       engine pin (runs/release_1_1.rst)
+   * - R3-3
+     - One hold-buffer target for the engine could not be met with 728
+       buffers needed at the macro inputs.
+     - medium
+     - A target for each class, from the trial runs of release 1.1.
+     - runs/release_1_1.rst, "Hold buffers by class"
+   * - R3-4
+     - Editing the constraints, clock-tree script and kit settings in place
+       would leave the released layouts unbuildable.
+     - high
+     - Release 1.1's constraints (``constraints/release_1_1``), settings and
+       clock plan (``flow/release_1_1``) and sign-off configurations
+       (``*_1_1.toml``) are files of their own, chosen by ``RELEASE``.
+     - run rb1: ``make rebuild-1-0-2`` from the 1.1 checkout, all twelve
+       final DEF and GDS files equal to the recorded digests
+   * - R3-5
+     - The crosstalk target allowed the figure after the ECO, and the late
+       launch leaf of ``u_ingress.skid_valid`` and the hold bound had no
+       target.
+     - high
+     - Superseded by R5-1 and R5-4: targets no worse than release 1.0.2
+       after its ECO in every mode, hold included; the clock plan hangs
+       the launch flop where its capture flops clock.
+     - ``make coupling-bound-1-1`` in ``make signoff``
+   * - R5-1
+     - A fresh layout closed on sign-off's timing alone would miss the
+       coupling bound, and 1.0.2's coupling stage, net lists and factors
+       belong to its ECO.
+     - high
+     - Release 1.1 has a coupling stage of its own from each level's routed
+       database, on net lists that ``make coupling-nets-1-1`` derives from
+       1.1's routed layouts and under factors fitted again on them.
+     - ``make coupling-bound-1-1`` in ``make signoff``; the net lists equal
+       the committed ones; runs/release_1_1.rst, "Coupling"
+   * - R5-2
+     - Delaying the engines' clock pins would bring back the input hold
+       buffers and delay the launch of the bound's worst path.
+     - high
+     - The queues are mended on their own branch. A trial that hung the
+       engines' pins earlier, each through a buffer of its own, left the
+       east engines late and put 1,452 hold buffers into the writer, so
+       the pins stay where the tree puts them and the input budget is
+       taken from that tree. This misses the plan's aim of no later than
+       in 1.0.2 for four of the six engines (listed in the README).
+     - clock arrival by group before and after in runs/release_1_1.rst
+   * - R5-3
+     - The hold target was the frozen figure, not 1.0.2's after the ECO.
+     - medium
+     - Hold targets of engine +9.8, top +10.4 and flat +9.8 ps, as goals
+       of 1.1's sign-off configurations.
+     - sign-off of ``kwle_engine_1_1`` and ``kwle_top_1_1``; ``make
+       flat-timing-1-1``
+   * - R5-4
+     - The hold bound's worst paths (stream inputs into
+       ``u_ingress.main_data``) keep only the padding sized for the
+       original kit, and an engine input budget measured with coupling
+       grounded adds such paths.
+     - medium
+     - The top's layout pads the stream inputs 25 ps beyond their port
+       budget (``constraints/release_1_1/kwle_top_layout.sdc``); the input
+       budget is measured with coupling left out.
+     - the hold bound in ``make coupling-bound-1-1``; ``make input-budget``
+   * - R5-5
+     - The input-path hold-buffer target had no measure: the breakdown
+       classed hold buffers by what they drive.
+     - medium
+     - The breakdown classes each hold buffer by the driver its path starts
+       from, seen failing on a written case, and ran on 1.0.2 first.
+     - run cb1; the same breakdown on 1.1 in runs/release_1_1.rst

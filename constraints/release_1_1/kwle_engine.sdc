@@ -50,10 +50,10 @@ set data_outputs [get_ports {pix_credit tbl_rvalid tbl_rdata* bits_valid bits_da
 # the north edge to a register up to 108 um away.
 set budget [expr {0.40 * $period}]
 
-# The top launches every data input from a register clocked no earlier than this after the engine's registers,
-# counted from the shortest path into any of the six engines at FF and SS, with coupling left out and the
-# engines' clock taken late (make input-budget on release 1.1's top). Paths from ports need no hold padding
-# inside the engine for that share.
+# Minimum input delay. At the top every data input is launched from a spine register at least 42.2 ps after
+# the engine's own registers clock, at FF with every coupling left out, the engine's clock pin late, its tree
+# early and the common path's credit counted (75 ps and more at SS). The engine takes 40 ps of it, and the
+# top's sign-off flow checks that it still holds (make input-budget).
 set input_hold_budget 40
 set_input_delay {*}$outside -max $budget $data_inputs
 set_input_delay {*}$outside -min $input_hold_budget $data_inputs

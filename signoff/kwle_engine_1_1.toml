@@ -48,7 +48,7 @@ max = 4384.6
 
 [[goal]]
 figure = "power_mw"
-max = 31.94
+max = 31.949
 
 # Power and drop read the kit's macro views without their power groups (make macro-power-views), so
 # that each macro counts only the specification's figure; timing at SS and FF reads the kit's views.

@@ -50,7 +50,7 @@ max = 8191.7
 
 [[goal]]
 figure = "power_mw"
-max = 220.639
+max = 220.638
 
 # Power and drop read the kit's macro views without their power groups (make macro-power-views), so
 # that each macro counts only the specification's figure; timing at SS and FF reads the kit's views.

@@ -1012,12 +1012,17 @@ coupling-nets-1-1: macro-power-views
 	git diff --exit-code --stat -- $(COUPLING_NETS_1_1)
 	test -z "$$(git status --porcelain -- $(COUPLING_NETS_1_1))"
 
-# Picture of release 1.1's top after its coupling stage
+# Picture of release 1.1's top after its coupling stage: the floorplan drawing of its final DEF, and a PNG of
+# it for the README (runs/pictures/kwle_top_1_1.png)
+PICTURE_FONT ?= /usr/share/fonts/truetype/dejavu/DejaVuSerif-Bold.ttf
 .PHONY: picture-1-1
-picture-1-1: $(T11C)/final/kwle_top.def $(COUPLING_ENGINE_VIEWS_1_1)
-	QT_QPA_PLATFORM=offscreen DEF=$(T11C)/final/kwle_top.def IMAGE=$(T11C)/final/kwle_top.png \
-		ENGINE_LEF=$(abspath $(E11C)/views/kwle_engine.lef) $(VIEWER) flow/picture.tcl > $(T11C)/final/picture.log 2>&1 \
-		|| { tail -20 $(T11C)/final/picture.log; exit 1; }
+picture-1-1: $(BUILD)/venv/bin/python
+	$(PYTHON) scripts/floorplan_picture.py --def $(T11C)/final/kwle_top.def --platform $(PLATFORM) \
+		--lef $(E11C)/views/kwle_engine.lef -o $(T11C)/final/kwle_top_floorplan.svg
+	magick -font $(PICTURE_FONT) -density 110 $(T11C)/final/kwle_top_floorplan.svg -resize 1200x \
+		$(T11C)/final/kwle_top_floorplan.png
+	$(VENV)/bin/python -c "from PIL import Image; Image.open('$(T11C)/final/kwle_top_floorplan.png').convert('RGB') \
+		.convert('P', palette=Image.ADAPTIVE, colors=64).save('runs/pictures/kwle_top_1_1.png', optimize=True)"
 
 # The model's factor of each level, fitted on release 1.1's routed layouts before the coupling stage: each
 # level's session under the update's rules with the coupling scaled, against the flat bound that

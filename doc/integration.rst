@@ -129,13 +129,18 @@ power, so these totals and the drop are estimates.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of the frozen design's two levels into
-``build/handoff`` and those of the design after the ECO into
-``build/handoff_eco`` (``make handoff-frozen`` and ``make handoff-eco`` make
-one of them), one folder for each level. The design after the ECO is the
-release that ``RELEASE`` names: 1.0.2 by default, the kit update's ECO and
-the coupling repair after it; ``RELEASE=1.0.1`` gives the kit update's ECO
-alone. Each level's folder:
+``make handoff`` gathers the views of the current release, 1.1, into
+``build/handoff_1_1``: both levels as laid out again on the updated kit,
+after their coupling stage (``make handoff-1-1``). Release 1.0.2's views stay
+buildable from the same checkout: ``make RELEASE=1.0.2 handoff`` gathers the
+frozen design's two levels into ``build/handoff`` and those of the design
+after the ECO into ``build/handoff_eco`` (``make handoff-frozen`` and ``make
+handoff-eco`` make one of them); ``RELEASE=1.0.1`` gives the kit update's ECO
+alone. The views of one release must not be mixed with another's: the
+engine's abstract, timing models and GDS of release 1.1 belong only with
+release 1.1's top, whose engine input budget and clock plan they were built
+with. Each ``MANIFEST.txt`` names the layouts its files come from. Each
+level's folder:
 
 ======================  =======================================================
 file                    view
@@ -154,6 +159,14 @@ file                    view
 ``_TT.spef``,
 ``_FF.spef``
 ======================  =======================================================
+
+In release 1.1 the engine's constraints give its data inputs a minimum input
+delay of 40 ps, where release 1.0.2 had 0. The engine therefore pads its
+input paths for hold only beyond what its top gives: each input is launched
+from a spine register at least 43.9 ps (FF) and 95.1 ps (SS) after the
+engine's own registers clock, with every coupling left out and the common
+path's credit counted (``make input-budget``). An engine of release 1.1
+placed under another top needs the same.
 
 A model written with several corners loaded gets the slow corner's clock to
 output in its fast view, which hides hold misses one level up. The hand-off
@@ -175,7 +188,7 @@ Each corner is extracted from the level's final database in a session of its
 own, with the rules of the kit that the layout was closed under: the original
 kit's rules for the frozen design (``build/handoff``), and the updated kit's,
 with 10% more capacitance on M1 to M7, for the design after the ECO
-(``build/handoff_eco``). The kit gives one set of rules for all corners, so a
+(``build/handoff_eco``) and for release 1.1 (``build/handoff_1_1``). The kit gives one set of rules for all corners, so a
 level's three SPEF files differ only in last digits. The timing models rest on
 the same rules, extracted for timing without couplings. The GDS, abstracts,
 netlists and constraints rest on no extraction.

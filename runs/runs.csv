@@ -128,3 +128,15 @@ s13,all four,signoff,,,,,,,,"make signoff (--record) from a clean checkout of 66
 s14,all four,signoff,,,,,,,,"make signoff (--record) from a clean checkout of 349b893 (layout tool's own commands moved into tools/): four SIGNOFF PASS (28, 29, 29, 30), every own step passes; all 12 final DEFs and GDS equal s13's; signoff.csv unchanged; signoff_1_0_2.rst"
 cb1,all four,cell breakdown,,,,,,,,"scripts/cell_breakdown.py with the hold buffers' drivers on run s14's final layouts (349b893), frozen and after the ECO: placed engine 28159 and 28333, top 53247 and 54074; hold buffers engine 3268 and 3269 (input ports 1060, registers 934 and 935, logic 1274), top 1511 (input ports 17, registers 244, engine outputs 265, logic 985; u_writer 1119; none into engine pins); power by class from s14's sign-off; baseline_1_0_2.rst"
 rb1,release 1.0.2,rebuild,,,,,0,,,"make rebuild-1-0-2 from a clean clone of f1cc5d0 (release 1.1 beside 1.0.2): frozen, 1.0.1 ECO and 1.0.2 coupling layouts of both levels, all 12 final DEF and GDS files equal the recorded digests (runs/layout_digests.txt, 1.0.2's four added); 17 minutes at 4 threads; signoff_1_1.rst"
+ea1,kwle_engine,release 1.1 trial,39.4 (layout),,9.8 (layout),,,4364.7,28002,"1.1 engine on the updated kit, minimum input delay 20 ps: 2,754 hold buffers; release_1_1.rst"
+ea2,kwle_engine,release 1.1 trial,17.1 (layout),,9.6 (layout),,,4293.9,27328,"input delay 40 ps: 2,268 hold buffers; worst setup through hold-padded macro inputs of u_stats; release_1_1.rst"
+ea3,kwle_engine,release 1.1 trial,47.8 (layout),,9.7 (layout),,,4312.8,27393,"setup aims 30/25 ps: 2,258 hold buffers, 392 from input ports; kept; release_1_1.rst"
+ea4,kwle_engine,release 1.1 trial (stopped),-23.2 (global route),,,,,4314.9,27607,"input delay 28 ps: stopped at the global route gate on a u_stats macro input behind hold buffers; release_1_1.rst"
+ta1,kwle_top,release 1.1 trial,46.2 (layout),,9.0 (layout),,,8083.5,52443,"queues' clock branch, launch flop plan, stream min delay -10 ps in the SDC: 553 hold buffers (u_writer 98, none into engines); flat bound func -54.4 ps; input budget 29.9 ps without, 42.2 ps with the common path; release_1_1.rst"
+ta2,kwle_top,release 1.1 trial (stopped),,,,,,,,"engines' clock pins hung on upper tree nets: the tree slowed (queues 362 ps); dropped; release_1_1.rst"
+ta3,kwle_top,release 1.1 trial,28.2 (layout),,10.0 (layout),,,8262.4,54696,"engines' pins each through a buffer: four at 109-116 ps, east two 154/169 ps; u_writer 1,452 hold buffers, 2,819 in all; dropped; release_1_1.rst"
+ta4,kwle_top,release 1.1 trial,45.8 (layout),,8.1 (layout),,,8095.5,52685,"as ta1 with the stream's 25 ps hold padding in the layout's own constraints: 801 hold buffers; kept; flat bound before the coupling stage func -101.0 / -3304.2 ps, shift -20.2 ps; release_1_1.rst"
+cf1,flat,coupling model fit,,,,,,,,"each level's session at coupling x1.5-2.0 on ea3/ta4 against the flat bound: engine 1.9, top 1.8 kept; release_1_1.rst"
+xb2,flat,coupling bound,-27.0,-518.6,-6.1,,,,,"1.1 after its coupling stage, development build (same DEFs as s16): data nets -28.0/-267.1, shift -19.9 (one path: rst_n bound), hold data -9.8; flat x1 +57.7 setup, +10.0 hold; input budget 43.9 ps FF, 95.1 SS; release_1_1.rst"
+cb2,all four,cell breakdown,,,,,,,,"1.1 after the coupling stage (same DEFs as s16): engine 27410 placed, 2260 hold buffers (392 from input ports); top 52687, 803 (u_writer 98, u_ingress 422, none into engines); release_1_1.rst"
+s15,kwle_engine_1_1,signoff,60.1,0.0,10.3,0,0,4314.7,27410,"make signoff (--record) from a clean checkout of 3bdc687, stopped after the engine: SIGNOFF FAIL on goals alone, power 31.947 mW against a goal set at 31.94 (the target is below 1.0.2's 31.950); goal corrected at 643ab0d and 18d2bc4; signoff_1_1.rst"

@@ -158,7 +158,11 @@ The one shift endpoint is the asynchronous reset's 943 ps bound from
 timed in shift mode only. It has 173 ps with each coupling grounded once,
 and its long nets are driven by small R-Vt inverters, so doubling the
 coupling adds 193 ps. The coupling stage's model times the functional mode
-and did not mend it; it stays listed (README, open items).
+and did not mend it. Run ts1 repeated the top's coupling stage with an aim of
+700 ps on that bound in the stage's own constraints: the bound reaches the
+reset tree's hundreds of endpoints, the model read -203 ps on them, and the
+top fell from +45.8 to +14.5 ps of setup under the update's rules, so the aim
+was dropped and the path stays listed (README, open items).
 
 Hold buffers by class
 ---------------------

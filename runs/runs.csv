@@ -140,3 +140,6 @@ cf1,flat,coupling model fit,,,,,,,,"each level's session at coupling x1.5-2.0 on
 xb2,flat,coupling bound,-27.0,-518.6,-6.1,,,,,"1.1 after its coupling stage, development build (same DEFs as s16): data nets -28.0/-267.1, shift -19.9 (one path: rst_n bound), hold data -9.8; flat x1 +57.7 setup, +10.0 hold; input budget 43.9 ps FF, 95.1 SS; release_1_1.rst"
 cb2,all four,cell breakdown,,,,,,,,"1.1 after the coupling stage (same DEFs as s16): engine 27410 placed, 2260 hold buffers (392 from input ports); top 52687, 803 (u_writer 98, u_ingress 422, none into engines); release_1_1.rst"
 s15,kwle_engine_1_1,signoff,60.1,0.0,10.3,0,0,4314.7,27410,"make signoff (--record) from a clean checkout of 3bdc687, stopped after the engine: SIGNOFF FAIL on goals alone, power 31.947 mW against a goal set at 31.94 (the target is below 1.0.2's 31.950); goal corrected at 643ab0d and 18d2bc4; signoff_1_1.rst"
+ts1,kwle_top,release 1.1 trial,14.5 (update rules),,,,,,,"the coupling stage on ta4 with an aim of 700 ps on rst_n's 943 ps bound (the shift bound's one failing path): the model read -203 ps over the reset tree's endpoints and the top lost 31 ps of setup; dropped; release_1_1.rst"
+s16,kwle_engine_1_1,signoff,60.1,0.0,10.3,0,0,4314.7,27410,"release 1.1: make signoff (--record) from a clean checkout of 18d2bc4: SIGNOFF PASS (28 passed, goals among them); 31.947 mW; drop 0.540%; signoff_1_1.rst"
+s16,kwle_top_1_1,signoff,59.6,0.0,10.0,0,0,8095.7,52687,"same run: SIGNOFF FAIL on goals alone (28 passed; hold 10.0 ps against 10.4, power 221.29 mW against 220.64), pending row kwle_top_1_1:goals; drop 0.746%; own steps 12 of 13 (coupling-bound-1-1 fails on one shift path, -19.9 ps); ir-top-1-1 1.082% / 1.199%; signoff_1_1.rst"

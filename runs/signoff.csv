@@ -11,6 +11,18 @@ kwle_engine,setup_slack_ns,0.029385
 kwle_engine,synth_cells,22001
 kwle_engine,timed_endpoints,26526
 kwle_engine,wire_length_um,261467
+kwle_engine_1_1,cell_area_um2,4314.7
+kwle_engine_1_1,core_area_um2,14987.7
+kwle_engine_1_1,die_area_um2,15254.4
+kwle_engine_1_1,excepted_endpoints,0
+kwle_engine_1_1,exceptions,2
+kwle_engine_1_1,hold_slack_ns,0.010304
+kwle_engine_1_1,period_ns,0.943
+kwle_engine_1_1,power_mw,31.9473
+kwle_engine_1_1,setup_slack_ns,0.060058
+kwle_engine_1_1,synth_cells,22001
+kwle_engine_1_1,timed_endpoints,26526
+kwle_engine_1_1,wire_length_um,256059
 kwle_engine_eco,cell_area_um2,4384.72
 kwle_engine_eco,core_area_um2,14987.7
 kwle_engine_eco,die_area_um2,15254.4
@@ -41,6 +53,23 @@ kwle_top,setup_slack_ns,0.038069
 kwle_top,synth_cells,42713
 kwle_top,timed_endpoints,49423
 kwle_top,wire_length_um,802197
+kwle_top_1_1,bench_cycles,30476
+kwle_top_1_1,bench_pixels_per_cycle,4.732
+kwle_top_1_1,bench_stream_end_ns,28769.4
+kwle_top_1_1,bench_stream_start_ns,79.4
+kwle_top_1_1,cell_area_um2,8095.68
+kwle_top_1_1,core_area_um2,129339
+kwle_top_1_1,die_area_um2,130133
+kwle_top_1_1,excepted_endpoints,7370
+kwle_top_1_1,exceptions,12
+kwle_top_1_1,hold_slack_ns,0.010027
+kwle_top_1_1,max_delays_ns,0.943
+kwle_top_1_1,period_ns,0.943
+kwle_top_1_1,power_mw,221.289
+kwle_top_1_1,setup_slack_ns,0.05962
+kwle_top_1_1,synth_cells,42648
+kwle_top_1_1,timed_endpoints,49423
+kwle_top_1_1,wire_length_um,804750
 kwle_top_eco,bench_cycles,30476
 kwle_top_eco,bench_pixels_per_cycle,4.732
 kwle_top_eco,bench_stream_end_ns,28769.4

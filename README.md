@@ -10,122 +10,96 @@ codes and the header, and merges their output words. Software programs it over
 APB4. The block is built on ASAP7 at 1.06 GHz (943 ps): six hardened engines on
 a spine, 94 SRAM macros.
 
-<img src="runs/pictures/kwle_top_floorplan.png" width="600" alt="top floorplan">
+<img src="runs/pictures/kwle_top_1_1.png" width="600" alt="top of release 1.1">
 
-*The top of run st13, the frozen layout that `make signoff` rebuilds: two
+*The top of release 1.1 after its coupling stage (run s16's layout): two
 rows of three engines on the spine, the top's four SRAMs at the spine's
-ends, the spine's cells coloured by unit, the M7 corridors as blue bands;
-supply layers are not drawn (runs/pictures/kwle_top_floorplan.svg; the
-static drop that sign-off solved, fed at the modelled bump array, is drawn in
-runs/pictures/kwle_top_drop_VDD.svg and kwle_top_drop_VSS.svg).*
+ends, the spine's cells coloured by unit and the clock buffers as dots, the
+M7 corridors as blue bands; supply layers are not drawn (`make
+picture-1-1`).*
 
-## Status: release 1.0.2
+## Status: release 1.1
 
-**Both levels are signed off, frozen and after the kit update's ECO with
-release 1.0.2's coupling repair: SIGNOFF PASS in all four configurations,
-the top after the ECO for the first time. The coupling bound after the ECO
-meets the frozen design's figures in both modes.** The figures below
-come from commit `349b893`: one `make signoff` from a clean checkout of it,
-on an empty build folder with `SIGNOFF_RECORD=--record` (run s14,
-runs/signoff_1_0_2.rst), gave these verdicts and passed every own step
-(16 of 16, `coupling-bound` and `layout-digest` among them):
+**Release 1.1 lays both levels out again from the same RTL on the updated
+kit, with no ECO, and signs them off: the engine SIGNOFF PASS, and the top passes every check of its locked limits and fails two of the release's own goals (hold +10.0 ps against +10.4 ps, power 221.29 mW against 220.64 mW), which stand in signoff/pending.** The figures come from
+commit `18d2bc4`: one `make signoff` from a clean checkout of it, on an empty
+build folder with `SIGNOFF_RECORD=--record` (run s16,
+runs/signoff_1_1.rst), which builds and signs off release 1.1 and runs its
+own checks (12 of its 13 steps pass; `coupling-bound-1-1` fails on shift mode's one path, 4 of its 12 figures, while every functional and hold figure meets its target):
 
 | configuration | verdict | run |
 |---|---|---|
-| engine, frozen | SIGNOFF PASS (28 checks) | s14 |
-| top, frozen | SIGNOFF PASS (29 checks) | s14 |
-| engine, after the ECO | SIGNOFF PASS (29 checks) | s14 |
-| top, after the ECO | SIGNOFF PASS (30 checks) | s14 |
+| engine, release 1.1 (`kwle_engine_1_1`) | SIGNOFF PASS (28 checks) | s16 |
+| top, release 1.1 (`kwle_top_1_1`) | SIGNOFF FAIL on goals alone (28 checks passed); both goals in signoff/pending since the run | s16 |
 
-Run s14 rebuilt all 12 final DEF and GDS files (frozen, 1.0.1 ECO, 1.0.2)
-byte for byte equal to those of the two earlier clean runs of this
-release, s12 (`2797151`, runs st14, se8, ste8 for its three other
-configurations) and s13 (`66f648a`), and sign-off's figures equal theirs.
-Run s12's `layout-digest` step failed on two 1.0.1 ECO GDS files that
-`make eco` did not build under 1.0.2, mended at `66f648a`; s13 and s14 pass
-it. After `66f648a`, commit `ba37940` has the layout scripts call the
-layout tool's own commands through procedures in tools/ (no setting
-changed), and `make portability` (`349b893`, with the option audit of
-`6fe4108`) checks that the tools' own words stand nowhere else and that
-the layout scripts give OpenROAD's commands only OpenROAD's options; later commits change records
-and documents only. CI passed on `349b893` (20 minutes, beside a sign-off
-run) and on `0bac39e` (19 minutes, with the option audit).
+What release 1.1 changes (runs/release_1_1.rst):
 
-What changed from release 1.0.1: the kit update's ECO changed one engine
-cell and no top cell, since sign-off grounds each coupling capacitance once
-and every path met. The project's coupling bound (flat timing with every
-coupling capacitance doubled at SS) read -146.6 ps worst and -27,629 ps
-TNS after it, against -83.4 and -2,803 ps frozen. Release 1.0.2 adds the
-coupling repair, a stage of its own after the kit update's ECO at both
-levels (`flow/coupling.tcl`, in `build/eco/LEVEL/coupling`):
+* Every layout stage reads the kit update: its banned cells as don't-use,
+  the 10% higher M1 to M7 capacitance in the layer RC, and its extraction
+  rules; sign-off extracts every corner with them. Release 1.1's
+  constraints (`constraints/release_1_1`), settings and clock plan
+  (`flow/release_1_1`) and sign-off configurations (`signoff/*_1_1.toml`)
+  are files of their own. `RELEASE` chooses the release (1.1 by default);
+  `make rebuild-1-0-2` rebuilt release 1.0.2 (frozen, 1.0.1's ECO and
+  1.0.2's ECO) from the 1.1 checkout with all twelve final DEF and GDS files
+  equal to the recorded digests (run rb1).
+* The top's clock plan gives the writer's 3,072 queue flops a branch of
+  their own, clocked with the engines' registers (257 ps at FF against 289
+  ps on the tree's leaves), and hangs the launch flop of the pixel enable
+  tree where its capture flops clock.
+* The engine takes a minimum input delay of 40 ps, derived from the top's
+  launches into all six engines with coupling left out and the common path
+  counted (43.9 ps at FF, 95.1 ps at SS, `make input-budget`), in place of
+  0; the engine's sign-off configuration raises its port budget to match.
+* The top's layout pads the stream's inputs 25 ps for hold beyond their
+  port budget, since coupling is about a third of their delay.
+* A coupling stage of its own from each routed database, on net lists
+  derived from 1.1's routed layouts (`make coupling-nets-1-1`) and under
+  factors fitted again on them (run cf1), before the bound is judged by
+  `make coupling-bound-1-1` against release 1.0.2's figures.
+* The cell breakdown classes each hold buffer by the driver its path starts
+  from (release 1.0.2's baseline: run cb1, runs/baseline_1_0_2.rst).
 
-* Diagnosis first (run xd1, runs/coupling_diagnosis.rst): 1,279 endpoints
-  failed, mostly the top's long M7 spine paths driven by small, often L-Vt,
-  cells; the engines' 540 are 90 endpoints six times over.
-* The repair works on the nets of the failing paths of the 1.0.1 ECO
-  layouts, listed by `make coupling-nets` (flow/coupling_nets), under a
-  model of the bound in each level's session (the update's extraction
-  rules with the coupling column scaled, calibrated against the flat bound,
-  run cr0). It swaps thresholds first, then sizes and buffers, keeps every
-  start cell in place, routes each round's changes (double spacing for
-  nets of a large coupling share) and keeps a round only if the routed
-  result gains (runs cr1 to cr7, runs/coupling_repair.rst). Changes that
-  keep limits, hold and setup after it form a class of their own.
-* Changes against the frozen layouts: engine 174 added and 248 resized
-  (1.50%), top 827 added and 1,045 resized (3.52%), none moved or removed.
-  The late launch leaf of `u_ingress.skid_valid` is left for release 1.1.
-* `RELEASE` chooses the release (1.0.2 by default); `make RELEASE=1.0.1
-  ECO_DIR=build/eco101 eco` rebuilt 1.0.1's ECO layouts from this checkout
-  byte for byte (run eb1), and `make layout-digest` compares the frozen and
-  1.0.1 ECO layouts of every build with runs/layout_digests.txt.
-* `make coupling-bound`, a step of `make signoff`, compares the bound with
-  the frozen design's figures and fails on a miss.
-
-The frozen layouts did not change: their digests equal release 1.0.1's.
-The figures below come from commit `2797151` and the runs named, which
-run s14 of `349b893` repeated exactly (rows in
-runs/runs.csv); earlier releases are recorded in runs/signoff_1_0_1.rst,
-runs/signoff_clean_9e8e122.rst and runs/signoff_retry_5336ffb.rst.
-
-<img src="runs/pictures/kwle_top_eco_1_0_2.png" width="600" alt="top after the ECO">
-
-*The top after release 1.0.2's ECO (run s12's layout, the same DEF as run
-cr7's): 827 cells added (red) and 1,045 resized (blue) against the frozen
-layout, none moved or removed; most sit on the spine between the engine
-rows (`make eco-pictures`).*
+Release 1.0.2's figures (runs s12, st14, se8, ste8, xb1, cb1) are recorded
+in runs/signoff_1_0_2.rst and runs/baseline_1_0_2.rst; its layouts, views and
+sign-off still build with `RELEASE=1.0.2`.
 
 ## Targets and measured results
 
-| target | specification | frozen design | after the ECO | run |
-|---|---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 943 ps | engine +29.4 ps, top +38.1 ps; flat +28.3 ps | engine +27.2 ps, top +39.6 ps; flat +27.1 ps (1.0.1: +24.0, +33.1, +22.9) | s12, st14, se8, ste8, flat |
-| hold, also at FF | met | engine +8.6 ps, top +8.6 ps; flat +8.6 ps | engine +9.8 ps, top +10.4 ps; flat +9.8 ps | s12, st14, se8, ste8, flat |
-| scan shift at 10 ns | met | flat +190.4 ps setup, +8.6 ps hold; all 32 chains of the top shift | flat +185.4 ps setup, +9.8 ps hold | flat, scan-sim |
-| scan chains balanced within 10% | every clk chain | 31 clk chains of 1,433 to 1,491 flops (3.9%); pclk chain of 564 | unchanged | check-engine, check-top |
-| throughput | 4.0 pixels a cycle | 4.73 (top bench, workload run); model 4.77 | unchanged | st14 |
-| 1440x3200 screenshot | about 2.2 ms | 1.84 ms (model's cycle estimate) | unchanged | model |
-| engine cells | 25,000 placed (estimate); corrected plan 28,200 | 22,001 synthesized, 28,159 placed | 28,333 placed | s12, check-targets, check-eco |
-| top cells | 16,000 placed (estimate); corrected plan 54,600 | 42,713 synthesized, 53,247 placed | 54,074 placed | st14, check-targets, check-eco |
-| SRAM macros | 94 | 94 (6 x 15 + 4) | unchanged | |
-| SLVT share | at most 28% | engine 3.2%, top 7.1%, block 4.1% of 222,201 cells | engine 4.1%, top 10.0%, block 5.6% of 224,072 cells | check-targets, check-eco |
-| cells the kit update bans | none | 0 at both levels | 0 at both levels | check-targets, check-eco |
-| ECO change | at most 4% of instances (engine 1,126, top 2,129) | | engine 422 (1.50%: 174 added, 248 resized), top 1,872 (3.52%: 827 added, 1,045 resized); none moved or removed | check-eco, se8, ste8 |
-| coupling bound: flat, every coupling doubled at SS, left out at FF | no worse than frozen in each mode | func -83.4 ps, TNS -2,803 ps (data nets -79.5, -2,581); shift -47.1, -55.7 (-48.1, -57.1); hold -14.5 ps (data -16.4) | func -69.8 ps, TNS -1,278.3 ps (data nets -53.5, -798.4); shift +43.6, 0 (+43.5, 0); hold -14.0 ps (data -16.0); 1.0.1's ECO: -146.6 ps, -27,629 ps | coupling-bound in s12 |
-| engine utilization | 53% at RTL freeze | 52.7% at the floorplan; 59.8% in the final layout | unchanged | check-targets |
-| channels between engines | at most 12 um | 11.72 um | unchanged | check-targets |
-| outline | about 3:2; lock: engine 15,255 um2, top 130,134 um2 | die 442.58 x 294.03 um (130,133 um2, 1.51:1); engine 135.16 x 112.86 um (15,254 um2) | unchanged | s12, st14 |
-| M7 reservation | one third of the tracks | 33.3% over every engine and across the die, 42 corridors, open in the top's abstract | unchanged; 0 of the 26,196 M7 shapes of the top's signal wires in a corridor after the coupling repair | check-targets, check-eco, handoff |
-| pin sides | stream and write south, APB and scan west | all 610 ports on their sides | unchanged | check-targets |
-| static IR drop | 2.5% per rail, 1.0% in an engine, 1.5% at the top; mesh fed at the modelled bump array | engine 0.65%; top: engines' points 0.74% VDD, 0.68% VSS, top's cells 0.42% and 0.39%; own check 0.99% and 1.01% | engine 0.68%; top: engines' points 0.75% and 0.69%; own check 0.99% and 1.01% | s12, st14, se8, ste8, ir-top-bumps, ir-top-eco |
-| power at TT, workload | no target; macros at 1.6, 1.1 and 0.7 mW each | engine 31.76 mW (macros 20.07); top 218.97 mW (six engines 190.54, its four SRAMs 6.40) | engine 31.95 mW, top 220.64 mW | s12, st14, se8, ste8 |
-| DRC, LVS | clean | clean at both levels | clean at both levels | s12, st14, se8, ste8 |
-| timing under the update, before the ECO | a margin | with the update's RC and rules before repair, in the ECO run's own timing: engine +12.1 ps, top +20.2 ps setup at SS, +9.2 and +10.6 ps hold at FF; no endpoint fails | | doc, "Kit update: change report" |
+Release 1.1 against release 1.0.2 after its ECO. A "missed" target is listed
+under open items with its cause.
 
-The kit update's change report (doc, "Kit update: change report") gives the
-ECO's tables by stage, class and corner, the coupling repair's moves and the
-paths they serve, and the bound against its targets; the integration notes
-(section "Hand-off views") list the views of both levels, frozen and after
-the ECO (rebuilt by `make handoff-eco` on run s12's build).
+| target | specification or plan | release 1.0.2 after the ECO | release 1.1 | run |
+|---|---|---|---|---|
+| locked limits, both levels | SIGNOFF PASS | PASS (29, 30 checks) | every limit passes at both levels; engine PASS, top FAIL on two goals | s16 |
+| worst setup at SS | no worse than 1.0.2 | engine +27.2, top +39.6, flat +27.1 ps | engine +60.1, top +59.6, flat +57.7 ps | s16 |
+| sign-off hold at FF | no worse than 1.0.2 | engine +9.8, top +10.4, flat +9.8 ps | engine +10.3, top +10.0 (missed), flat +10.0 ps | s16 |
+| coupling bound, func, every net | -69.8 ps, -1,278.3 ps TNS | -69.8, -1,278.3 | -27.0, -518.6 | s16 (coupling-bound-1-1) |
+| coupling bound, func, data nets | -53.5 ps, -798.4 ps | -53.5, -798.4 | -28.0, -267.1 | s16 |
+| coupling bound, shift | no negative endpoint | +43.6 ps | -19.9 ps (missed: one path) | s16 |
+| hold bound at FF, coupling left out | -14.0 ps every net, -16.0 ps data nets | -14.0, -16.0 | -6.1, -9.8 | s16 |
+| engine hold buffers from input ports | at most 100 | 1,060 | 392 (missed) | cb1, cb2 |
+| top hold buffers into engine pins | none | 0 | 0 | cb1, cb2 |
+| hold buffers in `u_writer` | at most 200 | 1,119 | 98 | cb1, cb2 |
+| other hold-buffer classes | their recorded targets | engine macro inputs 728, shift 165, data 1,316; top ingress 203, shift 119 | engine 594, 165, 1,109; top 422 (stream padding), 300 | cb2 (runs/release_1_1.rst) |
+| engine cells, area, power at TT | below 1.0.2 | 28,333, 4,384.7 um2, 31.95 mW | 27,410, 4,314.7 um2, 31.947 mW | s16 |
+| top cells, area, power at TT | below 1.0.2 | 54,074, 8,191.8 um2, 220.64 mW | 52,687, 8,095.7 um2, 221.29 (missed) mW | s16 |
+| SLVT share at the top | at most 10.0% | 10.0% | 7.8% (engine 3.3%) | check-targets-1-1 |
+| engines' clock pins at FF | no later than 1.0.2 | 126 to 134 ps late | 132 to 149 ps late (missed for four engines) | input-budget |
+| core clock | 943 ps | met | met | s16 |
+| static IR drop | 1.0% engine, 1.5% top | engine 0.68%, top 0.75% / 0.69% | engine 0.54%, top 0.75% | s16 |
+| scan chains balanced within 10% | every clk chain | 3.9% | 3.9% (31 clk chains of 1,433 to 1,491 flops) | check-top-1-1 |
+| DRC, LVS | clean | clean | clean at both levels | s16 |
+| throughput, workload | 4.0 pixels a cycle | 4.73 | 4.73 (same RTL) | s16 bench |
+| SRAM macros, outline, channels, pin sides, M7 corridors | as the plan | as frozen | unchanged (same floorplan scripts) | check-targets-1-1 |
+
+Power by class at TT on the workload, engine / top (mW): release 1.0.2
+after the ECO clock 3.29 / 6.63, sequential 6.30 / 13.86, combinational
+2.27 / 2.00, macro 20.10 / 198.16, leakage 0.033 / 0.132; release 1.1
+clock 3.35 / 7.40, sequential 6.32 / 13.87, combinational 2.21 / 1.89, macro 20.07 / 198.14, leakage 0.029 / 0.101 (run s16).
+
+The integration notes (section "Hand-off views") list the views of each
+release; `make handoff` builds release 1.1's into `build/handoff_1_1`.
 
 ## Repository
 
@@ -136,11 +110,11 @@ the ECO (rebuilt by `make handoff-eco` on run s12's build).
 | model/ | C++ reference model and the generated distance tables |
 | tb/ | top and engine testbenches, scan and reset benches, macro simulation models |
 | tests/ | test-case generator, cases with the model's expected outputs, decode test |
-| constraints/ | SDC by level and mode |
-| flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl), the coupling repair (flow/coupling.tcl, with its net lists in flow/coupling_nets) and the hand-off views |
-| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing, the coupling bound and its diagnosis, the views' worst hold paths, cell breakdown, kit update, ECO change count and report, pictures |
+| constraints/ | SDC by level and mode; release 1.1's own in constraints/release_1_1 (with the top's layout aims) |
+| flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl), the coupling repair (flow/coupling.tcl, with its net lists in flow/coupling_nets) and the hand-off views; release 1.1's settings, clock plan and coupling net lists in flow/release_1_1 |
+| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing and the engine input budget, the coupling bound, its diagnosis and model fit, the views' worst hold paths, cell breakdown by class and driver, kit update, ECO change count and report, pictures |
 | tools/ | the synthesis script, the layout tool's repair settings and its own commands as procedures, the list of the tools' own words, and everything else that names the team's tools (tools/README.rst) |
-| signoff/ | sign-off configurations (frozen and after the ECO), locked limits and the pending list |
+| signoff/ | sign-off configurations (release 1.1: `*_1_1.toml`; release 1.0.2 frozen and after the ECO), locked limits and the pending list |
 | runs/ | runs table, run records and layout pictures |
 
 ## Building
@@ -152,15 +126,21 @@ venv (the decode test installs Pillow into build/venv).
 
 ```
 make ci                  # the test command (below)
-make signoff             # both levels and their ECO built and signed off, with every own check (about 120 minutes)
-                         # RELEASE=1.0.1 builds and signs off the kit update's ECO alone (1.0.2 by default)
-make engine top          # both levels to GDS and the engine's views
+make signoff             # release 1.1 built and signed off at both levels, with its own checks (about 80 minutes)
+                         # RELEASE=1.0.2 (or 1.0.1) builds and signs off that release's four configurations
+make release-1-1         # release 1.1: both levels on the updated kit, with their coupling stage
+make rebuild-1-0-2       # release 1.0.2 rebuilt and compared with the recorded layout digests
+make coupling-nets-1-1   # 1.1's coupling net lists from its routed layouts, compared with the committed ones
+make coupling-fit-1-1    # the bound's model in each level's session at several factors (run cf1)
+make coupling-bound-1-1 input-budget flat-timing-1-1   # 1.1's bound, the engine input budget, flat timing
+make picture-1-1         # the picture of 1.1's top above
+make engine top          # release 1.0.2's frozen levels to GDS and the engine's views
 make kit-update eco      # the kit update derived from the installed kit, and the ECO of both levels
 make coupling-nets       # the coupling repair's net lists from the 1.0.1 ECO layouts, compared with the committed ones
 make coupling-bound      # the coupling bound after the ECO against the frozen design's figures
 make eco-pictures        # both levels after the ECO with the changed cells marked
-make handoff             # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC of both levels, frozen
-                         # (build/handoff) and after the ECO with the update's rules (build/handoff_eco)
+make handoff             # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC of both levels of release 1.1
+                         # (build/handoff_1_1); with RELEASE=1.0.2 frozen (build/handoff) and after the ECO
 make ir-top-bumps        # the top's own static drop check, fed at the modelled bump array
 make ir-top-eco          # the same on the ECO's top
 make ir-top              # the same with the M9 straps held at the supply along their length
@@ -172,7 +152,7 @@ make bench-checks        # every run of both benches with the checkers bound int
 make macro-power-views   # the kit macros' views without power groups, for sign-off's power and drop
 make portability         # the tools' own words stand only in tools/ (files, commit messages), and the
                          # layout scripts give OpenROAD's commands its own options only (runs/portability_audit.rst)
-make layout-digest       # SHA-256 of the final DEFs and GDS files, the frozen and 1.0.1 ECO ones compared with runs/layout_digests.txt
+make layout-digest       # SHA-256 of release 1.0.2's final DEFs and GDS files (frozen, 1.0.1 ECO, 1.0.2), compared with runs/layout_digests.txt
 make cell-breakdown picture-floorplan-top picture-drop-top
 tests/run_bench.sh top   # the top bench's runs by hand
 ```
@@ -191,11 +171,37 @@ and may be a link to a cache folder.
 
 ## Open items
 
-Every open item stands in signoff/pending with its figure and cause:
+Every open item of sign-off stands in signoff/pending with its figure and
+cause:
 
 * An engine's worst band: periodic content loses 0.42 and six-colour noise
   0.83 cycles a pixel against 0.40 (the workload gives 4.73 pixels a cycle
   against 4.0).
+* Release 1.1's top misses two of its goals against release 1.0.2: hold at
+  FF +10.0 ps against +10.4 ps, since the hold repair stops at its 10 ps
+  margin, which the release keeps; and power at TT 221.29 mW against 220.64
+  mW, since its clock network takes 0.77 mW more (687 clock buffers against
+  569, under the update's clock wire RC).
+
+Release 1.1's targets that are missed and are not sign-off checks, each with
+its best figure and the attempts made (runs/release_1_1.rst):
+
+* The coupling bound in shift mode: one path at -19.9 ps, the asynchronous
+  reset's 943 ps bound from `rst_n` through the synchronizer's bypass into
+  `cfg_bit_phase_q[0][4]`, whose long nets are driven by small cells. The
+  coupling stage's model times the functional mode and did not mend it; an
+  aim of 700 ps on that bound in the stage's session reached the reset
+  tree's hundreds of endpoints and cost the top 31 ps of setup (run ts1),
+  so it was dropped. The functional and hold bounds all meet their targets.
+* Engine hold buffers on paths from input ports: 392 against at most 100
+  (1,060 in 1.0.2). The top's launches give 43.9 ps of input budget at FF;
+  what remains comes from the engine tree's spread, the early and late
+  derates and the 10 ps repair margin. A 28 ps budget failed routing's
+  gate (run ea4), and hanging the engines' clock pins earlier to give more
+  put 1,452 hold buffers into the writer (run ta3).
+* The engines' clock pins arrive at 132 to 149 ps at FF (late), later than
+  release 1.0.2's 126 to 134 ps for four of the six engines (runs ta2, ta3).
+* The top's 7,515 setup repair buffers were not read path by path.
 
 Known weaknesses, not pending rows:
 
@@ -211,39 +217,44 @@ Known weaknesses, not pending rows:
   latency (278 cycles) and the top's beat-time offset were measured, not
   derived.
 * Sign-off's drop puts each engine's current at the centre of each of its
-  M6 pins. With the specified macro power it passes with margin (0.74%),
-  and the project's own check with the current spread along the pins reads
-  0.99%. The macros' power is the specification's assumption, so power and
+  M6 pins. With the specified macro power it passes with margin (0.75% on
+  release 1.1's top), and the project's own check with the current spread
+  along the pins reads 1.08% and 1.20% (0.99% and 1.01% on 1.0.2's). The macros' power is the specification's assumption, so power and
   drop are estimates.
 * Crosstalk is not analysed by sign-off, and the project only bounds it,
   with every coupling doubled at once and no timing windows (`make
-  coupling-bound`, runs/coupling_timing.rst). After release 1.0.2 the bound
-  meets the frozen design's figures, but 160 func endpoints still read
-  negative under it (worst -69.8 ps, an engine's `tbl_rdata` into the code
-  table), as 187 did frozen; hold with coupling left out reads -14.0 ps on
-  the stream's inputs, which the repair does not touch.
-* The coupling repair times each level under a model of the bound, the
+  coupling-bound-1-1`, runs/coupling_timing.rst). Release 1.1 meets 1.0.2's
+  functional and hold figures with room, but the bound moved by tens of ps
+  between layouts that sign-off's timing finds alike (-54.4 ps on ta1,
+  -101.0 ps on ta4 before the coupling stage), so the figures rest on the
+  coupling stage of this one layout.
+* The coupling stage times each level under a model of the bound, the
   layout tool's extraction with the coupling scaled by 1.8 (top) and 1.9
-  (engine), fitted on a few worst paths of the 1.0.1 layouts (run cr0); on
-  other paths the model and the flat bound differ by tens of ps, which is
-  why the repair's rounds are judged routed and the release is judged by
-  the flat bound. The engine's ports on crossing paths take the whole flat
-  miss in the engine's session, so both levels repair them. The late launch
-  leaf of `u_ingress.skid_valid` (65 ps) stays for release 1.1.
-* The repair spent 3.52% of the top's cells of the 4% allowed, and raised
-  the SLVT share at the top from 7.1% to 10.0%.
-* The top's 1,511 hold buffers, 1,119 of them in the writer (`make
-  cell-breakdown` on st10's layout, which st13 repeats), sit mostly on the
-  engines' words into the writer's queues and come from timing the engines'
-  port registers at zero skew to the spine's (runs/cell_breakdown.rst, on an
-  earlier top).
+  (engine), fitted on each level's worst figures (run cf1); the model's
+  TNS at the top is about 1.5 times the flat bound's, and it times the
+  functional mode alone.
+* The engine input budget takes the common path's credit from the hold
+  check through each engine's earliest input only, and the engine's own
+  tree at its mean early arrival; `make input-budget` checks the budget on
+  the final layouts, not each input's path.
+* The clock plan hangs the queues' branch on the one tree net, of those
+  within 100 um, that brings them nearest the engines' registers (257 ps
+  against 263 ps); the launch flop of the pixel enable tree already clocked
+  with its captures in 1.1's tree, so its plan changed nothing.
+* Release 1.1's shift-path hold buffers at the top rose from 119 to 300
+  (chains stitched across the queues' new leaves), and the stream's 25 ps
+  padding put 422 hold buffers into `u_ingress` (203 in 1.0.2).
+* Release 1.0.2's records (runs/coupling_repair.rst and others) describe
+  its ECO; that release still rebuilds byte for byte (run rb1), but its
+  sign-off was not run again from the 1.1 checkout.
 * `make portability` finds only the words that tools/own_words.txt lists
   (the layout tool's own commands from its guide, the own options in use,
   the synthesis tool's own commands, the equivalence job's keys); the
   simulator's options were not listed one by one. The option audit asks
   OpenROAD as installed here and sees commands only where a command can
   start on a line (runs/portability_audit.rst).
-* The top's timing models in the hand-off leave out the SDC's driving
-  cells, so their worst FF hold reads -2.1 ps against +8.6 ps with the
-  driver, on the path from `scan_in[24]` into the first flop of its chain
-  (`make view-paths`; integration notes, section "Timing of the views").
+* The top's timing models in release 1.0.2's hand-off leave out the SDC's
+  driving cells, so their worst FF hold reads -2.1 ps against +8.6 ps with
+  the driver, on the path from `scan_in[24]` into the first flop of its
+  chain (`make view-paths`; integration notes, section "Timing of the
+  views"). Release 1.1's views were not read that way.

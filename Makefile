@@ -1277,11 +1277,10 @@ ci-early: $(E)/4_place.odb $(T)/synth.v macro-power-views
 	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def
 	signoff run signoff/kwle_top.toml --early $(T)/synth.v
 
-# The design's sign-off: both levels built to GDS and views and the ECO of both for RELEASE, the sign-off
-# command whole on each of the four, and the project's own checks, the top's static drop with the engines'
-# current spread along their pins among them (signoff/pending), the ECO's flat timing on its own
-# parasitics and the coupling bound against its targets. Every step
-# runs, and the target fails if any of them failed. Thread counts are pinned so that a second run repeats
+# The design's sign-off for RELEASE: release 1.1's two levels with their coupling stage, or release 1.0.2's
+# frozen levels and the ECO of both; the sign-off command whole on each configuration, and the project's own
+# checks, the top's static drop with the engines' current spread along their pins, flat timing and the
+# coupling bound against its targets among them. Every step runs, and the target fails if any of them failed. Thread counts are pinned so that a second run repeats
 # the first; SIGNOFF_RECORD=--record adds the verdicts to runs/.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt

@@ -44,9 +44,9 @@ ta4   as ta1, the stream's 25 ps hold padding moved into     52,685 cells, 8,095
 Clock plan of the top
 ---------------------
 
-The tree builder puts the engines' clock pins first, at 137 to 148 ps at
-FF (midway between early and late) in 1.1's top against 121 to 125 ps in
-1.0.2's, and the queues' 3,072 flops with the spine's registers. The clock
+The tree builder puts the engines' clock pins first. Routed and timed flat
+at FF, they arrive at 132 to 149 ps late in 1.1's top against 126 to 134 ps
+in 1.0.2's; the queues' 3,072 flops clock with the spine's registers. The clock
 plan (``flow/release_1_1/clock_plan.tcl``, run after the tree is built)
 takes the queues off their leaves and gives them 132 leaf buffers of at
 most 24 flops, 12 branch buffers and a trunk. The trunk hangs from the tree
@@ -55,7 +55,7 @@ engines' pins plus the engine's own 113 ps), trying at most three nets
 within 100 um of the queues:
 
 ==========================================  ==========  ============
-group at FF (ps, midway)                    before      after
+group at FF (ps, midway, clock-tree stage)  before      after
 ==========================================  ==========  ============
 engines' clock pins (mean of six)           150         unchanged
 engines' registers (pins + 113)             263         unchanged

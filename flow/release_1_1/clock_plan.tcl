@@ -9,6 +9,15 @@
 # The engines' words into the queues therefore launched up to 60 ps before their capture, and the top held them
 # with 1,119 hold buffers. The engines' pins stay where the tree puts them; the queues get a branch of their
 # own, hung from the tree net whose arrival lets them clock with the engines' registers.
+#
+# The same groups in release 1.1's tree, as this plan measures them at the clock-tree stage (midway between
+# early and late, wires estimated):
+#   engines' clock pins          150 ps mean
+#   engines' registers           263 ps (pins + 113)
+#   writer's queues              289 ps on the tree's leaves, 257 ps on their own branch
+#   u_ingress.skid_valid         290 ps, its capture flops 288 ps (no move needed)
+# and routed, in flat timing (run s16): engines' pins 116 to 130 ps early, 132 to 149 ps late, and 8 to 15 ps
+# of common-path credit on the slices' paths into the engines.
 
 # Mean arrival at FF of the engine's registers behind its clock pin, midway between early and late (release 1.0.2: 114 ps)
 set engine_register_latency 113.0

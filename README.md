@@ -60,6 +60,10 @@ What release 1.1 changes (runs/release_1_1.rst):
 * The cell breakdown classes each hold buffer by the driver its path starts
   from (release 1.0.2's baseline: run cb1, runs/baseline_1_0_2.rst).
 
+CI (`.ci/run` from a fresh clone with an empty HOME) passed on `ce106b4`, the
+record of run s16, in 19 minutes; later commits change comments and records
+only.
+
 Release 1.0.2's figures (runs s12, st14, se8, ste8, xb1, cb1) are recorded
 in runs/signoff_1_0_2.rst and runs/baseline_1_0_2.rst; its layouts, views and
 sign-off still build with `RELEASE=1.0.2`.
@@ -126,7 +130,7 @@ venv (the decode test installs Pillow into build/venv).
 
 ```
 make ci                  # the test command (below)
-make signoff             # release 1.1 built and signed off at both levels, with its own checks (about 80 minutes)
+make signoff             # release 1.1 built and signed off at both levels, with its own checks (about 60 minutes)
                          # RELEASE=1.0.2 (or 1.0.1) builds and signs off that release's four configurations
 make release-1-1         # release 1.1: both levels on the updated kit, with their coupling stage
 make rebuild-1-0-2       # release 1.0.2 rebuilt and compared with the recorded layout digests

@@ -164,7 +164,7 @@ class Chooser {
 
 }  // namespace
 
-EngineResult run_engine(const Band &band, int width, int ways) {
+EngineResult run_engine(const Band &band, int width, int ways, const FrontRules &rules) {
   EngineResult result;
   const std::vector<uint32_t> &q = band.stream;
   const int64_t count = band.pixels();
@@ -188,6 +188,7 @@ EngineResult run_engine(const Band &band, int width, int ways) {
   std::vector<Slot> slots(2 + ways);
   slots[0].distance = 1;
   slots[1].distance = width;
+  std::vector<int> longest_run(count, 0);
   result.trace.resize(count);
   Chooser chooser(q, hit, key, band_start, result);
   chooser.width_ = width;
@@ -196,11 +197,13 @@ EngineResult run_engine(const Band &band, int width, int ways) {
     PixelTrace &trace = result.trace[i];
     trace = PixelTrace{};
 
-    // Bucket read and write-back
+    // Bucket read and write-back, left out while a run judged skip_lag pixels back is long
     std::array<uint16_t, 4> entries{};
     int tag = -1;
     trace.bucket = -1;
-    if (i < count - 1) {
+    const bool skipped = rules.skip_run > 0 && i >= rules.skip_lag &&
+                         longest_run[i - rules.skip_lag] >= rules.skip_run;
+    if (i < count - 1 && !skipped) {
       const uint32_t x = q[i] ^ rotate_left(q[i + 1], 7);
       const uint32_t f = x ^ (x >> 11) ^ (x >> 21);
       const int bucket = f & 0x3ff;
@@ -213,7 +216,40 @@ EngineResult run_engine(const Band &band, int width, int ways) {
       buckets[bucket] = updated;
     }
 
+    // Candidates of every entry, whether or not its way takes one
+    int far_kept = 0;
+    std::array<int, 4> candidate_distance{};
+    for (int k = 0; k < ways; ++k) {
+      const int position = entries[k] & 0xfff;
+      const int distance = static_cast<int>(((i & 0xfff) - position) & 0xfff);
+      candidate_distance[k] = distance;
+      trace.entry_position[k] = static_cast<uint16_t>(position);
+      bool enabled = tag >= 0 && (entries[k] >> 12) == tag && distance >= 1 && distance <= 2048 && distance <= i;
+      if (enabled && distance > 8) {
+        if (far_kept < rules.far_candidates) {
+          ++far_kept;
+        } else {
+          enabled = false;
+        }
+      }
+      if (enabled) trace.candidate |= 1 << k;
+      if (distance <= 8) trace.near |= 1 << k;
+    }
+    trace.fetch = trace.candidate & ~trace.near;
+
+    // Ways whose run has ended take at most new_streams far candidates, lowest entry first
+    int far_taken = 0;
+    for (int k = 0; k < ways; ++k) {
+      if (slots[2 + k].run != 0 || !((trace.fetch >> k) & 1)) continue;
+      if (far_taken < rules.new_streams) {
+        ++far_taken;
+      } else {
+        trace.candidate &= ~(1 << k);
+      }
+    }
+
     // Comparators
+    int longest = 0;
     for (int s = 0; s < 2 + ways; ++s) {
       Slot &slot = slots[s];
       bool enabled;
@@ -221,23 +257,18 @@ EngineResult run_engine(const Band &band, int width, int ways) {
         enabled = slot.distance <= i;
       } else if (slot.run == 0) {
         const int k = s - 2;
-        const int position = entries[k] & 0xfff;
-        const int distance = static_cast<int>(((i & 0xfff) - position) & 0xfff);
-        enabled = tag >= 0 && (entries[k] >> 12) == tag && distance >= 1 && distance <= 2048 &&
-                  distance <= i;
-        slot.distance = distance;
-        if (enabled) {
-          trace.way_mode[k] = 1;
-          trace.way_distance[k] = static_cast<uint16_t>(distance);
-        }
+        trace.take |= 1 << k;
+        slot.distance = candidate_distance[k];
+        enabled = (trace.candidate >> k) & 1;
       } else {
         enabled = true;
-        trace.way_mode[s - 2] = 2;
-        trace.way_distance[s - 2] = static_cast<uint16_t>(slot.distance);
       }
       const bool match = enabled && q[i] == q[i - slot.distance];
       slot.run = match ? std::min(slot.run + 1, kMaxLength) : 0;
+      if (s >= 2 && match) trace.match |= 1 << (s - 2);
+      longest = std::max(longest, slot.run);
     }
+    longest_run[i] = longest;
 
     if (i >= band_start) chooser.step(i, slots);
   }

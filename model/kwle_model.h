@@ -54,9 +54,21 @@ struct Histograms {
 
 // Per-pixel record that the cycle estimate replays
 struct PixelTrace {
-  int16_t bucket;                 // -1 for the last pixel
-  uint8_t way_mode[4];            // 0 idle, 1 new candidate read, 2 run continues
-  uint16_t way_distance[4];
+  int16_t bucket;                 // -1 when the pixel neither reads nor writes a bucket
+  uint8_t candidate;              // valid candidates, bit k for entry k
+  uint8_t fetch;                  // far candidates whose first word the history reads
+  uint8_t near;                   // candidates at distance 1 to 8, served from the window
+  uint8_t take;                   // way slots whose run was 0 before the pixel
+  uint8_t match;                  // way slots that match at the pixel
+  uint16_t entry_position[4];     // position field of each bucket entry
+};
+
+// Rules that change which candidates the ways see; off in release 1.1
+struct FrontRules {
+  int far_candidates = 4;         // far candidates kept a pixel, lowest entry first
+  int new_streams = 4;            // far candidates taken a pixel by ways whose run has ended
+  int skip_run = 0;               // no bucket access while a slot's run reaches this; 0 is off
+  int skip_lag = 6;               // pixels back at which that run is judged
 };
 
 struct EngineResult {
@@ -88,7 +100,7 @@ class BitWriter {
 std::vector<Band> split_bands(const Image &image);
 
 // engine.cpp
-EngineResult run_engine(const Band &band, int width, int ways);
+EngineResult run_engine(const Band &band, int width, int ways, const FrontRules &rules = FrontRules{});
 int prefix_of(int value, int *extra_bits, int *extra_value);
 int plane_code(int width, int distance);
 int extra_bits_of_prefix(int prefix);
@@ -100,16 +112,28 @@ void append_token(BitWriter &writer, const Token &token, int width, const std::a
 std::vector<uint64_t> alphabet_counts(const std::vector<Histograms> &bands, int alphabet);
 
 // cycles.cpp
+// Front mechanism of the cycle estimate; the defaults are release 1.1's RTL
+struct Schedule {
+  std::string name = "1.1";
+  int history_fold = 1;           // word bit pairs XORed into the history bank, bit j for bits 2j+1:2j
+  int prefetch_words = 2;         // words a stream holds
+  std::string order = "USTDPCEA"; // history request groups, first served first
+  int bypass_depth = 4;           // recent write-backs a bucket read can take from flops
+  int early_words = 0;            // far candidates whose first word is read at the candidate stage
+  FrontRules rules;
+};
+
+Schedule parse_schedule(const std::string &name);
+
 struct CycleOptions {
   int buffer_beats = 4;
   int ways = 4;
   int beat_latency = 2;      // stream pins to engine buffer
   int credit_latency = 2;    // freed beat to ingress credit
   int clear_cycles = 256;
-  int history_window = 4;    // L, newest pixels served from flops
-  int write_earliest = 2;    // bucket write-back window starts this many cycles after the read
-  int write_latest = 4;
   bool model_history = true;
+  bool engine_bench = false; // each band alone at full rate, as the engine bench runs it
+  Schedule schedule;
 };
 
 struct BandCycles {

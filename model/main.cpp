@@ -29,9 +29,12 @@ struct Options {
   std::fprintf(stderr,
                "usage: kwle_model IMAGE [--lead-bits N] [--lead-data HEX32] [--out-addr HEX]\n"
                "                  [--ways N] [--out PREFIX] [--tokens BAND] [--buffer-beats N]\n"
-               "                  [--history-window L] [--write-earliest N] [--no-history] [--no-cycles]\n"
+               "                  [--schedule NAME] [--engine-bench] [--no-history] [--no-cycles]\n"
                "IMAGE: '//' comment lines, one '// width W height H', then W*H ARGB hex words.\n"
-               "HEX32: LEAD_DATA3..LEAD_DATA0 as 32 hex digits.\n");
+               "HEX32: LEAD_DATA3..LEAD_DATA0 as 32 hex digits.\n"
+               "NAME: 1.1 (release 1.1, the default) or items joined by '+': fold=MASK, prefetch=2|4,\n"
+               "      order=GROUPS (U S T D P C E A), bypass=DEPTH, early=N, far=N, new=N,\n"
+               "      skip=RUN[/LAG].\n");
   std::exit(2);
 }
 
@@ -89,10 +92,10 @@ Options parse(int argc, char **argv) {
       options.token_band = std::stoi(value());
     } else if (arg == "--buffer-beats") {
       options.cycles.buffer_beats = std::stoi(value());
-    } else if (arg == "--history-window") {
-      options.cycles.history_window = std::stoi(value());
-    } else if (arg == "--write-earliest") {
-      options.cycles.write_earliest = std::stoi(value());
+    } else if (arg == "--schedule") {
+      options.cycles.schedule = parse_schedule(value());
+    } else if (arg == "--engine-bench") {
+      options.cycles.engine_bench = true;
     } else if (arg == "--no-history") {
       options.cycles.model_history = false;
     } else if (arg == "--no-cycles") {
@@ -108,9 +111,6 @@ Options parse(int argc, char **argv) {
   if (options.config.lead_bits < 0 || options.config.lead_bits > 127) throw std::runtime_error("--lead-bits is 0 to 127");
   if (options.config.out_addr & 0xf) throw std::runtime_error("--out-addr must be 16-byte aligned");
   options.cycles.ways = options.config.ways;
-  if (options.cycles.write_earliest < 1 || options.cycles.write_earliest > options.cycles.write_latest) {
-    throw std::runtime_error("--write-earliest is 1 to 4");
-  }
   if (options.cycles.buffer_beats < 1) throw std::runtime_error("--buffer-beats is at least 1");
   return options;
 }
@@ -197,7 +197,7 @@ int main(int argc, char **argv) {
     std::vector<EngineResult> pass_one(kBands), pass_two(kBands);
     std::vector<Histograms> histograms(kBands);
     for (int b = 0; b < kBands; ++b) {
-      pass_one[b] = run_engine(bands[b], image.width, config.ways);
+      pass_one[b] = run_engine(bands[b], image.width, config.ways, options.cycles.schedule.rules);
       histograms[b] = pass_one[b].histograms;
     }
 
@@ -228,7 +228,7 @@ int main(int argc, char **argv) {
     bool counts_agree = true;
     bool sizes_agree = true;
     for (int b = 0; b < kBands; ++b) {
-      pass_two[b] = run_engine(bands[b], image.width, config.ways);
+      pass_two[b] = run_engine(bands[b], image.width, config.ways, options.cycles.schedule.rules);
       if (!(pass_two[b].histograms == pass_one[b].histograms)) counts_agree = false;
       BitWriter packed;
       for (const Token &t : pass_two[b].tokens) append_token(packed, t, image.width, codes);
@@ -265,31 +265,41 @@ int main(int argc, char **argv) {
     report << "packed_sizes_agree " << (sizes_agree ? "yes" : "NO") << "\n";
 
     if (options.run_cycles) {
-      const PassCycles pass = estimate_pass(bands, pass_one, image.width, options.cycles);
-      const int64_t span = pass.last_beat - pass.first_beat + 1;
+      const CycleOptions &cycles = options.cycles;
+      const PassCycles pass = estimate_pass(bands, pass_one, image.width, cycles);
       double worst = 0;
       int worst_band = 0;
       for (int b = 0; b < kBands; ++b) {
         const BandCycles &c = pass.band[b];
-        const double lost = c.pixels ? double(c.bucket_stalls + c.history_stalls) / c.pixels : 0;
+        const double pixels = c.pixels ? double(c.pixels) : 1.0;
+        const double lost = (c.bucket_stalls + c.history_stalls) / pixels;
         if (lost > worst) {
           worst = lost;
           worst_band = b;
         }
         report << "cycles band " << b << " pixels " << c.pixels << " bucket_stalls " << c.bucket_stalls
                << " history_stalls " << c.history_stalls << " starved " << c.starved << " finished " << c.busy_until
-               << " lost_per_pixel " << lost << "\n";
+               << " lost_per_pixel " << lost << " bucket_per_pixel " << c.bucket_stalls / pixels
+               << " history_per_pixel " << c.history_stalls / pixels << "\n";
       }
-      const double per_cycle = double(pass.stream_pixels) / double(span);
-      // Pass two repeats pass one's decisions and stalls; the codes phase is a fixed estimate
-      const int64_t total = 2 * pass.end + options.codes_cycles;
-      report << "cycles buffer_beats " << options.cycles.buffer_beats << " history "
-             << (options.cycles.model_history ? "approximate" : "off") << " stream_pixels " << pass.stream_pixels
-             << " first_beat " << pass.first_beat << " last_beat " << pass.last_beat << " pass_end " << pass.end
-             << " blocked " << pass.blocked << "\n";
-      report << "pixels_per_cycle " << per_cycle << "\nworst_band " << worst_band << " lost_per_pixel " << worst
-             << "\nencode_cycles " << total << " (two passes plus " << options.codes_cycles
-             << " codes cycles)\nencode_us " << total * options.clock_ps / 1e6 << "\n";
+      const char *history = cycles.model_history ? "exact" : "off";
+      if (cycles.engine_bench) {
+        report << "cycles mode engine_bench schedule " << cycles.schedule.name << " history " << history
+               << " pixels " << pass.stream_pixels << "\n";
+        report << "worst_band " << worst_band << " lost_per_pixel " << worst << "\n";
+      } else {
+        const int64_t span = pass.last_beat - pass.first_beat + 1;
+        const double per_cycle = double(pass.stream_pixels) / double(span);
+        // Pass two repeats pass one's decisions and stalls; the codes phase is a fixed estimate
+        const int64_t total = 2 * pass.end + options.codes_cycles;
+        report << "cycles buffer_beats " << cycles.buffer_beats << " history " << history << " stream_pixels "
+               << pass.stream_pixels << " first_beat " << pass.first_beat << " last_beat " << pass.last_beat
+               << " pass_end " << pass.end << " blocked " << pass.blocked << " schedule " << cycles.schedule.name
+               << "\n";
+        report << "pixels_per_cycle " << per_cycle << "\nworst_band " << worst_band << " lost_per_pixel " << worst
+               << "\nencode_cycles " << total << " (two passes plus " << options.codes_cycles
+               << " codes cycles)\nencode_us " << total * options.clock_ps / 1e6 << "\n";
+      }
     }
     std::cout << report.str();
 

@@ -389,7 +389,8 @@ int schedule_number(const std::string &item, const std::string &text) {
 }  // namespace
 
 // NAME is "1.1" or items joined by '+': fold=MASK, prefetch=WORDS, order=GROUPS, bypass=DEPTH,
-// early=WORDS, far=CANDIDATES, new=STREAMS, skip=RUN or skip=RUN/LAG
+// early=WORDS, far=CANDIDATES, new=STREAMS, skip=RUN or skip=RUN/LAG, widen=RUN/CANDIDATES or
+// widen=RUN/CANDIDATES/LAG, narrow=RUN, same=MASK or same=MASK/LAG, prefer=free
 Schedule parse_schedule(const std::string &name) {
   Schedule schedule;
   schedule.name = name;
@@ -445,9 +446,36 @@ Schedule parse_schedule(const std::string &name) {
       if (schedule.rules.skip_run < 1 || schedule.rules.skip_lag < 6) {
         throw std::runtime_error("--schedule: skip needs a run of at least 1 judged at least 6 pixels back");
       }
+    } else if (key == "widen") {
+      const size_t first = value.find('/');
+      const size_t second = first == std::string::npos ? first : value.find('/', first + 1);
+      if (first == std::string::npos) throw std::runtime_error("--schedule: widen is RUN/CANDIDATES or RUN/CANDIDATES/LAG");
+      schedule.rules.widen_run = schedule_number(item, value.substr(0, first));
+      schedule.rules.widen_candidates = schedule_number(item, value.substr(first + 1, second - first - 1));
+      if (second != std::string::npos) schedule.rules.widen_lag = schedule_number(item, value.substr(second + 1));
+      if (schedule.rules.widen_run < 1 || schedule.rules.widen_candidates < 1 || schedule.rules.widen_candidates > 4 ||
+          schedule.rules.widen_lag < 6) {
+        throw std::runtime_error("--schedule: widen needs a run of at least 1, 1 to 4 candidates and a lag of at least 6");
+      }
+    } else if (key == "narrow") {
+      schedule.rules.narrow_run = schedule_number(item, value);
+      if (schedule.rules.narrow_run < 2) throw std::runtime_error("--schedule: narrow needs a run of at least 2");
+    } else if (key == "same") {
+      const size_t slash = value.find('/');
+      schedule.rules.drop_same = schedule_number(item, value.substr(0, slash));
+      if (slash != std::string::npos) schedule.rules.same_lag = schedule_number(item, value.substr(slash + 1));
+      if (schedule.rules.drop_same < 1 || schedule.rules.drop_same > 3 || schedule.rules.same_lag < 6) {
+        throw std::runtime_error("--schedule: same is 1 (row above), 2 (running ways) or 3, judged at least 6 pixels back");
+      }
+    } else if (key == "prefer") {
+      if (value != "free") throw std::runtime_error("--schedule: prefer takes only free");
+      schedule.rules.prefer_free = true;
     } else {
       throw std::runtime_error("--schedule: unknown item " + item);
     }
+  }
+  if (schedule.rules.narrow_run > 0 && (schedule.rules.widen_run == 0 || schedule.rules.narrow_run <= schedule.rules.widen_run)) {
+    throw std::runtime_error("--schedule: narrow needs widen with a shorter run");
   }
   return schedule;
 }

@@ -189,6 +189,8 @@ EngineResult run_engine(const Band &band, int width, int ways, const FrontRules 
   slots[0].distance = 1;
   slots[1].distance = width;
   std::vector<int> longest_run(count, 0);
+  const bool slot_history = rules.drop_same > 1 || rules.prefer_free;
+  std::vector<std::array<Slot, 4>> way_history(slot_history ? count : 0);
   result.trace.resize(count);
   Chooser chooser(q, hit, key, band_start, result);
   chooser.width_ = width;
@@ -216,9 +218,22 @@ EngineResult run_engine(const Band &band, int width, int ways, const FrontRules 
       buckets[bucket] = updated;
     }
 
+    // Cap on far candidates, wider while the run judged widen_lag pixels back is of middle length
+    int far_cap = rules.far_candidates;
+    if (rules.widen_run > 0 && i >= rules.widen_lag) {
+      const int judged = longest_run[i - rules.widen_lag];
+      if (judged >= rules.widen_run && (rules.narrow_run == 0 || judged < rules.narrow_run)) {
+        far_cap = rules.widen_candidates;
+      }
+    }
+
+    // Ways' distances and runs as the candidate stage sees them
+    const std::array<Slot, 4> *seen = nullptr;
+    if (slot_history && i >= rules.same_lag) seen = &way_history[i - rules.same_lag];
+
     // Candidates of every entry, whether or not its way takes one
-    int far_kept = 0;
     std::array<int, 4> candidate_distance{};
+    uint8_t far = 0;
     for (int k = 0; k < ways; ++k) {
       const int position = entries[k] & 0xfff;
       const int distance = static_cast<int>(((i & 0xfff) - position) & 0xfff);
@@ -226,14 +241,35 @@ EngineResult run_engine(const Band &band, int width, int ways, const FrontRules 
       trace.entry_position[k] = static_cast<uint16_t>(position);
       bool enabled = tag >= 0 && (entries[k] >> 12) == tag && distance >= 1 && distance <= 2048 && distance <= i;
       if (enabled && distance > 8) {
-        if (far_kept < rules.far_candidates) {
-          ++far_kept;
-        } else {
+        bool same = (rules.drop_same & 1) && distance == width;
+        for (int j = 0; seen && (rules.drop_same & 2) && j < ways; ++j) {
+          same = same || ((*seen)[j].run > 0 && (*seen)[j].distance == distance);
+        }
+        if (same) {
           enabled = false;
+        } else {
+          far |= 1 << k;
         }
       }
       if (enabled) trace.candidate |= 1 << k;
       if (distance <= 8) trace.near |= 1 << k;
+    }
+
+    // Far cap, lowest entry first, or ways free at the judged pixel first and then the others
+    uint8_t free_ways = 0;
+    for (int k = 0; k < ways; ++k) {
+      if (rules.prefer_free && seen && (*seen)[k].run == 0) free_ways |= 1 << k;
+    }
+    int far_kept = 0;
+    for (int pass = 0; pass < 2; ++pass) {
+      for (int k = 0; k < ways; ++k) {
+        if (!((far >> k) & 1) || ((free_ways >> k) & 1) == pass) continue;
+        if (far_kept < far_cap) {
+          ++far_kept;
+        } else {
+          trace.candidate &= ~(1 << k);
+        }
+      }
     }
     trace.fetch = trace.candidate & ~trace.near;
 
@@ -269,6 +305,9 @@ EngineResult run_engine(const Band &band, int width, int ways, const FrontRules 
       longest = std::max(longest, slot.run);
     }
     longest_run[i] = longest;
+    if (slot_history) {
+      for (int k = 0; k < ways; ++k) way_history[i][k] = slots[2 + k];
+    }
 
     if (i >= band_start) chooser.step(i, slots);
   }

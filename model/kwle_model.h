@@ -69,6 +69,13 @@ struct FrontRules {
   int new_streams = 4;            // far candidates taken a pixel by ways whose run has ended
   int skip_run = 0;               // no bucket access while a slot's run reaches this; 0 is off
   int skip_lag = 6;               // pixels back at which that run is judged
+  int widen_run = 0;              // far cap rises to widen_candidates once a run reaches this; 0 is off
+  int widen_candidates = 4;
+  int widen_lag = 6;              // pixels back at which that run is judged
+  int narrow_run = 0;             // far cap returns to far_candidates once that run reaches this; 0 is off
+  int drop_same = 0;              // far candidates dropped: bit 0 at the row-above distance, bit 1 at a running way's
+  int same_lag = 6;               // pixels back at which the ways' distances and runs are judged
+  bool prefer_free = false;       // the far cap keeps candidates of ways free same_lag pixels back first
 };
 
 struct EngineResult {

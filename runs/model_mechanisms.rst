@@ -1,9 +1,10 @@
-Engine front mechanisms for release 1.2 (run mc1)
-=================================================
+Engine front mechanisms for release 1.2 (runs mc1 and mc2)
+==========================================================
 
 Run mc1 makes the model's cycle estimate follow release 1.1's engine front
 cycle for cycle and then compares candidate front mechanisms for release 1.2
-on the content classes. No RTL was changed.
+on the content classes. Run mc2 then looks for a rule on the far candidates
+that keeps set B's throughput within the output budget. No RTL was changed.
 
 .. contents::
    :local:
@@ -220,3 +221,205 @@ What was not run
   estimate was not compared with the top bench.
 * The class images are scratch images of 192 x 96 and are not committed.
   Their worst bands are worst over a few seeds, not bounds.
+
+Candidate rules within the output budget
+----------------------------------------
+
+Run mc2 starts from set B and looks for a rule on the far candidates that
+keeps its throughput and brings the workload within +0.5% of release 1.1. The
+rules depend on the pixels alone, as ``far`` and ``skip`` do, and each says
+which earlier pixel it reads, so that the RTL can know it at the candidate
+stage. The existing items are unchanged. Their reports are byte for byte
+those of the model before this run for seven schedules, among them 1.1, A, B
+and D, on five images, with and without ``--engine-bench`` and with
+``--no-cycles``.
+
+New items
+~~~~~~~~~
+
+In the table, L is the longest run of the six slots (distance 1, row above
+and the four ways) after the compare of pixel i − J, the value that ``skip``
+tests for pixel i. A far candidate is a valid candidate at a distance above 8.
+
+===============================  ================================================================  ===============
+item                             rule for pixel i                                                  judged at
+===============================  ================================================================  ===============
+``widen=R/N[/J]``                the far cap is N instead of ``far``'s while L ≥ R                 i − J (J = 6)
+``narrow=R2``                    with ``widen``, the wider cap holds only while L < R2             i − J
+``same=MASK[/J]``                a far candidate is dropped before the cap when its distance is    i and i − J
+                                 the width (bit 0) or the distance of a way whose run was not 0
+                                 after pixel i − J (bit 1)
+``prefer=free``                  the cap keeps the candidates of ways whose run was 0 after        i − J
+                                 pixel i − J first, then the others, lowest entry first in each
+===============================  ================================================================  ===============
+
+Comparison
+~~~~~~~~~~
+
+Every schedule ran in ``--engine-bench`` mode on mc1's scratch images and on
+the 37 committed class cases (``tests/cases/class_*``, 1016 x 24 and
+248 x 48), which between them cover every period from 3 to 22 and 24, 32 and
+64, noise with 2, 3, 4, 6, 8 and 16 colours, screenshots, photos and opaque
+random images. A class's figure is its worst band over both sets, and its
+bucket and history losses are that band's. Set B's noise figure reads 0.294
+here, against 0.285 in run mc1, because the class case of eight-colour noise
+is slightly worse than the scratch images. All schedules below share
+``fold=0xd+early=2+order=USTDCEPA``, which is left out of their names.
+
+=============================================  ========  ========  ========  ========
+schedule                                       periodic  noise     other     workload
+                                                                             size
+=============================================  ========  ========  ========  ========
+B: ``far=2+skip=64``                           0.109     0.294     0.063     +0.80%
+``far=2+skip=32``                              0.109     0.294     0.065     +0.85%
+``far=2+skip=128``                             0.109     0.294     0.062     +0.80%
+``far=2``                                      0.428     0.294     0.062     +0.64%
+``far=2+skip=64+same=1``                       0.109     0.296     0.072     +0.78%
+``far=2+skip=64+same=3``                       0.325     0.299     0.078     +0.92%
+``far=3+skip=64+same=1``                       0.292     0.530     0.129     +0.14%
+``far=3+skip=64+same=3``                       0.325     0.526     0.129     +0.28%
+``far=4+skip=64+same=1``                       0.325     0.720     0.145     +0.19%
+``far=4+skip=64+same=3``                       0.325     0.713     0.141     +0.29%
+``far=2+skip=64+prefer=free``                  0.325     0.372     0.069     +0.81%
+``far=2+skip=64+prefer=free+same=3``           0.325     0.370     0.085     +0.89%
+``far=2+skip=64+widen=2/3``                    0.292     0.494     0.109     +0.15%
+``far=2+skip=64+widen=3/3``                    0.292     0.337     0.104     +0.20%
+``far=2+skip=64+widen=4/3``                    0.292     0.300     0.097     +0.24%
+``far=2+skip=64+widen=5/3``                    0.292     0.294     0.088     +0.20%
+``far=2+skip=64+widen=6/3``                    0.292     0.294     0.081     +0.38%
+``far=2+skip=64+widen=8/3``                    0.292     0.294     0.073     +0.43%
+``far=2+skip=64+widen=12/3``                   0.292     0.294     0.070     +0.78%
+``far=2+skip=64+widen=4/4``                    0.325     0.304     0.123     +0.23%
+``far=2+skip=64+widen=6/4``                    0.325     0.294     0.101     +0.39%
+``far=2+skip=16+widen=5/3``                    0.125     0.294     0.081     +0.42%
+``far=2+skip=64+widen=5/3+narrow=12``          0.109     0.294     0.079     +0.35%
+E: ``far=2+skip=64+widen=5/4+narrow=12``       0.109     0.295     0.094     +0.18%
+=============================================  ========  ========  ========  ========
+
+Dropping duplicates does not help. ``same=1`` changes the workload by only
+0.02%. ``same=2`` costs both size and periodic throughput. We take this to
+mean that a way's distance judged six pixels back is often stale by the time
+the candidate arrives, so that the rule drops candidates that would have
+started new runs. With ``far=3`` or ``far=4`` the duplicate rules leave noise
+at 0.53 to 0.72, no better than set A. Preferring the ways that were free six
+pixels back raises noise to 0.37 and periodic content to 0.33, and recovers
+no size. The skip threshold hardly matters to the workload between 32 and
+128.
+
+A wider cap while runs are long recovers most of what ``far=2`` costs. From
+a threshold of 5 up, noise keeps ``far=2``'s figure while the workload gets
+most of its size back, which suggests that noise seldom has runs that long
+and the workload's extra candidates matter mostly next to copies. With a
+threshold of 2 or 3 noise moves back towards set A. A cap that stays wide
+for the long runs puts the periodic figure back at set A's 0.29 (period 8).
+Closing the window at 12 with ``narrow`` gives each period exactly set B's
+figure, so the periodic stalls come from pixels whose runs are already past
+12.
+
+The workload's size moves by up to 0.2% between neighbouring thresholds, so
+single figures should not be read too finely. Over the neighbours of the
+chosen rule all stay within the budget:
+
+======  ================  ================  ================
+R       R2 = 10           R2 = 12           R2 = 14
+======  ================  ================  ================
+4       +0.27%            +0.25%            +0.19%
+5       +0.28%            +0.18%            +0.19%
+6       +0.44%            +0.41%            +0.42%
+7       +0.45%            +0.41%            +0.42%
+======  ================  ================  ================
+
+These are ``widen=R/4+narrow=R2``. With R = 4 noise reads 0.304, and with
+R2 = 14 period 9 reads 0.126. The same grid with a cap of 3
+(``widen=R/3+narrow=R2``) gives +0.23% to +0.43% for R = 4 to 6. Judging L
+eight pixels back instead of six (``widen=5/3/8+narrow=12``) gives +0.17%,
+with period 9 at 0.126.
+
+By class and cause, in lost cycles a pixel (bucket / history), with each
+class's coded size against 1.1 (periodic sizes do not change under any of
+these schedules):
+
+================  ===============  ========================  ========================  ========================
+class             1.1              B                         ``widen=5/3+narrow=12``   E
+================  ===============  ========================  ========================  ========================
+periodic 3        0.000 / 0.000    0.000 / 0.012             0.000 / 0.012             0.000 / 0.012
+periodic 4        0.000 / 0.000    0.000 / 0.016             0.000 / 0.016             0.000 / 0.016
+periodic 5        0.200 / 0.000    0.004 / 0.004             0.004 / 0.043             0.004 / 0.043
+periodic 6        0.332 / 0.000    0.007 / 0.051             0.007 / 0.051             0.007 / 0.051
+periodic 7        0.428 / 0.000    0.012 / 0.019             0.012 / 0.019             0.012 / 0.019
+periodic 8        0.001 / 0.498    0.000 / 0.109             0.000 / 0.109             0.000 / 0.109
+periodic 9        0.111 / 0.001    0.002 / 0.015             0.002 / 0.015             0.002 / 0.015
+periodic 10       0.100 / 0.000    0.002 / 0.043             0.002 / 0.043             0.002 / 0.043
+periodic 11       0.181 / 0.001    0.005 / 0.020             0.005 / 0.020             0.005 / 0.020
+periodic 12       0.000 / 0.249    0.004 / 0.023             0.004 / 0.023             0.004 / 0.023
+periodic 13       0.077 / 0.000    0.002 / 0.012             0.002 / 0.012             0.002 / 0.012
+periodic 14       0.143 / 0.000    0.004 / 0.039             0.004 / 0.039             0.004 / 0.039
+periodic 15       0.200 / 0.000    0.001 / 0.082             0.001 / 0.082             0.001 / 0.082
+periodic 16       0.001 / 0.743    0.001 / 0.085             0.001 / 0.085             0.001 / 0.085
+periodic 17       0.176 / 0.000    0.005 / 0.011             0.005 / 0.011             0.005 / 0.011
+periodic 18       0.111 / 0.000    0.000 / 0.087             0.000 / 0.087             0.000 / 0.087
+periodic 19       0.052 / 0.002    0.002 / 0.071             0.002 / 0.071             0.002 / 0.071
+periodic 20       0.150 / 0.149    0.003 / 0.028             0.003 / 0.028             0.003 / 0.028
+periodic 21       0.143 / 0.000    0.004 / 0.078             0.004 / 0.078             0.004 / 0.078
+periodic 22       0.136 / 0.000    0.002 / 0.078             0.002 / 0.078             0.002 / 0.078
+periodic 24       0.000 / 0.742    0.002 / 0.074             0.002 / 0.074             0.002 / 0.074
+periodic 32       0.000 / 0.737    0.000 / 0.008             0.000 / 0.008             0.000 / 0.008
+periodic 64       0.000 / 0.488    0.000 / 0.008             0.000 / 0.008             0.000 / 0.008
+noise 2           0.000 / 0.243    0.000 / 0.079, +0.66%     0.000 / 0.095, +0.35%     0.000 / 0.096, +0.24%
+noise 3           0.004 / 0.552    0.023 / 0.173, +6.70%     0.022 / 0.182, +6.54%     0.022 / 0.190, +6.46%
+noise 4           0.000 / 0.721    0.007 / 0.250, -0.82%     0.007 / 0.255, -0.83%     0.004 / 0.260, -0.85%
+noise 6           0.001 / 0.823    0.010 / 0.279, -0.68%     0.010 / 0.280, -0.66%     0.010 / 0.282, -0.66%
+noise 8           0.001 / 0.864    0.012 / 0.283, +0.35%     0.012 / 0.283, +0.36%     0.012 / 0.283, +0.36%
+noise 16          0.006 / 0.769    0.022 / 0.263, -1.47%     0.022 / 0.263, -1.47%     0.022 / 0.263, -1.46%
+screenshot        0.000 / 0.215    0.000 / 0.063, +0.69%     0.000 / 0.079, +0.14%     0.000 / 0.094, +0.16%
+photo             0.038 / 0.018    0.041 / 0.002, 0.00%      0.041 / 0.002, 0.00%      0.041 / 0.002, 0.00%
+opaque random     0.034 / 0.019    0.038 / 0.001, 0.00%      0.038 / 0.001, 0.00%      0.038 / 0.001, 0.00%
+workload          0.000 / 0.120    0.000 / 0.055, +0.80%     0.000 / 0.069, +0.35%     0.000 / 0.073, +0.18%
+================  ===============  ========================  ========================  ========================
+
+Three-colour noise grows by about 6.5% under set B and under both new sets.
+The stream estimate of the workload gives 5.08 pixels a cycle with set E,
+against 5.19 with set B.
+
+The rule for the RTL
+~~~~~~~~~~~~~~~~~~~~
+
+Set E is ``fold=0xd+early=2+far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12``.
+It meets all three limits: every class at or below 0.40 (worst 0.295,
+eight-colour noise), +0.18% on the workload, and set B's flops with a few
+more. Its far cap is set B's with one flag:
+
+* For pixel i, the flag is set when some slot's run after the compare of
+  pixel i − 6 has reached 5 and no slot's run has reached 12. The six slots
+  are distance 1, the row above and the four ways. For i < 6 the flag is
+  clear.
+* With the flag clear, only the far candidates of the two lowest entries
+  that have one are kept, as in set B. With the flag set, every far
+  candidate is kept.
+* A candidate that is not kept is neither fetched nor compared. Candidates
+  at distance 1 to 8 are never counted. The early first words are still
+  those of the two lowest far candidates, and the skip rule (a run of 64 at
+  pixel i − 6) is unchanged.
+
+The flag reads the same runs as the skip rule's, so it is formed beside it
+and travels with the pixel to the candidate stage, one flop a stage. We
+estimate about 5 flops, with two run compares against constants and a
+select between the two-candidate and the full enable mask. If the cap of
+four is harder to build than a cap of three, ``widen=5/3+narrow=12`` keeps
+the cap at 3 and gives +0.35%, with the same periodic figures.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The rules are modelled, not built, and the flop count is an estimate. The
+  timing of the flag's path from the compare to the address stage was not
+  checked.
+* The output budget rests on one workload image of 1440 x 24. Under set E
+  the small committed cases ``screen_64x48``, ``dr3_opaque_screen`` and
+  ``dr4_alternating_rows`` move by −1.1% to +1.3% against 1.1, within 0.2%
+  of set B. No larger screen content was run.
+* Only the thresholds in the tables were run. Lags other than 6 and 8, caps
+  with more than two levels, and duplicate rules judged closer than six
+  pixels were not tried.
+* The class figures are worst bands over a few images of each class, not
+  bounds.

@@ -28,8 +28,27 @@ LAYER_MAP := $(PLATFORM)/KLayout/asap7.lyt
 CLOSING := flow/corners.tcl flow/closing.tcl $(CORNER_LIBS) $(PLATFORM)/rcx_patterns.rules
 KLAYOUT ?= klayout -zz
 
+# Release that make builds, checks and signs off: 1.0.1 is the kit update's ECO alone, 1.0.2 adds the
+# coupling repair, 1.1 lays both levels out again on the updated kit (R11), and 1.2 does so with the engine's
+# new front (R12). RELEASE_DIR is the stage's folder within each level's ECO folder; under 1.1 and 1.2 the
+# ECO's targets still build 1.0.2.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.0.1)
+RELEASE_DIR := .
+else ifneq ($(filter $(RELEASE),1.0.2 1.1 1.2),)
+RELEASE_DIR := coupling
+else
+$(error RELEASE $(RELEASE): expected 1.0.1, 1.0.2, 1.1 or 1.2)
+endif
+
 RTL := $(sort $(wildcard rtl/*.sv))
 RTL_ORDERED := $(filter %_pkg.sv,$(RTL)) $(filter-out %_pkg.sv,$(RTL))
+# Release 1.2's RTL: each file of rtl/release_1_2 in place of its namesake in rtl/, and any other file of
+# that folder added
+RTL_1_2_OWN := $(sort $(wildcard rtl/release_1_2/*.sv))
+RTL_1_2 := $(foreach f,$(RTL),$(or $(filter rtl/release_1_2/$(notdir $(f)),$(RTL_1_2_OWN)),$(f))) \
+	$(filter-out $(addprefix rtl/release_1_2/,$(notdir $(RTL))),$(RTL_1_2_OWN))
+RTL_1_2_ORDERED := $(filter %_pkg.sv,$(RTL_1_2)) $(filter-out %_pkg.sv,$(RTL_1_2))
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(REPAIR_HOOK) $(PNR_PROCS)
 # Every layout script reads the layout tool's own commands through flow/common.tcl
 export LAYOUT_PROCS := $(abspath $(PNR_PROCS))
@@ -638,11 +657,14 @@ $(HO)/MANIFEST.txt: $(HW)/manifest.sha
 	$(PYTHON) scripts/handoff_manifest.py --out $(HO) --engine $(HANDOFF_ENGINE) --top $(HANDOFF_TOP) \
 		--kit-rules $(PLATFORM)/rcx_patterns.rules $(addprefix --rules ,$(HANDOFF_CORNER_RULES)) \
 		--records $(HANDOFF_RECORDS)
-# make handoff builds the release's views: release 1.1 (handoff-1-1, into BUILD/handoff_1_1), or with
-# RELEASE=1.0.2 both the frozen design (handoff-frozen, into BUILD/handoff, or HANDOFF_OUT with the HANDOFF_*
-# settings above) and the design after the kit update's ECO (handoff-eco, into BUILD/handoff_eco).
+# make handoff builds the release's views: release 1.2 (handoff-1-2, into BUILD/handoff_1_2), release 1.1
+# (handoff-1-1, into BUILD/handoff_1_1), or with RELEASE=1.0.2 both the frozen design (handoff-frozen, into
+# BUILD/handoff, or HANDOFF_OUT with the HANDOFF_* settings above) and the design after the kit update's ECO
+# (handoff-eco, into BUILD/handoff_eco).
 .PHONY: handoff handoff-frozen handoff-eco
-ifeq ($(RELEASE),1.1)
+ifeq ($(RELEASE),1.2)
+handoff: handoff-1-2
+else ifeq ($(RELEASE),1.1)
 handoff: handoff-1-1
 else
 handoff: handoff-frozen handoff-eco
@@ -1109,19 +1131,316 @@ rebuild-1-0-2:
 	$(MAKE) RELEASE=1.0.2 THREADS=4 kit-update eco
 	$(MAKE) RELEASE=1.0.2 layout-digest
 
-# Release that make builds, checks and signs off: 1.0.1 is the kit update's ECO alone, 1.0.2 adds the
-# coupling repair, and 1.1 lays both levels out again on the updated kit (R11). RELEASE_DIR is the stage's
-# folder within each level's ECO folder; under 1.1 the ECO's targets still build 1.0.2.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0.1)
-RELEASE_DIR := .
-else ifeq ($(RELEASE),1.0.2)
-RELEASE_DIR := coupling
-else ifeq ($(RELEASE),1.1)
-RELEASE_DIR := coupling
-else
-$(error RELEASE $(RELEASE): expected 1.0.1, 1.0.2 or 1.1)
-endif
+# Release 1.1 rebuilt from this checkout: both levels on the updated kit with their coupling stage, each final
+# DEF and GDS, routed and after the coupling stage, compared with the recorded digests
+.PHONY: rebuild-1-1 layout-digest-1-1
+rebuild-1-1:
+	$(MAKE) RELEASE=1.1 THREADS=4 kit-update release-1-1
+	$(MAKE) RELEASE=1.1 layout-digest-1-1
+layout-digest-1-1:
+	@mkdir -p $(R11)
+	@$(PYTHON) scripts/layout_digest.py --expect runs/layout_digests.txt --root $(BUILD) \
+		$(E11)/final/kwle_engine.def $(E11)/final/kwle_engine.gds $(T11)/final/kwle_top.def $(T11)/final/kwle_top.gds \
+		$(E11C)/final/kwle_engine.def $(E11C)/final/kwle_engine.gds $(T11C)/final/kwle_top.def $(T11C)/final/kwle_top.gds \
+		> $(R11)/layout_digest.txt; status=$$?; cat $(R11)/layout_digest.txt; exit $$status
+
+# Release 1.2: the engine's front changed, and both levels laid out again from release 1.1's flow in R12. It
+# synthesizes RTL_1_2, and its constraints, settings and clock plan are files of its own, so that they can
+# change without touching release 1.1's builds.
+R12 := $(BUILD)/release_1_2
+E12 := $(R12)/kwle_engine
+T12 := $(R12)/kwle_top
+R12_SDC := constraints/release_1_2
+R12_SETTINGS := flow/release_1_2/settings.tcl
+R12_CLOCK_PLAN := flow/release_1_2/clock_plan.tcl
+ENGINE_VIEWS_12 := $(E12)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E12)/views/kwle_engine_$(c).lib)
+R12_ENV = $(LAYOUT_ENV) BANNED_CELLS=$(abspath $(ECO_BANNED)) LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) \
+	EXTRACTION_RULES=$(abspath $(ECO_RULES)) RELEASE_SETTINGS=$(abspath $(R12_SETTINGS)) \
+	CLOCK_PLAN=$(abspath $(R12_CLOCK_PLAN)) ENGINE_LEF=$(abspath $(E12)/views/kwle_engine.lef) \
+	ENGINE_LIB=$(abspath $(E12)/views/kwle_engine_SS.lib)
+R12_STAMP_INPUTS = $(FLOW_COMMON) $(KIT_UPDATE_FILES) $(KIT)
+R12_LAYOUT_SDC_kwle_engine := $(R12_SDC)/kwle_engine.sdc
+R12_LAYOUT_SDC_kwle_top := $(R12_SDC)/kwle_top_layout.sdc
+# Placement density of the top, 1.1's to start with
+R12_TOP_PLACE_DENSITY ?= 0.75
+.PHONY: synth-engine-1-2 synth-top-1-2 engine-1-2 top-1-2 release-1-2 check-engine-1-2 check-top-1-2
+
+# Synthesis
+$(E12)/sources.f $(T12)/sources.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(RTL_1_2_ORDERED)) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(E12)/synth.sha: FORCE $(E12)/sources.f $(KIT_UPDATE_FILES)
+	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R12_SDC)/kwle_engine.sdc $(E12)/sources.f $(RTL_1_2_ORDERED) \
+		$(ECO_BANNED) $(KIT) --setting "threads $(THREADS)"
+$(E12)/synth.v: $(E12)/synth.sha $(E12)/sources.f
+	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_engine $(E12) $(E12)/sources.f $(R12_SDC)/kwle_engine.sdc \
+		$(ECO_BANNED) > $(E12)/synth.log 2>&1 || { tail -20 $(E12)/synth.log; exit 1; }
+	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_engine \
+		-o $(E12)/synth_mix.txt $@
+$(T12)/synth.sha: FORCE $(T12)/sources.f $(KIT_UPDATE_FILES) $(E12)/views/kwle_engine_SS.lib
+	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R12_SDC)/kwle_top.sdc $(T12)/sources.f $(RTL_1_2_ORDERED) \
+		$(ECO_BANNED) $(KIT) $(E12)/views/kwle_engine_SS.lib --setting "threads $(THREADS)"
+$(T12)/synth.v: $(T12)/synth.sha $(T12)/sources.f $(E12)/views/kwle_engine_SS.lib
+	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_top $(T12) $(T12)/sources.f $(R12_SDC)/kwle_top.sdc $(ECO_BANNED) \
+		$(E12)/views/kwle_engine_SS.lib > $(T12)/synth.log 2>&1 || { tail -20 $(T12)/synth.log; exit 1; }
+	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_top \
+		--block kwle_engine -o $(T12)/synth_mix.txt $@
+synth-engine-1-2: $(E12)/synth.v
+synth-top-1-2: $(T12)/synth.v
+
+# stage_1_2(level, directory, stage, script, sourced scripts, inputs, settings given to the script)
+define stage_1_2
+$(2)/$(3).sha: FORCE $(6) $$(KIT_UPDATE_FILES)
+	@$$(STAMP) $$@ $(4) $(5) $$(R12_STAMP_INPUTS) $$(R12_SDC)/$(1).sdc $$(R12_LAYOUT_SDC_$(1)) $(6) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
+$(2)/$(3).odb: $(2)/$(3).sha $(6)
+	$$(R12_ENV) $(7) LEVEL=$(1) SDC_FILE=$$(abspath $$(R12_LAYOUT_SDC_$(1))) BUILD_DIR=$$(abspath $(2)) \
+		NETLIST=$$(abspath $(2)/synth.v) $$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
+endef
+
+$(eval $(call stage_1_2,kwle_engine,$(E12),1_floorplan,flow/floorplan_engine.tcl,flow/spares.tcl,$(E12)/synth.v))
+$(eval $(call stage_1_2,kwle_engine,$(E12),2_scan,flow/scan_swap.tcl,,$(E12)/1_floorplan.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),3_pdn,flow/pdn_engine.tcl,,$(E12)/2_scan.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),4_place,flow/place.tcl,flow/scan_stitch.tcl,$(E12)/3_pdn.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R12_SETTINGS) $(R12_CLOCK_PLAN),$(E12)/4_place.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),6_route,flow/route.tcl,$(CLOSING) $(R12_SETTINGS),$(E12)/5_cts.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),7_final,flow/finish.tcl,$(CLOSING) $(R12_SETTINGS),$(E12)/6_route.odb))
+$(eval $(call stage_1_2,kwle_top,$(T12),1_floorplan,flow/floorplan_top.tcl,flow/spares.tcl flow/top_pins.tcl,$(T12)/synth.v $(E12)/views/kwle_engine.lef))
+$(eval $(call stage_1_2,kwle_top,$(T12),2_scan,flow/scan_swap.tcl,,$(T12)/1_floorplan.odb))
+$(eval $(call stage_1_2,kwle_top,$(T12),3_pdn,flow/pdn_top.tcl,,$(T12)/2_scan.odb))
+$(eval $(call stage_1_2,kwle_top,$(T12),4_place,flow/place.tcl,flow/scan_stitch.tcl flow/top_pins.tcl,$(T12)/3_pdn.odb,PLACE_DENSITY=$(R12_TOP_PLACE_DENSITY)))
+$(eval $(call stage_1_2,kwle_top,$(T12),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R12_SETTINGS) $(R12_CLOCK_PLAN),$(T12)/4_place.odb $(ENGINE_VIEWS_12)))
+$(eval $(call stage_1_2,kwle_top,$(T12),6_route,flow/route.tcl,$(CLOSING) $(R12_SETTINGS),$(T12)/5_cts.odb $(ENGINE_VIEWS_12)))
+$(eval $(call stage_1_2,kwle_top,$(T12),7_final,flow/finish.tcl,$(CLOSING) $(R12_SETTINGS),$(T12)/6_route.odb $(ENGINE_VIEWS_12)))
+$(E12)/final/kwle_engine.odb $(E12)/final/kwle_engine.def: $(E12)/7_final.odb ;
+$(T12)/final/kwle_top.odb $(T12)/final/kwle_top.def: $(T12)/7_final.odb ;
+
+# Engine views for the top, one corner a session, extracted with the update's rules
+$(E12)/views.sha: FORCE $(E12)/final/kwle_engine.odb
+	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS) $(R12_SDC)/kwle_engine.sdc $(E12)/final/kwle_engine.odb \
+		--setting "threads $(THREADS)"
+$(ENGINE_VIEWS_12) &: $(E12)/views.sha $(E12)/final/kwle_engine.odb
+	@mkdir -p $(E12)/views
+	for corner in SS TT FF; do \
+		$(R12_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R12_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E12)) \
+			CORNER=$$corner $(PNR) flow/views.tcl > $(E12)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(E12)/views_$$corner.log; exit 1; }; \
+	done
+	$(call check_views,$(E12)/views,kwle_engine)
+
+$(eval $(call stream,kwle_engine,$(E12),$(KIT_LEFS),$(KIT_GDS)))
+$(eval $(call stream,kwle_top,$(T12),$(KIT_LEFS) $(E12)/views/kwle_engine.lef,$(KIT_GDS) $(E12)/final/kwle_engine.gds))
+$(E12)/synth/kwle_engine.v: $(E12)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+$(T12)/synth/kwle_top.v: $(T12)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+engine-1-2: $(E12)/final/kwle_engine.gds $(ENGINE_VIEWS_12) $(E12)/synth/kwle_engine.v
+top-1-2: $(T12)/final/kwle_top.gds $(T12)/synth/kwle_top.v
+release-1-2: engine-1-2 top-1-2 coupling-1-2
+
+check-engine-1-2: $(E12)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level kwle_engine --build $(E12) --platform $(PLATFORM)
+check-top-1-2: $(T12)/4_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level kwle_top --build $(T12) --platform $(PLATFORM) \
+		--engine-lef $(E12)/views/kwle_engine.lef --engine-chains $(E12)/chains.txt
+
+# Coupling stage of release 1.2, from each level's routed database (R12/LEVEL/coupling), as release 1.1's. Its
+# net lists (flow/release_1_2/coupling_nets) come from make coupling-nets-1-2 on 1.2's own routed layouts and
+# are committed before the stage runs; 1.1's lists name another netlist's nets, so the stage stops without
+# them. The model factors start at 1.1's until coupling-fit-1-2 fits them on 1.2's layouts.
+E12C := $(E12)/coupling
+T12C := $(T12)/coupling
+COUPLING_NETS_1_2 := flow/release_1_2/coupling_nets
+COUPLING_MODEL_1_2_kwle_engine := 1.9
+COUPLING_MODEL_1_2_kwle_top := 1.8
+bound_rules_1_2 = $(KIT_UPDATE)/rcx_bound_1_2_$(1).rules
+BOUND_RULES_1_2 := $(call bound_rules_1_2,kwle_engine) $(call bound_rules_1_2,kwle_top)
+COUPLING_ENGINE_VIEWS_1_2 := $(E12C)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E12C)/views/kwle_engine_$(c).lib)
+COUPLING_BOUND_VIEW_1_2 := $(E12C)/views_bound/kwle_engine_SS.lib
+R12_COUPLING_ENV = $(ECO_ENV) SDC_FILE=$(abspath $(R12_LAYOUT_SDC_$(1))) RELEASE_SETTINGS=$(abspath $(R12_SETTINGS)) \
+	LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) EXTRACTION_RULES=$(abspath $(ECO_RULES))
+coupling_nets_1_2 = test -f $(COUPLING_NETS_1_2)/$(1).txt || { echo "coupling stage 1.2: $(COUPLING_NETS_1_2)/$(1).txt \
+	is missing; make coupling-nets-1-2 writes it from release 1.2's routed layouts, to be committed before this stage"; exit 1; }
+
+$(KIT_UPDATE)/bound_1_2.sha: FORCE $(KIT_UPDATE_FILES)
+	@$(STAMP) $@ scripts/bound_rules.py $(KIT_UPDATE)/rcx_patterns.rules \
+		--setting "factors $(COUPLING_MODEL_1_2_kwle_engine) $(COUPLING_MODEL_1_2_kwle_top)"
+$(BOUND_RULES_1_2) &: $(KIT_UPDATE)/bound_1_2.sha
+	$(PYTHON) scripts/bound_rules.py --factor $(COUPLING_MODEL_1_2_kwle_engine) -o $(call bound_rules_1_2,kwle_engine) \
+		$(KIT_UPDATE)/rcx_patterns.rules
+	$(PYTHON) scripts/bound_rules.py --factor $(COUPLING_MODEL_1_2_kwle_top) -o $(call bound_rules_1_2,kwle_top) \
+		$(KIT_UPDATE)/rcx_patterns.rules
+
+# coupling_run_1_2(level, stage folder, routed folder, engine views)
+define coupling_run_1_2
+	@mkdir -p $(2)
+	$(call R12_COUPLING_ENV,$(1)) STEP=repair LEVEL=$(1) BUILD_DIR=$(abspath $(2)) ECO_IN=$(abspath $(3)) \
+		START_FIGURES=$(abspath $(3))/7_final_timing.txt BOUND_RULES=$(abspath $(call bound_rules_1_2,$(1))) \
+		NET_LIST=$(abspath $(COUPLING_NETS_1_2)/$(1).txt) $(4) $(PNR) flow/coupling.tcl > $(2)/coupling.log 2>&1 \
+		|| { tail -20 $(2)/coupling.log; exit 1; }
+	$(call R12_COUPLING_ENV,$(1)) STEP=figures LEVEL=$(1) BUILD_DIR=$(abspath $(2)) ECO_IN=$(abspath $(3)) \
+		START_FIGURES=$(abspath $(3))/7_final_timing.txt BOUND_RULES=$(abspath $(call bound_rules_1_2,$(1))) \
+		NET_LIST=$(abspath $(COUPLING_NETS_1_2)/$(1).txt) $(4) $(PNR) flow/coupling.tcl > $(2)/coupling_figures.log 2>&1 \
+		|| { tail -20 $(2)/coupling_figures.log; exit 1; }
+endef
+
+$(E12C)/stage.sha: FORCE $(E12)/final/kwle_engine.odb $(BOUND_RULES_1_2)
+	@$(call coupling_nets_1_2,kwle_engine)
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(R12_SETTINGS) $(call bound_rules_1_2,kwle_engine) $(R12_SDC)/kwle_engine.sdc \
+		$(E12)/final/kwle_engine.odb $(E12)/7_final_timing.txt $(COUPLING_NETS_1_2)/kwle_engine.txt --setting "threads $(THREADS)"
+$(E12C)/final/kwle_engine.odb $(E12C)/final/kwle_engine.def $(E12C)/final/kwle_engine.v &: $(E12C)/stage.sha
+	$(call coupling_run_1_2,kwle_engine,$(E12C),$(E12),)
+
+$(E12C)/views.sha: FORCE $(E12C)/final/kwle_engine.odb
+	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS) $(R12_SDC)/kwle_engine.sdc \
+		$(E12C)/final/kwle_engine.odb $(call bound_rules_1_2,kwle_engine) --setting "threads $(THREADS)"
+$(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) &: $(E12C)/views.sha $(E12C)/final/kwle_engine.odb
+	@mkdir -p $(E12C)/views $(E12C)/views_bound
+	for corner in SS TT FF; do \
+		$(R12_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R12_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E12C)) \
+			CORNER=$$corner $(PNR) flow/views.tcl > $(E12C)/views_$$corner.log 2>&1 \
+			|| { tail -20 $(E12C)/views_$$corner.log; exit 1; }; \
+	done
+	$(R12_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R12_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E12C)) CORNER=SS \
+		RULES=$(abspath $(call bound_rules_1_2,kwle_engine)) VIEWS_DIR=$(abspath $(E12C))/views_bound $(PNR) flow/views.tcl \
+		> $(E12C)/views_bound.log 2>&1 || { tail -20 $(E12C)/views_bound.log; exit 1; }
+	$(call check_views,$(E12C)/views,kwle_engine)
+
+$(T12C)/stage.sha: FORCE $(T12)/final/kwle_top.odb $(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) $(BOUND_RULES_1_2)
+	@$(call coupling_nets_1_2,kwle_top)
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(R12_SETTINGS) $(call bound_rules_1_2,kwle_top) $(R12_SDC)/kwle_top.sdc $(R12_LAYOUT_SDC_kwle_top) \
+		$(T12)/final/kwle_top.odb $(T12)/7_final_timing.txt $(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) \
+		$(COUPLING_NETS_1_2)/kwle_top.txt --setting "threads $(THREADS)"
+$(T12C)/final/kwle_top.odb $(T12C)/final/kwle_top.def $(T12C)/final/kwle_top.v &: $(T12C)/stage.sha
+	$(call coupling_run_1_2,kwle_top,$(T12C),$(T12),ENGINE_LEF=$(abspath $(E12C))/views/kwle_engine.lef \
+		ENGINE_LIB=$(abspath $(E12C))/views/kwle_engine_SS.lib ENGINE_BOUND_LIB=$(abspath $(COUPLING_BOUND_VIEW_1_2)))
+
+$(eval $(call stream,kwle_engine,$(E12C),$(KIT_LEFS),$(KIT_GDS)))
+$(eval $(call stream,kwle_top,$(T12C),$(KIT_LEFS) $(E12C)/views/kwle_engine.lef,$(KIT_GDS) $(E12C)/final/kwle_engine.gds))
+.PHONY: coupling-1-2 coupling-nets-1-2
+coupling-1-2: $(E12C)/final/kwle_engine.gds $(COUPLING_ENGINE_VIEWS_1_2) $(T12C)/final/kwle_top.gds
+
+# Nets of each level on the paths that fail the coupling bound on release 1.2's routed layouts before its
+# coupling stage, derived as 1.1's are; the committed lists must equal what this writes.
+NETS_OUT_1_2 := $(R12)/coupling_nets
+coupling-nets-1-2: macro-power-views
+	@mkdir -p $(NETS_OUT_1_2)
+	for level in kwle_engine kwle_top; do \
+		signoff run signoff/$${level}_1_2.toml -D build=$(BUILD) -D stage_dir=. --only parasitics \
+			--out $(NETS_OUT_1_2)/$$level > $(NETS_OUT_1_2)/$$level.log 2>&1 || { tail -5 $(NETS_OUT_1_2)/$$level.log; exit 1; }; \
+	done
+	@: > $(NETS_OUT_1_2)/paths.txt
+	for mode in func shift; do \
+		rm -f $(NETS_OUT_1_2)/$$mode.json $(NETS_OUT_1_2)/$$mode.txt; \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=$$mode CORNER=SS TOP_OUT=$(NETS_OUT_1_2)/kwle_top \
+			ENGINE_OUT=$(NETS_OUT_1_2)/kwle_engine TOP_SDC=$(abspath $(R12_SDC)/kwle_top.sdc) COUPLING_FACTOR=2 \
+			REPORT=$(NETS_OUT_1_2)/$$mode.txt PATHS=$(NETS_OUT_1_2)/$$mode.json $(PNR) scripts/flat_timing.tcl \
+			> $(NETS_OUT_1_2)/$$mode.log 2>&1; \
+		worst=$$(sed -n 's/^setup_worst_ps //p' $(NETS_OUT_1_2)/$$mode.txt); \
+		test -n "$$worst" || { echo "coupling nets: no setup figure for $$mode"; tail -5 $(NETS_OUT_1_2)/$$mode.log; exit 1; }; \
+		if awk -v w=$$worst 'BEGIN { exit !(w >= 0) }'; then echo "$$mode: no endpoint fails the bound ($$worst ps)"; continue; fi; \
+		$(PYTHON) scripts/path_table.py -o $(NETS_OUT_1_2)/$$mode.tsv $(NETS_OUT_1_2)/$$mode.json || exit 1; \
+		echo "$$mode=$(NETS_OUT_1_2)/$$mode.tsv" >> $(NETS_OUT_1_2)/paths.txt; \
+	done
+	$(PYTHON) scripts/coupling_nets.py --paths $$(cat $(NETS_OUT_1_2)/paths.txt) \
+		--top-spef $(NETS_OUT_1_2)/kwle_top/parasitics/SS.spef --engine-spef $(NETS_OUT_1_2)/kwle_engine/parasitics/SS.spef \
+		--source "flat timing at SS with every coupling doubled, both modes, on release 1.2's routed layouts before its coupling stage" \
+		-o $(COUPLING_NETS_1_2)
+	git diff --exit-code --stat -- $(COUPLING_NETS_1_2)
+	test -z "$$(git status --porcelain -- $(COUPLING_NETS_1_2))"
+
+# Picture of release 1.2's top after its coupling stage (runs/pictures/kwle_top_1_2.png)
+.PHONY: picture-1-2
+picture-1-2: $(BUILD)/venv/bin/python
+	$(PYTHON) scripts/floorplan_picture.py --def $(T12C)/final/kwle_top.def --platform $(PLATFORM) \
+		--lef $(E12C)/views/kwle_engine.lef -o $(T12C)/final/kwle_top_floorplan.svg
+	magick -font $(PICTURE_FONT) -density 110 $(T12C)/final/kwle_top_floorplan.svg -resize 1200x \
+		$(T12C)/final/kwle_top_floorplan.png
+	$(VENV)/bin/python -c "from PIL import Image; Image.open('$(T12C)/final/kwle_top_floorplan.png').convert('RGB') \
+		.convert('P', palette=Image.ADAPTIVE, colors=64).save('runs/pictures/kwle_top_1_2.png', optimize=True)"
+
+# The model's factor of each level, fitted on release 1.2's routed layouts before the coupling stage
+.PHONY: coupling-fit-1-2
+coupling-fit-1-2: $(KIT_UPDATE_FILES) $(ENGINE_VIEWS_12)
+	@mkdir -p $(NETS_OUT_1_2)/fit
+	@for factor in $(COUPLING_FIT_FACTORS); do \
+		$(PYTHON) scripts/bound_rules.py --factor $$factor -o $(NETS_OUT_1_2)/fit/rules_$$factor.rules \
+			$(KIT_UPDATE)/rcx_patterns.rules || exit 1; \
+	done
+	@pairs="$(foreach f,$(COUPLING_FIT_FACTORS),$(f) $(abspath $(NETS_OUT_1_2))/fit/rules_$(f).rules)"; \
+	for level in kwle_engine kwle_top; do \
+		folder=$(E12); [ $$level = kwle_engine ] || folder=$(T12); \
+		$(R12_ENV) LEVEL=$$level SDC_FILE=$(abspath $(R12_SDC))/$$level.sdc BUILD_DIR=$(abspath $(NETS_OUT_1_2))/fit \
+			DATABASE=$$folder/final/$$level.odb FACTOR_RULES="$$pairs" REPORT=$(NETS_OUT_1_2)/fit/$$level.txt \
+			$(PNR) scripts/coupling_fit.tcl > $(NETS_OUT_1_2)/fit/$$level.log 2>&1 || { tail -5 $(NETS_OUT_1_2)/fit/$$level.log; exit 1; }; \
+		cat $(NETS_OUT_1_2)/fit/$$level.txt; \
+	done
+
+# Release 1.2's own checks, on its final layouts and on its sign-off's netlists and parasitics. The X check on
+# the RTL simulates each file of rtl/release_1_2 in place of its namesake.
+E12_SIGNOFF := $(BUILD)/signoff/kwle_engine_1_2
+T12_SIGNOFF := $(BUILD)/signoff/kwle_top_1_2
+R12_FLAT := $(R12)/flat
+.PHONY: check-views-1-2 check-targets-1-2 check-sources-1-2 scan-sim-1-2 xcheck-1-2 xcheck-netlist-1-2 flat-timing-1-2 \
+	input-budget-1-2 ir-top-1-2 coupling-bound-1-2 handoff-1-2
+check-views-1-2:
+	$(call check_views,$(E12)/views,kwle_engine)
+	$(call check_views,$(E12C)/views,kwle_engine)
+check-targets-1-2:
+	$(PYTHON) scripts/check_targets.py --engine-def $(E12C)/final/kwle_engine.def --engine-floorplan $(E12)/2_scan.def \
+		--top-def $(T12C)/final/kwle_top.def --engine-lef $(E12C)/views/kwle_engine.lef --platform $(PLATFORM) \
+		--banned $(ECO_BANNED)
+check-sources-1-2:
+	$(PYTHON) scripts/bump_sources.py $(T12C)/final/kwle_top.def $(BUMP_SOURCES_ARGS) --check $(BUMP_SOURCES)
+scan-sim-1-2:
+	$(MAKE) scan-sim SCAN_ENGINE_NETLIST=$(E12C)/final/kwle_engine.v SCAN_TOP_NETLIST=$(T12C)/final/kwle_top.v \
+		SCAN_ENGINE_CHAINS=$(E12)/chains.txt SCAN_TOP_CHAINS=$(T12)/chains.txt SCAN_DIR=$(R12)/scan_sim
+xcheck-1-2:
+	$(MAKE) xcheck XCHECK_DIR=$(R12)/xcheck XCHECK_REPLACE="$(foreach f,$(RTL_1_2_OWN),$(notdir $(f))=$(abspath $(f)))"
+xcheck-netlist-1-2:
+	$(MAKE) xcheck-netlist XCHECK_ENGINE_NETLIST=$(E12)/synth.v XCHECK_TOP_NETLIST=$(T12)/synth.v XCHECK_DIR=$(R12)/xcheck
+flat-timing-1-2:
+	$(MAKE) flat-timing FLAT=$(R12_FLAT) ENGINE_SIGNOFF=$(E12_SIGNOFF) TOP_SIGNOFF=$(T12_SIGNOFF) \
+		FLAT_TOP_SDC=$(R12_SDC)/kwle_top.sdc
+ir-top-1-2:
+	$(MAKE) ir-top TOP_LAYOUT=$(T12C)/final/kwle_top.def IR_ENGINE_LEF=$(E12C)/views/kwle_engine.lef IR_OUT=$(R12)/ir \
+		IR_ENGINE_SIGNOFF=$(E12_SIGNOFF) IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
+
+# The engine's minimum input delay in 1.2's constraints against what 1.2's top gives, as input-budget for 1.1
+INPUT_BUDGET_SDC_1_2 := $(R12_SDC)/kwle_engine.sdc
+input-budget-1-2:
+	@mkdir -p $(R12_FLAT)/budget
+	@sdc=$$(sed -n 's/^set input_hold_budget \([0-9.]*\)$$/\1/p' $(INPUT_BUDGET_SDC_1_2)); \
+	test -n "$$sdc" || { echo "FAIL  input budget: no input_hold_budget in $(INPUT_BUDGET_SDC_1_2)"; exit 1; }; \
+	status=0; \
+	for corner in FF SS; do run=$(R12_FLAT)/budget/func_$$corner; rm -f $$run.budget; \
+		FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) SIGNOFF_MODE=func CORNER=$$corner TOP_OUT=$(T12_SIGNOFF) \
+			ENGINE_OUT=$(E12_SIGNOFF) TOP_SDC=$(abspath $(R12_SDC)/kwle_top.sdc) COUPLING_FACTOR=0 REPORT=$$run.txt \
+			INPUT_BUDGET=$$run.budget $(PNR) scripts/flat_timing.tcl > $$run.log 2>&1; \
+		budget=$$(sed -n 's/^budget_ps \(-*[0-9.]*\)$$/\1/p' $$run.budget 2>/dev/null); \
+		if [ -z "$$budget" ]; then echo "FAIL  input budget $$corner: no figure in $$run.budget"; tail -3 $$run.log; status=1; \
+		elif awk -v b=$$budget -v s=$$sdc 'BEGIN { exit !(b >= s) }'; then \
+			echo "pass  input budget $$corner: $$budget ps at the engines' inputs, the engine takes $$sdc ps"; \
+		else echo "FAIL  input budget $$corner: $$budget ps at the engines' inputs, the engine takes $$sdc ps"; status=1; fi; \
+	done; \
+	exit $$status
+
+# The coupling bound of release 1.2 against release 1.0.2's after its ECO, the targets of 1.1's
+COUPLING_TARGETS_1_2 := $(COUPLING_TARGETS_1_1)
+coupling-bound-1-2:
+	$(MAKE) coupling-bound COUPLING_FLAT=$(R12_FLAT) ECO_ENGINE_SIGNOFF=$(E12_SIGNOFF) ECO_TOP_SIGNOFF=$(T12_SIGNOFF) \
+		FLAT_TOP_SDC=$(R12_SDC)/kwle_top.sdc COUPLING_TARGETS="$(COUPLING_TARGETS_1_2)"
+
+# Hand-off of release 1.2, as release 1.1's
+handoff-1-2:
+	$(MAKE) handoff-frozen HANDOFF_ENGINE=$(E12C) HANDOFF_TOP=$(T12C) HANDOFF_OUT=$(BUILD)/handoff_1_2 \
+		HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules HANDOFF_RECORDS="stage.sha gds.sha" HANDOFF_SDC_DIR=$(R12_SDC) \
+		HANDOFF_FLOORPLAN=$(T12)/floorplan.txt HANDOFF_EXTRA_ENV="BANNED_CELLS=$(abspath $(ECO_BANNED)) \
+		LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) RELEASE_SETTINGS=$(abspath $(R12_SETTINGS))"
+
 EER := $(if $(filter coupling,$(RELEASE_DIR)),$(EC),$(EE))
 ETR := $(if $(filter coupling,$(RELEASE_DIR)),$(TC),$(ET))
 
@@ -1163,6 +1482,9 @@ VENV := $(BUILD)/venv
 .PHONY: ci ci-signoff ci-model ci-early model cases
 ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks
 
+# Release 1.2's bench classes (bench-classes-short among them)
+-include tests/classes.mk
+
 # Every run of both benches with the checkers bound into the design's units, which sign-off's own bench
 # runs leave out (tb/README.rst); the two benches run side by side, each build with BENCH_JOBS threads.
 BENCH_JOBS ?= 6
@@ -1176,10 +1498,23 @@ bench-checks:
 	cat $(BUILD)/bench_checks/engine.txt $(BUILD)/bench_checks/top.txt; \
 	test $$engine = 0 && test $$top = 0
 
+# The same on release 1.2's design files, whose RTL lists name rtl/release_1_2's units
+.PHONY: bench-checks-1-2
+bench-checks-1-2:
+	@mkdir -p $(R12)/bench_checks
+	@DESIGN=designs/kwle_engine_1_2.json BUILD_DIR=$(R12)/bench_checks JOBS=$(BENCH_JOBS) tests/run_bench.sh engine \
+		> $(R12)/bench_checks/engine.txt 2>&1 & \
+	engine=$$!; \
+	DESIGN=designs/kwle_top_1_2.json BUILD_DIR=$(R12)/bench_checks JOBS=$(BENCH_JOBS) tests/run_bench.sh top \
+		> $(R12)/bench_checks/top.txt 2>&1; \
+	top=$$?; wait $$engine; engine=$$?; \
+	cat $(R12)/bench_checks/engine.txt $(R12)/bench_checks/top.txt; \
+	test $$engine = 0 && test $$top = 0
+
 # The views check on written cases: one set in order, and one whose fast view has the slow delays; the feed
 # points on a written grid, and on one with a gap under a bump; the macros' power-free views, and the same
 # script on a view that has no power group left; the bound's rules, its comparison and the layout digests
-# on written cases, each also on one that must fail
+# on written cases, each also on one that must fail, the digests also on a file that has no recorded line
 .PHONY: ci-scripts check-views
 ci-scripts:
 	$(call check_views,tests/cases/views_good,tiny)
@@ -1209,6 +1544,10 @@ ci-scripts:
 	$(PYTHON) scripts/layout_digest.py --expect tests/cases/layout_digest/expect.txt --root tests/cases/layout_digest \
 		tests/cases/layout_digest/tiny.def > $(CI_OUT)/layout_digest.txt; status=$$?; cat $(CI_OUT)/layout_digest.txt; \
 		test $$status = 1 && grep -q '^FAIL  tiny.def differs from the recorded digest' $(CI_OUT)/layout_digest.txt
+	$(PYTHON) scripts/layout_digest.py --expect tests/cases/layout_digest/expect.txt --root tests/cases \
+		tests/cases/layout_digest/tiny.def > $(CI_OUT)/layout_digest_unlisted.txt; status=$$?; \
+		cat $(CI_OUT)/layout_digest_unlisted.txt; test $$status = 1 \
+		&& grep -q '^FAIL  layout_digest/tiny.def has no recorded digest' $(CI_OUT)/layout_digest_unlisted.txt
 	$(PYTHON) scripts/cell_breakdown.py --def tests/cases/cell_breakdown/good.def --netlist tests/cases/cell_breakdown/tiny.v \
 		--platform $(PLATFORM) --lef tests/cases/cell_breakdown/engine.lef -o $(CI_OUT)/cell_breakdown_good.txt \
 		&& grep -q '^total  *1  *2  *1  *1  *2  *7$$' $(CI_OUT)/cell_breakdown_good.txt \
@@ -1233,8 +1572,8 @@ ci-scripts:
 .PHONY: portability
 portability:
 	$(PYTHON) scripts/check_portability.py --words tools/own_words.txt --keep tools --commits
-	$(PYTHON) scripts/option_audit.py --openroad "$(OPENROAD)" flow/*.tcl flow/release_1_1/*.tcl scripts/*.tcl constraints/*.sdc \
-		constraints/release_1_1/*.sdc
+	$(PYTHON) scripts/option_audit.py --openroad "$(OPENROAD)" flow/*.tcl flow/release_1_1/*.tcl flow/release_1_2/*.tcl \
+		scripts/*.tcl constraints/*.sdc constraints/release_1_1/*.sdc constraints/release_1_2/*.sdc
 
 # The engine's views as the top read them, frozen and after the ECO
 check-views:
@@ -1245,6 +1584,8 @@ check-views:
 ci-signoff: macro-power-views
 	signoff run signoff/kwle_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine
 	signoff run signoff/kwle_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
+	signoff run signoff/kwle_engine_1_2.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine_1_2
+	signoff run signoff/kwle_top_1_2.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_1_2
 
 $(VENV)/bin/python:
 	$(PYTHON) -m venv $(VENV)
@@ -1277,14 +1618,20 @@ ci-early: $(E)/4_place.odb $(T)/synth.v macro-power-views
 	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def
 	signoff run signoff/kwle_top.toml --early $(T)/synth.v
 
-# The design's sign-off for RELEASE: release 1.1's two levels with their coupling stage, or release 1.0.2's
-# frozen levels and the ECO of both; the sign-off command whole on each configuration, and the project's own
-# checks, the top's static drop with the engines' current spread along their pins, flat timing and the
-# coupling bound against its targets among them. Every step runs, and the target fails if any of them failed. Thread counts are pinned so that a second run repeats
-# the first; SIGNOFF_RECORD=--record adds the verdicts to runs/.
+# The design's sign-off for RELEASE: release 1.2's or 1.1's two levels with their coupling stage, or release
+# 1.0.2's frozen levels and the ECO of both; the sign-off command whole on each configuration, and the
+# project's own checks, the top's static drop with the engines' current spread along their pins, flat timing
+# and the coupling bound against its targets among them. Every step runs, and the target fails if any of them
+# failed. Thread counts are pinned so that a second run repeats the first; SIGNOFF_RECORD=--record adds the
+# verdicts to runs/.
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
-ifeq ($(RELEASE),1.1)
+ifeq ($(RELEASE),1.2)
+SIGNOFF_LEVELS ?= kwle_engine_1_2 kwle_top_1_2
+SIGNOFF_STEPS ?= check-engine-1-2 check-top-1-2 check-views-1-2 check-targets-1-2 check-sources-1-2 scan-sim-1-2 xcheck-1-2 \
+	xcheck-netlist-1-2 flat-timing-1-2 input-budget-1-2 ir-top-1-2 coupling-bound-1-2 bench-checks-1-2 bench-classes-short
+SIGNOFF_BUILD := kit-update release-1-2
+else ifeq ($(RELEASE),1.1)
 SIGNOFF_LEVELS ?= kwle_engine_1_1 kwle_top_1_1
 SIGNOFF_STEPS ?= check-engine-1-1 check-top-1-1 check-views-1-1 check-targets-1-1 check-sources-1-1 scan-sim-1-1 xcheck \
 	xcheck-netlist-1-1 flat-timing-1-1 input-budget ir-top-1-1 coupling-bound-1-1 bench-checks

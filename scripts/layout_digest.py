@@ -3,8 +3,9 @@
 
     layout_digest.py [--expect LIST --root DIR] FILE ...
 
-With --expect, each line of LIST (a digest and a path under DIR, as this script prints them) is compared
-with the file's digest now, and a file that differs or is missing fails.
+With --expect, each FILE is compared with its line in LIST (a digest and a path under DIR), and a FILE
+that differs, is missing or has no line there fails. LIST holds the groups of several releases, so lines of
+files not given are parsed but not compared.
 
 A DEF is hashed as it is. A GDS is hashed with the modification and access
 times of its library and of each structure (BGNLIB and BGNSTR) set to zero,
@@ -85,21 +86,36 @@ def main():
         if not lines:
             print(f"FAIL  {expect}: no digest")
             return 1
+        recorded = {}
         for words in lines:
             if len(words) != 2 or len(words[0]) != 64:
                 print(f"FAIL  {expect}: unread line '{' '.join(words)}'")
                 failed = True
+            elif words[1] in recorded:
+                print(f"FAIL  {expect}: {words[1]} is listed twice")
+                failed = True
+            else:
+                recorded[words[1]] = words[0]
+        for name in arguments:
+            path = pathlib.PurePath(name)
+            if not path.is_relative_to(root):
+                print(f"FAIL  {name} does not lie under {root}")
+                failed = True
                 continue
-            name = str(pathlib.Path(root) / words[1])
+            relative = path.relative_to(root).as_posix()
+            if relative not in recorded:
+                print(f"FAIL  {relative} has no recorded digest")
+                failed = True
+                continue
             try:
                 value, _ = digest(name)
             except (OSError, ValueError) as error:
-                print(f"FAIL  {words[1]}: {error}")
+                print(f"FAIL  {relative}: {error}")
                 failed = True
                 continue
-            verdict = "pass" if value == words[0] else "FAIL"
+            verdict = "pass" if value == recorded[relative] else "FAIL"
             failed = failed or verdict == "FAIL"
-            print(f"{verdict}  {words[1]} {'equals' if verdict == 'pass' else 'differs from'} the recorded digest")
+            print(f"{verdict}  {relative} {'equals' if verdict == 'pass' else 'differs from'} the recorded digest")
     return 1 if failed else 0
 
 

@@ -1483,7 +1483,7 @@ VENV := $(BUILD)/venv
 ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks
 
 # Release 1.2's bench classes (bench-classes-short among them)
--include tests/classes.mk
+include tests/classes.mk
 
 # Every run of both benches with the checkers bound into the design's units, which sign-off's own bench
 # runs leave out (tb/README.rst); the two benches run side by side, each build with BENCH_JOBS threads.

@@ -4,10 +4,12 @@
 #   tests/run_bench.sh top                 every run of the top bench
 #   tests/run_bench.sh engine tables       the engine bench runs whose arguments contain "tables"
 #
-# The runs and bench files are the "bench" entry of design.json (top) or
-# designs/kwle_engine.json (engine), with the checkers below added.
+# The RTL is the design file's "files", the runs and bench files its "bench" entry, with the
+# checkers below added. The design file is design.json (top) or designs/kwle_engine.json
+# (engine) unless DESIGN names another, such as DESIGN=designs/kwle_engine_1_2.json.
 # BUILD_DIR (default build/bench) holds the builds, JOBS (default 4) the build threads,
-# PERIOD_NS (default 0.943) the core clock period passed last to every run.
+# PERIOD_NS (default 0.943) the core clock period passed last to every run. EXTRA_ARGS goes
+# before each run's own arguments, so that its plusargs take precedence over the run's.
 set -u
 
 ROOT=$(cd "$(dirname "$0")/.." && pwd)
@@ -19,22 +21,27 @@ BUILD_DIR=${BUILD_DIR:-build/bench}
 JOBS=${JOBS:-4}
 PERIOD_NS=${PERIOD_NS:-0.943}
 
+EXTRA_ARGS=${EXTRA_ARGS:-}
+
 # The bench's top, its files and its runs are those of the design file that
 # sign-off reads, so that the two never differ.
 case "$BENCH" in
-  top)    DESIGN=design.json ;;
-  engine) DESIGN=designs/kwle_engine.json ;;
+  top)    DEFAULT_DESIGN=design.json ;;
+  engine) DEFAULT_DESIGN=designs/kwle_engine.json ;;
   *)
-    echo "usage: $0 top|engine [filter]" >&2
+    echo "usage: [DESIGN=FILE] $0 top|engine [filter]" >&2
     exit 2
     ;;
 esac
+DESIGN=${DESIGN:-$DEFAULT_DESIGN}
+[ -f "$DESIGN" ] || { echo "missing design file $DESIGN" >&2; exit 2; }
 
+# read_design KEY reads the bench's KEY; read_design KEY design reads the design's own
 read_design() {
-  python3 - "$DESIGN" "$1" <<'PY' || { echo "cannot read $1 from $DESIGN" >&2; exit 2; }
+  python3 - "$DESIGN" "$1" "${2:-bench}" <<'PY' || { echo "cannot read $1 from $DESIGN" >&2; exit 2; }
 import json, sys
-bench = json.load(open(sys.argv[1]))["bench"]
-value = bench[sys.argv[2]]
+design = json.load(open(sys.argv[1]))
+value = (design["bench"] if sys.argv[3] == "bench" else design)[sys.argv[2]]
 if isinstance(value, list):
     if not value:
         sys.exit("empty list")
@@ -45,6 +52,12 @@ PY
 }
 
 TOP=$(read_design top) || exit 2
+[ "$TOP" = "kwle_${BENCH}_tb" ] || { echo "$DESIGN holds bench $TOP, not the $BENCH bench" >&2; exit 2; }
+mapfile -t RTL_FILES < <(read_design files design)
+[ ${#RTL_FILES[@]} -gt 0 ] || { echo "no RTL files in $DESIGN" >&2; exit 2; }
+for file in "${RTL_FILES[@]}"; do
+  [ -f "$file" ] || { echo "missing RTL file $file named by $DESIGN" >&2; exit 2; }
+done
 BENCH_FILES=$(read_design files | tr '\n' ' ') || exit 2
 mapfile -t RUNS < <(read_design plusargs)
 [ ${#RUNS[@]} -gt 0 ] || { echo "no runs in $DESIGN" >&2; exit 2; }
@@ -57,15 +70,21 @@ for file in $CHECKERS; do
 done
 BENCH_FILES="$BENCH_FILES $CHECKERS"
 
-RTL_PACKAGES=$(ls rtl/*_pkg.sv 2>/dev/null)
-RTL_MODULES=$(ls rtl/*.sv | grep -v '_pkg\.sv$')
+# Packages first, then the macro models and the modules in the design file's order
+RTL_PACKAGES=$(printf '%s\n' "${RTL_FILES[@]}" | grep '_pkg\.sv$')
+RTL_MODULES=$(printf '%s\n' "${RTL_FILES[@]}" | grep -v '_pkg\.sv$')
 MACROS=$(ls tb/macros/*.v)
 
-OUT="$BUILD_DIR/$TOP"
+# A design file other than the default builds in a folder named after it
+if [ "$DESIGN" = "$DEFAULT_DESIGN" ]; then
+  OUT="$BUILD_DIR/$TOP"
+else
+  OUT="$BUILD_DIR/$(basename "$DESIGN" .json)"
+fi
 mkdir -p "$OUT"
 
 
-echo "building $TOP in $OUT"
+echo "building $TOP of $DESIGN in $OUT"
 if ! verilator --binary --timing -j "$JOBS" --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
       --top-module "$TOP" --Mdir "$OUT/obj" -o "$TOP" \
       $RTL_PACKAGES $MACROS $RTL_MODULES $BENCH_FILES > "$OUT/build.log" 2>&1; then
@@ -83,7 +102,7 @@ for run in "${RUNS[@]}"; do
   name=$(echo "$run" | sed 's/^+//; s/ +/,/g')
   log="$OUT/${name//[^A-Za-z0-9_=,.-]/_}.log"
   start=$(date +%s.%N)
-  "$OUT/obj/$TOP" $run "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  "$OUT/obj/$TOP" $EXTRA_ARGS $run "+period_ns=$PERIOD_NS" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)

@@ -1,0 +1,73 @@
+#!/usr/bin/env python3
+"""Release 1.2's design files from release 1.1's and rtl/release_1_2/.
+
+Each 1.2 file is its 1.1 file with "files" naming rtl/release_1_2/NAME wherever that file
+exists in place of rtl/NAME, and with the short content-class forms added to one bench run.
+Without --write the committed 1.2 files are compared with what would be written, and any
+difference fails.
+"""
+
+import argparse
+import json
+import pathlib
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+RELEASE_RTL = "rtl/release_1_2"
+
+# 1.1 design file, 1.2 design file, the bench run that takes the short class forms
+DESIGNS = [
+    ("designs/kwle_engine.json", "designs/kwle_engine_1_2.json", "+test=conflicts +seed=11"),
+    ("design.json", "designs/kwle_top_1_2.json", "+test=dr4 +seed=13"),
+]
+CLASS_ARGUMENT = "+classes=short"
+
+
+def release_files(files, replaced):
+    out = []
+    for name in files:
+        base = pathlib.PurePosixPath(name).name
+        out.append(f"{RELEASE_RTL}/{base}" if name.startswith("rtl/") and base in replaced else name)
+    return out
+
+
+def release_design(source, run, replaced):
+    design = json.loads((ROOT / source).read_text())
+    design["files"] = release_files(design["files"], replaced)
+    runs = design["bench"]["plusargs"]
+    if run not in runs:
+        raise SystemExit(f"{source}: no bench run {run}")
+    runs[runs.index(run)] = f"{run} {CLASS_ARGUMENT}"
+    return json.dumps(design, indent=1) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--write", action="store_true", help="write the 1.2 files instead of comparing them")
+    args = parser.parse_args()
+
+    replaced = {path.name for path in (ROOT / RELEASE_RTL).glob("*.sv")}
+    status = 0
+    listed = set()
+    for source, target, run in DESIGNS:
+        text = release_design(source, run, replaced)
+        listed |= {pathlib.PurePosixPath(name).name for name in json.loads(text)["files"]}
+        path = ROOT / target
+        if args.write:
+            path.write_text(text)
+            print(f"wrote {target}")
+        elif not path.exists() or path.read_text() != text:
+            print(f"{target} differs from release 1.1's list with {RELEASE_RTL}", file=sys.stderr)
+            status = 1
+        else:
+            print(f"{target} matches")
+    # A new file has no place in the 1.1 order, so it must be listed by hand
+    unplaced = sorted(replaced - listed)
+    for name in unplaced:
+        print(f"{RELEASE_RTL}/{name} replaces no file of release 1.1; add it to the design files by hand",
+              file=sys.stderr)
+    return 1 if unplaced else status
+
+
+if __name__ == "__main__":
+    sys.exit(main())

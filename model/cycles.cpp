@@ -133,6 +133,7 @@ class Front {
     for (int j = 0; j < 5; ++j) {
       if ((schedule_.history_fold >> j) & 1) bank ^= (word >> (2 * j)) & 3;
     }
+    if (__builtin_parity(word & schedule_.history_fold_high)) bank ^= 2;
     return bank;
   }
 
@@ -388,7 +389,7 @@ int schedule_number(const std::string &item, const std::string &text) {
 
 }  // namespace
 
-// NAME is "1.1" or items joined by '+': fold=MASK, prefetch=WORDS, order=GROUPS, bypass=DEPTH,
+// NAME is "1.1" or items joined by '+': fold=MASK, fold1=MASK, prefetch=WORDS, order=GROUPS, bypass=DEPTH,
 // early=WORDS, far=CANDIDATES, new=STREAMS, skip=RUN or skip=RUN/LAG, widen=RUN/CANDIDATES or
 // widen=RUN/CANDIDATES/LAG, narrow=RUN, same=MASK or same=MASK/LAG, prefer=free
 Schedule parse_schedule(const std::string &name) {
@@ -406,6 +407,11 @@ Schedule parse_schedule(const std::string &name) {
       schedule.history_fold = schedule_number(item, value);
       if (!(schedule.history_fold & 1) || schedule.history_fold > 31) {
         throw std::runtime_error("--schedule: fold must include bits 1:0 and stay within bits 9:0");
+      }
+    } else if (key == "fold1") {
+      schedule.history_fold_high = schedule_number(item, value);
+      if (schedule.history_fold_high < 4 || schedule.history_fold_high > 0x3ff || (schedule.history_fold_high & 3)) {
+        throw std::runtime_error("--schedule: fold1 names word bits within 9:2");
       }
     } else if (key == "prefetch") {
       schedule.prefetch_words = schedule_number(item, value);

@@ -123,6 +123,7 @@ std::vector<uint64_t> alphabet_counts(const std::vector<Histograms> &bands, int 
 struct Schedule {
   std::string name = "1.1";
   int history_fold = 1;           // word bit pairs XORed into the history bank, bit j for bits 2j+1:2j
+  int history_fold_high = 0;      // word bits XORed into bank bit 1 alone, bit k for word bit k
   int prefetch_words = 2;         // words a stream holds
   std::string order = "USTDPCEA"; // history request groups, first served first
   int bypass_depth = 4;           // recent write-backs a bucket read can take from flops

@@ -1,5 +1,5 @@
-Engine front mechanisms for release 1.2 (runs mc1 and mc2)
-==========================================================
+Engine front mechanisms for release 1.2 (runs mc1 to mc3)
+=========================================================
 
 Run mc1 makes the model's cycle estimate follow release 1.1's engine front
 cycle for cycle and then compares candidate front mechanisms for release 1.2
@@ -423,3 +423,148 @@ What was not run
   pixels were not tried.
 * The class figures are worst bands over a few images of each class, not
   bounds.
+
+Area-driven variants
+--------------------
+
+Schedule E's RTL adds about 320 um2 to the engine, where the floorplan leaves
+about 60. Three parts make up most of it. The fold ``0xd`` lets each
+stream's two prefetch holders take a word from any of the four banks, so ten
+64-bit holders need 4:1 muxes (about 130 um2). The early first words need
+their compares (about 60 um2). The fold and the early group add to the
+arbitration (about 110 um2). Run mc3 looks for the schedule that drops the
+most of these and still keeps every class at or below 0.40.
+
+A fold on bank bit 1 alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One new item keeps bank bit 0 equal to word bit 0, which is also the holder
+index, so that each holder is still filled from one of two banks:
+
+==================  ==========================================================  ===========
+item                bank of history word w (bits 9:0)                           added flops
+==================  ==========================================================  ===========
+``fold1=MASK``      bank[0] = w[0], bank[1] = w[1] XOR the parity of            none
+                    (w AND MASK). MASK names word bits 9:2 only.
+==================  ==========================================================  ===========
+
+``fold1=0x44`` thus gives bank[1] = w[1] ^ w[2] ^ w[6]. With ``fold`` left at
+its default, as in every run below, bank[0] is w[0]. The item does not
+change the output.
+
+The existing items are unchanged. The mc2 model and the new one give byte
+for byte the same reports for 1.1, ``fold=0xd``, A, D and E on four images
+(the workload, ``screen_64x48``, a period-16 and an eight-colour noise
+image), in ``--engine-bench`` mode, in the stream estimate and with
+``--no-cycles``. Set E's class figures below are those of run mc2.
+
+Comparison
+~~~~~~~~~~
+
+Every schedule ran on the images of run mc2 (mc1's scratch images, the 37
+class cases as committed and ``workload_1440x24``), in ``--engine-bench``
+mode, with the same worst-band figures. All schedules below share
+``far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12``, which is left out of
+their names, so every one of them codes the workload at +0.18% against 1.1.
+Neither the fold nor the early words change the output. The period or colour
+count of the worst band is given in brackets.
+
+=====================================  ===========  ===========  ========  ========
+schedule                               periodic     noise        other     workload
+                                                                           size
+=====================================  ===========  ===========  ========  ========
+E: ``fold=0xd+early=2``                0.109 (8)    0.295 (8)    0.094     +0.18%
+``fold=0xd+early=1``                   0.109 (8)    0.335 (8)    0.120     +0.18%
+``fold=0xd+early=0``                   0.109 (8)    0.394 (8)    0.148     +0.18%
+``early=2`` (no fold)                  0.250 (8)    0.271 (16)   0.083     +0.18%
+``early=1`` (no fold)                  0.250 (8)    0.303 (6)    0.115     +0.18%
+F: ``early=0`` (no fold)               0.250 (8)    0.366 (6)    0.145     +0.18%
+``fold1=0x60+early=2``                 0.237 (64)   0.283 (16)   0.103     +0.18%
+``fold1=0x44+early=2``                 0.220 (20)   0.292 (16)   0.087     +0.18%
+``fold1=0xa0+early=2``                 0.222 (24)   0.287 (8)    0.087     +0.18%
+``fold1=0x10+early=2``                 0.275 (64)   0.288 (16)   0.095     +0.18%
+``fold1=0x04+early=2``                 0.374 (16)   0.295 (16)   0.120     +0.18%
+``fold1=0x60+early=1``                 0.237 (64)   0.319 (6)    0.128     +0.18%
+``fold1=0x44+early=1``                 0.220 (20)   0.324 (16)   0.116     +0.18%
+``fold1=0x10+early=1``                 0.276 (64)   0.320 (16)   0.122     +0.18%
+``fold1=0x40+early=0``                 0.237 (64)   0.381 (8)    0.159     +0.18%
+``fold1=0x44+early=0``                 0.220 (20)   0.381 (8)    0.137     +0.18%
+``fold1=0x10+early=0``                 0.276 (64)   0.379 (6)    0.153     +0.18%
+``early=2`` with order ``USTDPCEA``    0.250 (8)    0.302 (16)   0.084     +0.18%
+``early=0`` with order ``USTDPCEA``    0.250 (8)    0.427 (8)    0.151     +0.18%
+=====================================  ===========  ===========  ========  ========
+
+All 63 masks of word bits 2 to 7 were run with ``early=2``. Their worst
+band lies between 0.283 (``0x60``) and 0.374 (``0x04``, ``0x08`` and
+``0x0c``). The table gives the best of them and the single bits 2 and 4.
+
+Without the skip rule a missing fold cost period 8 0.50 in run mc1. With
+``skip=64`` it costs 0.25, and every period that is a multiple of 8 pixels
+stops at that figure (0.244 to 0.249, nearly all of it history stalls). Every other
+period then loses no history cycles at all, where the fold ``0xd`` lost up
+to 0.09 on them. Noise does better without a fold, by 0.02 to 0.03. None of
+the ``fold1`` masks beats having no fold on the worst band. They trade the
+multiples of 8 for other periods and lose a little on noise, which matches
+the view that a fold only helps where the skip rule has not already stopped
+the lockstep streams.
+
+The first early word takes about 0.06 off noise and the second 0.03 to
+0.04, with or without a fold. The request order matters as much as the
+first early word. Without early words, 1.1's
+order ``USTDPCEA`` puts noise at 0.43, and ``USTDCEPA`` (which is then
+``USTDCEP``) brings it to 0.37.
+
+By class and cause for the schedules without a fold, in lost cycles a pixel
+(bucket / history). The coded sizes are those of set E in run mc2:
+
+================  ===============  ===============  ===============  ===============
+class             E                ``early=2``      ``early=1``      F: ``early=0``
+================  ===============  ===============  ===============  ===============
+periodic 8        0.000 / 0.109    0.001 / 0.249    0.001 / 0.249    0.001 / 0.249
+periodic 16       0.001 / 0.085    0.001 / 0.248    0.001 / 0.248    0.001 / 0.248
+periodic 24       0.002 / 0.074    0.000 / 0.248    0.000 / 0.249    0.000 / 0.249
+periodic 32       0.000 / 0.008    0.000 / 0.248    0.000 / 0.248    0.000 / 0.248
+periodic 64       0.000 / 0.008    0.001 / 0.244    0.001 / 0.244    0.001 / 0.244
+other periods     at most 0.087    at most 0.012    at most 0.012    at most 0.012
+noise 2           0.000 / 0.096    0.000 / 0.064    0.000 / 0.108    0.000 / 0.166
+noise 3           0.022 / 0.190    0.023 / 0.165    0.019 / 0.226    0.014 / 0.302
+noise 4           0.004 / 0.260    0.011 / 0.219    0.008 / 0.279    0.005 / 0.349
+noise 6           0.010 / 0.282    0.024 / 0.232    0.015 / 0.288    0.015 / 0.351
+noise 8           0.012 / 0.283    0.015 / 0.248    0.010 / 0.292    0.009 / 0.356
+noise 16          0.022 / 0.263    0.016 / 0.256    0.014 / 0.287    0.012 / 0.346
+screenshot        0.000 / 0.094    0.000 / 0.083    0.000 / 0.115    0.000 / 0.145
+photo             0.041 / 0.002    0.041 / 0.002    0.040 / 0.005    0.038 / 0.018
+opaque random     0.038 / 0.001    0.038 / 0.000    0.037 / 0.006    0.034 / 0.019
+workload          0.000 / 0.073    0.000 / 0.043    0.000 / 0.065    0.000 / 0.089
+================  ===============  ===============  ===============  ===============
+
+The cheapest schedule
+~~~~~~~~~~~~~~~~~~~~~
+
+Set F is ``far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12``. It is set E
+with the history bank left as in release 1.1 (bank = w[1:0]) and with no
+early first words. It drops all three of the parts above. The holders keep
+their 2:1 muxes, there are no early compares, and the arbitration has
+neither the fold nor the early group. What stays over 1.1 is the skip rule,
+the far cap with its widen flag, and the request order, which serves the
+first and second words of ways that have not just taken (C and E) before
+the prefetch (P). Its worst band is 0.366 (six-colour noise), with periodic
+content at 0.250 and the workload at +0.18%, as with set E.
+
+Set F meets the aim of 0.37 but leaves only 0.034 under the limit, and its
+noise figure is a worst over a few images. If more margin is wanted, one
+early word (``early=1``, no fold) gives 0.303 for one word's compare and an
+early group of one request. Two early words without a fold give 0.271,
+better than set E on every class except the multiples of 8.
+
+What was not run
+~~~~~~~~~~~~~~~~
+
+* The variants are modelled, not built. The area shares are those of set
+  E's RTL, and what each variant saves was not synthesized.
+* ``fold1`` masks with bits 8 and 9, and ``fold1`` with other orders, were
+  not run. Folds were run with the rest of set E only.
+* Sizes other than the workload were not run, since none of these items
+  changes the output.
+* The class figures are worst bands over a few images of each class, not
+  bounds. Set F's noise margin rests on them.

@@ -146,3 +146,4 @@ s16,kwle_top_1_1,signoff,59.6,0.0,10.0,0,0,8095.7,52687,"same run: SIGNOFF FAIL 
 mc1,kwle_engine,model (cycle estimate; no RTL change),,,,,,,,"engine front mechanisms for 1.2: kwle_model --engine-bench equals 1.1's RTL stall counts (tb/kwle_engine_stall_counts.sv) on 426 of 426 bands; 1.1 worst band 0.863 (8-colour noise), periodic 0.744 (period 16); set B (fold=0xd, early=2, order USTDCEPA, far=2, skip=64) worst 0.285 at +0.80% workload size, about 135 flops; set A (far=3) +0.20% but noise 0.53; model_mechanisms.rst"
 mc2,kwle_engine,model (cycle estimate; no RTL change),,,,,,,,"far-candidate rules for 1.2 within the output budget: set E (set B plus widen=5/4+narrow=12, far cap lifted while the longest slot run six pixels back is 5 to 11) worst band 0.295 (8-colour noise), periodic 0.109 as set B, workload +0.18% against 1.1, about 5 flops over set B; widen=5/3+narrow=12 +0.35%; duplicate dropping, prefer=free and skip 32/128 do not help; model_mechanisms.rst"
 bc1,"kwle_engine, kwle_top",bench (content classes; release 1.1 RTL),,,,,,,,"make bench-classes CLASS_RELEASE=1.1 on adee676 with the class bench: 32 classes at 1016 x 24, 10 miss both budgets, all by history stalls; worst band 0.865 lost cycles a pixel and 2.94 pixels a cycle (8-colour noise), period 24 0.742 / 3.15, periods 8/16/32/64 0.49-0.50; short form (5 classes at 248 x 48) adds 0.9 s and 3.8 s to the benches (top 34.7 s of 40); bench_classes_1_1.rst"
+mc3,kwle_engine,model (cycle estimate; no RTL change),,,,,,,,"area-driven variants of set E for 1.2: set F (set E without the history fold and without early first words: far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12) worst band 0.366 (6-colour noise), periodic 0.250 (multiples of 8), workload +0.18% as set E, drops the 4:1 holder muxes, the early compares and the fold and early group in the arbitration; no fold with early=1 0.303, early=2 0.271; new item fold1 (bank bit 1 only) best 0.283 (0x60), never better than no fold; 1.1's order USTDPCEA puts set F's noise at 0.427; model_mechanisms.rst"

@@ -1152,6 +1152,8 @@ E12 := $(R12)/kwle_engine
 T12 := $(R12)/kwle_top
 R12_SDC := constraints/release_1_2
 R12_SETTINGS := flow/release_1_2/settings.tcl
+# The settings and the scripts they source, for the stamps
+R12_SETTINGS_FILES := $(R12_SETTINGS) flow/release_1_2/reset_bound.tcl
 R12_CLOCK_PLAN := flow/release_1_2/clock_plan.tcl
 ENGINE_VIEWS_12 := $(E12)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E12)/views/kwle_engine_$(c).lib)
 R12_ENV = $(LAYOUT_ENV) BANNED_CELLS=$(abspath $(ECO_BANNED)) LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) \
@@ -1202,22 +1204,22 @@ $(eval $(call stage_1_2,kwle_engine,$(E12),1_floorplan,flow/floorplan_engine.tcl
 $(eval $(call stage_1_2,kwle_engine,$(E12),2_scan,flow/scan_swap.tcl,,$(E12)/1_floorplan.odb))
 $(eval $(call stage_1_2,kwle_engine,$(E12),3_pdn,flow/pdn_engine.tcl,,$(E12)/2_scan.odb))
 $(eval $(call stage_1_2,kwle_engine,$(E12),4_place,flow/place.tcl,flow/scan_stitch.tcl,$(E12)/3_pdn.odb))
-$(eval $(call stage_1_2,kwle_engine,$(E12),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R12_SETTINGS) $(R12_CLOCK_PLAN),$(E12)/4_place.odb))
-$(eval $(call stage_1_2,kwle_engine,$(E12),6_route,flow/route.tcl,$(CLOSING) $(R12_SETTINGS),$(E12)/5_cts.odb))
-$(eval $(call stage_1_2,kwle_engine,$(E12),7_final,flow/finish.tcl,$(CLOSING) $(R12_SETTINGS),$(E12)/6_route.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R12_SETTINGS_FILES) $(R12_CLOCK_PLAN),$(E12)/4_place.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),6_route,flow/route.tcl,$(CLOSING) $(R12_SETTINGS_FILES),$(E12)/5_cts.odb))
+$(eval $(call stage_1_2,kwle_engine,$(E12),7_final,flow/finish.tcl,$(CLOSING) $(R12_SETTINGS_FILES),$(E12)/6_route.odb))
 $(eval $(call stage_1_2,kwle_top,$(T12),1_floorplan,flow/floorplan_top.tcl,flow/spares.tcl flow/top_pins.tcl,$(T12)/synth.v $(E12)/views/kwle_engine.lef))
 $(eval $(call stage_1_2,kwle_top,$(T12),2_scan,flow/scan_swap.tcl,,$(T12)/1_floorplan.odb))
 $(eval $(call stage_1_2,kwle_top,$(T12),3_pdn,flow/pdn_top.tcl,,$(T12)/2_scan.odb))
 $(eval $(call stage_1_2,kwle_top,$(T12),4_place,flow/place.tcl,flow/scan_stitch.tcl flow/top_pins.tcl,$(T12)/3_pdn.odb,PLACE_DENSITY=$(R12_TOP_PLACE_DENSITY)))
-$(eval $(call stage_1_2,kwle_top,$(T12),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R12_SETTINGS) $(R12_CLOCK_PLAN),$(T12)/4_place.odb $(ENGINE_VIEWS_12)))
-$(eval $(call stage_1_2,kwle_top,$(T12),6_route,flow/route.tcl,$(CLOSING) $(R12_SETTINGS),$(T12)/5_cts.odb $(ENGINE_VIEWS_12)))
-$(eval $(call stage_1_2,kwle_top,$(T12),7_final,flow/finish.tcl,$(CLOSING) $(R12_SETTINGS),$(T12)/6_route.odb $(ENGINE_VIEWS_12)))
+$(eval $(call stage_1_2,kwle_top,$(T12),5_cts,flow/cts.tcl,flow/macros.tcl flow/scan_stitch.tcl $(CLOSING) $(R12_SETTINGS_FILES) $(R12_CLOCK_PLAN),$(T12)/4_place.odb $(ENGINE_VIEWS_12)))
+$(eval $(call stage_1_2,kwle_top,$(T12),6_route,flow/route.tcl,$(CLOSING) $(R12_SETTINGS_FILES),$(T12)/5_cts.odb $(ENGINE_VIEWS_12)))
+$(eval $(call stage_1_2,kwle_top,$(T12),7_final,flow/finish.tcl,$(CLOSING) $(R12_SETTINGS_FILES),$(T12)/6_route.odb $(ENGINE_VIEWS_12)))
 $(E12)/final/kwle_engine.odb $(E12)/final/kwle_engine.def: $(E12)/7_final.odb ;
 $(T12)/final/kwle_top.odb $(T12)/final/kwle_top.def: $(T12)/7_final.odb ;
 
 # Engine views for the top, one corner a session, extracted with the update's rules
 $(E12)/views.sha: FORCE $(E12)/final/kwle_engine.odb
-	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS) $(R12_SDC)/kwle_engine.sdc $(E12)/final/kwle_engine.odb \
+	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS_FILES) $(R12_SDC)/kwle_engine.sdc $(E12)/final/kwle_engine.odb \
 		--setting "threads $(THREADS)"
 $(ENGINE_VIEWS_12) &: $(E12)/views.sha $(E12)/final/kwle_engine.odb
 	@mkdir -p $(E12)/views
@@ -1289,13 +1291,13 @@ endef
 
 $(E12C)/stage.sha: FORCE $(E12)/final/kwle_engine.odb $(BOUND_RULES_1_2)
 	@$(call coupling_nets_1_2,kwle_engine)
-	@$(STAMP) $@ $(COUPLING_INPUTS) $(R12_SETTINGS) $(call bound_rules_1_2,kwle_engine) $(R12_SDC)/kwle_engine.sdc \
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(R12_SETTINGS_FILES) $(call bound_rules_1_2,kwle_engine) $(R12_SDC)/kwle_engine.sdc \
 		$(E12)/final/kwle_engine.odb $(E12)/7_final_timing.txt $(COUPLING_NETS_1_2)/kwle_engine.txt --setting "threads $(THREADS)"
 $(E12C)/final/kwle_engine.odb $(E12C)/final/kwle_engine.def $(E12C)/final/kwle_engine.v &: $(E12C)/stage.sha
 	$(call coupling_run_1_2,kwle_engine,$(E12C),$(E12),)
 
 $(E12C)/views.sha: FORCE $(E12C)/final/kwle_engine.odb
-	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS) $(R12_SDC)/kwle_engine.sdc \
+	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS_FILES) $(R12_SDC)/kwle_engine.sdc \
 		$(E12C)/final/kwle_engine.odb $(call bound_rules_1_2,kwle_engine) --setting "threads $(THREADS)"
 $(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) &: $(E12C)/views.sha $(E12C)/final/kwle_engine.odb
 	@mkdir -p $(E12C)/views $(E12C)/views_bound
@@ -1311,7 +1313,7 @@ $(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) &: $(E12C)/views.sha $(E
 
 $(T12C)/stage.sha: FORCE $(T12)/final/kwle_top.odb $(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) $(BOUND_RULES_1_2)
 	@$(call coupling_nets_1_2,kwle_top)
-	@$(STAMP) $@ $(COUPLING_INPUTS) $(R12_SETTINGS) $(call bound_rules_1_2,kwle_top) $(R12_SDC)/kwle_top.sdc $(R12_LAYOUT_SDC_kwle_top) \
+	@$(STAMP) $@ $(COUPLING_INPUTS) $(R12_SETTINGS_FILES) $(call bound_rules_1_2,kwle_top) $(R12_SDC)/kwle_top.sdc $(R12_LAYOUT_SDC_kwle_top) \
 		$(T12)/final/kwle_top.odb $(T12)/7_final_timing.txt $(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) \
 		$(COUPLING_NETS_1_2)/kwle_top.txt --setting "threads $(THREADS)"
 $(T12C)/final/kwle_top.odb $(T12C)/final/kwle_top.def $(T12C)/final/kwle_top.v &: $(T12C)/stage.sha
@@ -1604,15 +1606,20 @@ eco-pictures: $(VENV)/bin/python
 model:
 	$(MAKE) -C model BUILD_DIR=$(abspath $(BUILD))/model
 
-# The committed expected outputs must be what the model writes now.
+# The committed expected outputs of both releases must be what the model writes now: release 1.1's
+# beside the images in tests/cases, release 1.2's in tests/cases_1_2.
+CASE_MODEL = $(abspath $(BUILD))/model/kwle_model
 cases: model
-	$(PYTHON) tests/gen_cases.py --model $(abspath $(BUILD))/model/kwle_model
-	$(PYTHON) tests/gen_cycle_cases.py --model $(abspath $(BUILD))/model/kwle_model
-	git diff --exit-code --stat -- tests/cases
-	test -z "$$(git status --porcelain -- tests/cases)"
+	$(PYTHON) tests/gen_cases.py --model $(CASE_MODEL) --scratch $(BUILD)/cases
+	$(PYTHON) tests/gen_cycle_cases.py --model $(CASE_MODEL)
+	$(PYTHON) tests/gen_cases.py --model $(CASE_MODEL) --scratch $(BUILD)/cases --schedule 1.2
+	$(PYTHON) tests/gen_cycle_cases.py --model $(CASE_MODEL) --schedule 1.2
+	git diff --exit-code --stat -- tests/cases tests/cases_1_2
+	test -z "$$(git status --porcelain -- tests/cases tests/cases_1_2)"
 
 ci-model: cases $(VENV)/bin/python
 	$(VENV)/bin/python tests/decode_test.py
+	$(VENV)/bin/python tests/decode_test.py --expected tests/cases_1_2
 
 ci-early: $(E)/4_place.odb $(T)/synth.v macro-power-views
 	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def

@@ -442,6 +442,10 @@ foreach moves $coupling_rounds {
 }
 set coupling_masters [master_table]
 
+# A release's own repair after the rounds, where its settings define coupling_release_step (none before release
+# 1.2); its changes count with those of the limits and hold
+if {[info commands coupling_release_step] ne ""} { note_route [coupling_release_step] }
+
 # Sign-off's limits, hold, and setup no worse than after the kit update's ECO, under the update's rules with
 # coupling once: any cell may change
 

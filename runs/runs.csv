@@ -147,3 +147,15 @@ mc1,kwle_engine,model (cycle estimate; no RTL change),,,,,,,,"engine front mecha
 mc2,kwle_engine,model (cycle estimate; no RTL change),,,,,,,,"far-candidate rules for 1.2 within the output budget: set E (set B plus widen=5/4+narrow=12, far cap lifted while the longest slot run six pixels back is 5 to 11) worst band 0.295 (8-colour noise), periodic 0.109 as set B, workload +0.18% against 1.1, about 5 flops over set B; widen=5/3+narrow=12 +0.35%; duplicate dropping, prefer=free and skip 32/128 do not help; model_mechanisms.rst"
 bc1,"kwle_engine, kwle_top",bench (content classes; release 1.1 RTL),,,,,,,,"make bench-classes CLASS_RELEASE=1.1 on adee676 with the class bench: 32 classes at 1016 x 24, 10 miss both budgets, all by history stalls; worst band 0.865 lost cycles a pixel and 2.94 pixels a cycle (8-colour noise), period 24 0.742 / 3.15, periods 8/16/32/64 0.49-0.50; short form (5 classes at 248 x 48) adds 0.9 s and 3.8 s to the benches (top 34.7 s of 40); bench_classes_1_1.rst"
 mc3,kwle_engine,model (cycle estimate; no RTL change),,,,,,,,"area-driven variants of set E for 1.2: set F (set E without the history fold and without early first words: far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12) worst band 0.366 (6-colour noise), periodic 0.250 (multiples of 8), workload +0.18% as set E, drops the 4:1 holder muxes, the early compares and the fold and early group in the arbitration; no fold with early=1 0.303, early=2 0.271; new item fold1 (bank bit 1 only) best 0.283 (0x60), never better than no fold; 1.1's order USTDPCEA puts set F's noise at 0.427; model_mechanisms.rst"
+tc1,kwle_top,5_cts (release 1.2 trial),26.4,0.0,10.2,,,7967.9,52134,"queues' clock pins off the clock before the tree is built and back on their own branch after; clock 7.138 mW at TT in 649 buffers (scripts/clock_power.tcl, 1.1: 7.458 in 687); engines' pins 151.3 ps; top_closure_1_2.rst"
+tc2,kwle_top,5_cts (release 1.2 trial),30.8,0.0,10.1,,,7981.4,52222,"as tc1 with 32-flop BUFx8 queue leaves and BUFx12 branch buffers: 6.935 mW, 614 buffers; pins 151.3 ps; top_closure_1_2.rst"
+tc3,kwle_top,5_cts (release 1.2 trial),17.8,0.0,10.0,,,7979.4,52355,"as tc2, tree built without BUFx16f: 6.722 mW, 611 buffers, but pins 162.5 ps and a slower tree; dropped; top_closure_1_2.rst"
+tc4,kwle_top,5_cts (release 1.2 trial),20.4,0.0,10.1,,,7960.2,52096,"as tc3 with BUFx6f queue leaves: 6.658 mW (6.62 as sign-off reads), pins 162.5 ps; dropped; top_closure_1_2.rst"
+tc5,kwle_top,5_cts (release 1.2 trial),30.8,0.0,10.1,,,7981.4,52222,"as tc2 with clock wires estimated on M7 during the build: the same tree (the builder prices trunks by their routing layers); top_closure_1_2.rst"
+tc6,kwle_top,5_cts (release 1.2),30.8,0.0,15.0,,,8001.0,52484,"as tc2 with the top's hold margin 15 ps: 6.935 mW, 614 buffers, pins 151.3 ps; taken; top_closure_1_2.rst"
+tc6,kwle_top,6_route (release 1.2),45.4,0.0,3.4,,0,8105.2,53323,"routed (layout's extraction); global route +32.9 / +15.0; clock 7.123 mW extracted; flat bound before the coupling stage func -104.0 ps, shift -33.1 ps (run nl1); top_closure_1_2.rst"
+tc7,kwle_top,5_cts (release 1.2 trial),32.3,0.0,15.0,,,8007.5,52624,"as tc6 with clusters of up to 28 sinks: 6.798 mW, 580 buffers, pins 169.8 ps; dropped; top_closure_1_2.rst"
+tc8,kwle_top,6_route (release 1.2 trial),28.3,0.0,3.9,,0,8087.8,53237,"as tc6 with BUFx6f queue leaves: 6.872 mW at the tree stage; routed setup 17 ps under tc6 on u_codes.u_build paths; not taken; top_closure_1_2.rst"
+tc9,kwle_top,5_cts (release 1.2 trial),16.5,0.0,14.9,,,7991.4,52282,"as tc6 with clusters of up to 24 sinks: 6.839 mW, 549 buffers, pins 161.7 ps; dropped; top_closure_1_2.rst"
+cs2,kwle_top,coupling (1.2 settings on 1.1's routed top),51.7 (update rules),0.0,15.0,,0,8116.2,52967,"reset step on the 2 failing rst_n endpoints, aim 25 ps: model worst -14.5 to +2.6 ps; cs1 (8 endpoints) dropped; top_closure_1_2.rst"
+cs4,kwle_top,coupling (release 1.2 trial),47.3 (update rules),0.0,10.9,,0,8193.6,53922,"tc6 with its own net lists and the reset step (4 passes), on 1.1's engine views: sign-off --only slack,electrical +53.8 / +14.6 ps, pass; flat bound func -20.7 / -122.8, shift +62.1, hold -7.0 (data nets -26.3 / -94.2, +62.0, -10.0); clock about 6.90 mW (extracted 7.140); top_closure_1_2.rst"

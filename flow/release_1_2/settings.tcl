@@ -1,0 +1,19 @@
+# Release 1.2: settings over the clock-tree and routing stages' own
+
+# Engine setup aims, after the tree and on the global routes. Under the update's RC the engine's worst
+# paths, through the hold-padded macro inputs of u_stats, lost about 12 ps from global route to the routed
+# layout; at the stages' own aims the routed engine read +17 ps at SS.
+if {$level eq "kwle_engine"} {
+  set cts_setup_margin 30
+  set route_setup_margin 25
+}
+
+# The top's hold aim. Sign-off reads the top's hold at FF where the repair stops (+10.0 ps at release 1.1's
+# 10 ps, against release 1.0.2's +10.4 ps), and flat timing reads hold inside a block 4 to 6 ps worse than the
+# block alone, so the top aims 5 ps higher.
+if {$level eq "kwle_top"} {
+  set hold_margin 15
+}
+
+# The coupling stage's step on the core reset's bound in shift mode
+source [file join [file dirname [file normalize [info script]]] reset_bound.tcl]

@@ -14,6 +14,9 @@ using namespace kwle;
 
 namespace {
 
+// Release 1.2's engine front (schedule E of the mechanism runs)
+const std::string kRelease12 = "fold=0xd+early=2+far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12";
+
 struct Options {
   std::string image_path;
   std::string out_prefix;
@@ -32,8 +35,8 @@ struct Options {
                "                  [--schedule NAME] [--engine-bench] [--no-history] [--no-cycles]\n"
                "IMAGE: '//' comment lines, one '// width W height H', then W*H ARGB hex words.\n"
                "HEX32: LEAD_DATA3..LEAD_DATA0 as 32 hex digits.\n"
-               "NAME: 1.1 (release 1.1, the default) or items joined by '+': fold=MASK, prefetch=2|4,\n"
-               "      order=GROUPS (U S T D P C E A), bypass=DEPTH, early=N, far=N, new=N,\n"
+               "NAME: 1.1 (release 1.1, the default), 1.2 (release 1.2) or items joined by '+': fold=MASK,\n"
+               "      prefetch=2|4, order=GROUPS (U S T D P C E A), bypass=DEPTH, early=N, far=N, new=N,\n"
                "      skip=RUN[/LAG].\n");
   std::exit(2);
 }
@@ -93,7 +96,9 @@ Options parse(int argc, char **argv) {
     } else if (arg == "--buffer-beats") {
       options.cycles.buffer_beats = std::stoi(value());
     } else if (arg == "--schedule") {
-      options.cycles.schedule = parse_schedule(value());
+      const std::string name = value();
+      options.cycles.schedule = parse_schedule(name == "1.2" ? kRelease12 : name);
+      options.cycles.schedule.name = name;
     } else if (arg == "--engine-bench") {
       options.cycles.engine_bench = true;
     } else if (arg == "--no-history") {

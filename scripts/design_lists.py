@@ -2,9 +2,9 @@
 """Release 1.2's design files from release 1.1's and rtl/release_1_2/.
 
 Each 1.2 file is its 1.1 file with "files" naming rtl/release_1_2/NAME wherever that file
-exists in place of rtl/NAME, and with the short content-class forms added to one bench run.
-Without --write the committed 1.2 files are compared with what would be written, and any
-difference fails.
+exists in place of rtl/NAME, with the short content-class forms added to one bench run, and
+with every bench run reading release 1.2's expected outputs. Without --write the committed 1.2
+files are compared with what would be written, and any difference fails.
 """
 
 import argparse
@@ -22,6 +22,10 @@ DESIGNS = [
 ]
 CLASS_ARGUMENT = "+classes=short"
 
+# Release 1.2's expected outputs; the images stay in tests/cases
+EXPECTED_FOLDER = "tests/cases_1_2"
+EXPECTED_ARGUMENT = f"+expected={EXPECTED_FOLDER}"
+
 
 def release_files(files, replaced):
     out = []
@@ -38,6 +42,9 @@ def release_design(source, run, replaced):
     if run not in runs:
         raise SystemExit(f"{source}: no bench run {run}")
     runs[runs.index(run)] = f"{run} {CLASS_ARGUMENT}"
+    design["bench"]["plusargs"] = [f"{line} {EXPECTED_ARGUMENT}" for line in runs]
+    if EXPECTED_FOLDER not in design["bench"]["data"]:
+        design["bench"]["data"].append(EXPECTED_FOLDER)
     return json.dumps(design, indent=1) + "\n"
 
 

@@ -39,10 +39,11 @@ bench-classes:
 bench-classes-short:
 	$(call bench_classes,short,$(CLASS_DIR)_short)
 
-# The class cases' expected outputs must be what the model writes now: the cases target's check of
-# tests/cases covers them once they are written again here
+# The class cases' expected outputs of both releases must be what the model writes now: the cases
+# target's check of tests/cases and tests/cases_1_2 covers them once they are written again here
 .PHONY: cases-classes
 cases-classes: model
 	$(PYTHON) tests/gen_classes.py --model $(abspath $(BUILD))/model/kwle_model
+	$(PYTHON) tests/gen_classes.py --model $(abspath $(BUILD))/model/kwle_model --schedule 1.2
 
 cases: cases-classes

@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Decode every case's expected memory image as a WebP file and compare it with the input."""
+"""Decode every case's expected memory image as a WebP file and compare it with the input.
+
+The images and the case list are in tests/cases; --expected names the folder of one release's
+expected outputs (tests/cases for 1.1, tests/cases_1_2 for 1.2).
+"""
 
 import argparse
 import io
@@ -23,18 +27,18 @@ def hex_lines(path):
     return values
 
 
-def read_case(folder):
+def read_case(folder, expected):
     lines = hex_lines(folder / "image.hex")
     size = [line for line in (folder / "image.hex").read_text().splitlines() if line.startswith("// width")]
     _, _, width, _, height = size[0].split()
     pixels = [int(v, 16) for v in lines]
-    regs = [int(v, 16) for v in hex_lines(folder / "regs.hex")]
-    memory = b"".join(bytes.fromhex(word)[::-1] for word in hex_lines(folder / "mem.hex"))
+    regs = [int(v, 16) for v in hex_lines(expected / "regs.hex")]
+    memory = b"".join(bytes.fromhex(word)[::-1] for word in hex_lines(expected / "mem.hex"))
     return int(width), int(height), pixels, regs, memory
 
 
-def check(folder, layout, flip_bit=None):
-    width, height, pixels, regs, memory = read_case(folder)
+def check(folder, expected, layout, flip_bit=None):
+    width, height, pixels, regs, memory = read_case(folder, expected)
     if regs[0] != width or regs[1] != height:
         return "register file does not match the image size"
     lead_bits, coded_bits, words = regs[4], regs[9], regs[23]
@@ -74,7 +78,11 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to decode; all listed cases by default")
     parser.add_argument("--flip-bit", type=int, help="flip this data bit after the lead-in before decoding")
     parser.add_argument("--cases", type=pathlib.Path, default=CASES, help="folder holding list.txt and the cases")
+    parser.add_argument("--expected", type=pathlib.Path,
+                        help="folder of the expected outputs by case; the cases folder by default")
     args = parser.parse_args()
+    expected = args.expected or args.cases
+    print(f"expected outputs from {expected}")
 
     try:
         listing = (args.cases / "list.txt").read_text().splitlines()
@@ -92,7 +100,7 @@ def main():
         try:
             if name not in layouts:
                 raise ValueError("not in the case list")
-            problem = check(args.cases / name, layouts[name], args.flip_bit)
+            problem = check(args.cases / name, expected / name, layouts[name], args.flip_bit)
         except (OSError, ValueError, IndexError) as error:
             problem = f"cannot read the case: {error}"
         if problem:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the content-class cases under tests/cases/class_* and, given the model, their expected outputs.
+"""Write the content-class cases under tests/cases/class_* and, given the model, one release's expected outputs.
 
 Each class is written at two sizes. The full size, 1016 x 24, is both the engine's case and the
 top's frame: a band holds 4,064 pixels (4 rows) after 3 priming rows, and 1016 = 8 x 127 is a
@@ -96,12 +96,11 @@ def write_image(path, canvas):
     path.write_text("\n".join(lines) + "\n")
 
 
-def write_expected(model, name, canvas, out_addr):
-    # The report names its generator in its first line; gen_cases writes it with its own marker.
-    gen_cases.MARKER = MARKER
-    gen_cases.expect(model, name, canvas, out_addr, vp8l_file.Layout())
+def write_expected(model, name, canvas, out_addr, target):
+    gen_cases.expect(model, name, canvas, out_addr, vp8l_file.Layout(), target, MARKER)
     # No bench reads a class case's symbols, and they are the largest file of a literal-heavy case.
-    (CASES / name / "tok.hex").unlink()
+    (target.folder(name) / "tok.hex").unlink()
+    gen_cases.write_model_lost(model, name, target, MARKER)
 
 
 # Summary of the benches' class runs
@@ -213,7 +212,7 @@ def summary(engine_folder, top_folder, out):
     text += [rule, ""]
     if not counted:
         text.append("The stall counter was not bound, so lost cycles are not split by cause.")
-    # The ports' count reads a cycle or two low on a band that ends inside a copy
+    # The ports' count reads one cycle low where the end token finds at most one token queued ahead of it
     if unmatched:
         spread = max(abs(sum(band["causes"].values()) - band["lost"]) for band in unmatched)
         text.append(f"{len(unmatched)} of {len(bands)} bands: the stall counter and the ports' count "
@@ -231,7 +230,9 @@ def main():
     parser.add_argument("--list", action="store_true", help="print the cases and write nothing")
     parser.add_argument("--summary", nargs=3, metavar=("ENGINE_DIR", "TOP_DIR", "OUT"),
                         help="tabulate the class runs' logs against the budget instead")
+    gen_cases.add_target_options(parser)
     args = parser.parse_args()
+    target = gen_cases.Target(args.schedule, args.out)
 
     if args.summary:
         return summary(*args.summary)
@@ -250,7 +251,7 @@ def main():
         out_addr = out_address(name)
         listing.append(f"{name} {label} {form} {canvas.width} {canvas.height} {out_addr:010x}")
         if args.model:
-            write_expected(args.model.resolve(), name, canvas, out_addr)
+            write_expected(args.model.resolve(), name, canvas, out_addr, target)
     if not args.short:
         LISTING.write_text("\n".join(listing) + "\n")
     print(f"{len(cases)} class cases written")

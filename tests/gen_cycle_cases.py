@@ -1,14 +1,15 @@
 #!/usr/bin/env python3
 """Write the cycle and colour cache cases of the top bench under tests/cases/ and, given the
-model, their expected outputs."""
+model, one release's expected outputs (tests/gen_cases.py, --schedule and --out)."""
 
 import argparse
 import pathlib
 import random
 import sys
 
+import gen_cases
 import vp8l_file
-from gen_cases import cache_key, pair_hash, rotate_right, run_model, unfold
+from gen_cases import Canvas, cache_key, pair_hash, rotate_right, unfold
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
@@ -106,26 +107,19 @@ def write_image(path, width, height, pixels):
     path.write_text("\n".join(lines) + "\n")
 
 
-def expect(model, name, width, height, pixels, out_addr):
-    """The model runs twice, because the VP8L chunk size in the lead-in needs the coded length."""
-    layout = vp8l_file.Layout()
-    image = pathlib.Path("tests/cases") / name / "image.hex"
-    alpha_used = any(p >> 24 != 0xFF for p in pixels)
-    lead_bits, lead = layout.lead_in(width, height, alpha_used, 1024)
-    coded_bits, _ = run_model(model, image, lead_bits, lead, out_addr)
-    lead_bits, lead = layout.lead_in(width, height, alpha_used, coded_bits)
-    final_bits, report = run_model(model, image, lead_bits, lead, out_addr, CASES / name / "expected")
-    if final_bits != coded_bits:
-        raise RuntimeError(f"{name}: coded length moved with the lead-in")
-    for suffix in ("mem", "regs", "hist", "code", "tok"):
-        (CASES / name / f"expected.{suffix}.hex").rename(CASES / name / f"{suffix}.hex")
-    (CASES / name / "report.txt").write_text(MARKER.replace("//", "#") + "\n" + report)
+def expect(model, name, width, height, pixels, out_addr, target):
+    canvas = Canvas(width, height)
+    canvas.pixels = pixels
+    gen_cases.expect(model, name, canvas, out_addr, vp8l_file.Layout(), target, MARKER)
+    gen_cases.write_model_lost(model, name, target, MARKER)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", type=pathlib.Path, help="model binary; writes the expected outputs")
+    gen_cases.add_target_options(parser)
     args = parser.parse_args()
+    target = gen_cases.Target(args.schedule, args.out)
 
     for name, (maker, out_addr) in CASE_MAKERS.items():
         width, height, pixels = maker(random.Random(name))
@@ -133,7 +127,7 @@ def main():
         folder.mkdir(parents=True, exist_ok=True)
         write_image(folder / "image.hex", width, height, pixels)
         if args.model:
-            expect(args.model.resolve(), name, width, height, pixels, out_addr)
+            expect(args.model.resolve(), name, width, height, pixels, out_addr, target)
         print(f"{name} {width} {height} {out_addr:010x} simple")
     return 0
 

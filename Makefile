@@ -1200,7 +1200,10 @@ $(2)/$(3).odb: $(2)/$(3).sha $(6)
 		NETLIST=$$(abspath $(2)/synth.v) $$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
 endef
 
-$(eval $(call stage_1_2,kwle_engine,$(E12),1_floorplan,flow/floorplan_engine.tcl,flow/spares.tcl,$(E12)/synth.v))
+# The engine keeps release 1.1's outline (its core, from 1.1's floorplan), whatever the netlist's area
+R12_ENGINE_CORE := 134.082x111.780
+R12_ENGINE_DIE := 135.162x112.860
+$(eval $(call stage_1_2,kwle_engine,$(E12),1_floorplan,flow/floorplan_engine.tcl,flow/spares.tcl,$(E12)/synth.v,ENGINE_CORE=$(R12_ENGINE_CORE)))
 $(eval $(call stage_1_2,kwle_engine,$(E12),2_scan,flow/scan_swap.tcl,,$(E12)/1_floorplan.odb))
 $(eval $(call stage_1_2,kwle_engine,$(E12),3_pdn,flow/pdn_engine.tcl,,$(E12)/2_scan.odb))
 $(eval $(call stage_1_2,kwle_engine,$(E12),4_place,flow/place.tcl,flow/scan_stitch.tcl,$(E12)/3_pdn.odb))
@@ -1243,8 +1246,12 @@ engine-1-2: $(E12)/final/kwle_engine.gds $(ENGINE_VIEWS_12) $(E12)/synth/kwle_en
 top-1-2: $(T12)/final/kwle_top.gds $(T12)/synth/kwle_top.v
 release-1-2: engine-1-2 top-1-2 coupling-1-2
 
+# The engine keeps 1.1's outline, and its netlist with the scan flops fills it to 53% within half a point at the
+# floorplan, as 1.1's did (52.7%)
 check-engine-1-2: $(E12)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level kwle_engine --build $(E12) --platform $(PLATFORM)
+	$(PYTHON) scripts/check_floorplan.py --level kwle_engine --build $(E12) --platform $(PLATFORM) --def $(E12)/2_scan.def --fill-only \
+		--utilization 0.525 0.535 --outline $(subst x, ,$(R12_ENGINE_DIE))
 check-top-1-2: $(T12)/4_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level kwle_top --build $(T12) --platform $(PLATFORM) \
 		--engine-lef $(E12)/views/kwle_engine.lef --engine-chains $(E12)/chains.txt

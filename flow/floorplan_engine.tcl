@@ -56,6 +56,17 @@ set site_width 0.054
 set row_height 0.27
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+
+# A release that keeps an earlier outline gives its core as ENGINE_CORE (WIDTHxHEIGHT in um) in place of the size
+# taken from the netlist
+if {[info exists ::env(ENGINE_CORE)]} {
+  if {![regexp {^([0-9.]+)x([0-9.]+)$} $::env(ENGINE_CORE) -> core_width core_height]} {
+    error "ENGINE_CORE $::env(ENGINE_CORE): expected WIDTHxHEIGHT"
+  }
+  if {$core_width < $least_width || $core_height < $least_height} {
+    error "ENGINE_CORE $::env(ENGINE_CORE) is smaller than the macros need ($least_width x $least_height)"
+  }
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \

@@ -457,6 +457,12 @@ def main():
     parser.add_argument("--engine-lef")
     parser.add_argument("--engine-chains", help="the engine's chains.txt, balanced with the top's clk chains")
     parser.add_argument("--settings", default=os.path.join(ROOT, "flow", "settings.tcl"))
+    parser.add_argument("--utilization", nargs=2, type=float, metavar=("LOW", "HIGH"),
+                        help="the engine's utilization window in place of the default")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="the engine's die, in um, that the layout must keep")
+    parser.add_argument("--fill-only", action="store_true",
+                        help="the engine's utilization and outline alone, on a floorplan before supplies and chains")
     arguments = parser.parse_args()
     report = Report()
     try:
@@ -475,7 +481,8 @@ def main():
         if unknown:
             raise InputError(f"masters without LEF: {' '.join(unknown[:5])}")
         if arguments.level == "kwle_engine":
-            check_engine(report, design, masters, settings)
+            window = tuple(arguments.utilization) if arguments.utilization else (UTILIZATION_LOW, UTILIZATION_HIGH)
+            check_engine(report, design, masters, settings, window, arguments.outline, arguments.fill_only)
         else:
             if not arguments.engine_chains or not os.path.isfile(arguments.engine_chains):
                 raise InputError("the top needs --engine-chains, the engine's chains.txt")
@@ -504,18 +511,25 @@ def placed_all(report, design):
     report.check(not unplaced, f"every instance placed ({len(unplaced)} not)")
 
 
-def check_engine(report, design, masters, settings):
-    placed_all(report, design)
+def check_engine(report, design, masters, settings, window, outline, fill_only=False):
+    if not fill_only:
+        placed_all(report, design)
     macros = {name: component for name, component in design["components"].items()
               if masters[component["master"]]["class"].startswith("BLOCK")}
     report.check(len(macros) == 15, f"engine macros: {len(macros)} of 15")
     x0, y0, x1, y1 = design["die"]
     utilization, cell_area, free_area = engine_utilization(design, masters, settings)
-    report.check(UTILIZATION_LOW <= utilization <= UTILIZATION_HIGH,
+    low, high = window
+    report.check(low <= utilization <= high,
                  f"utilization {100 * utilization:.1f}% of core less macros ({cell_area:.0f} / {free_area:.0f} um2;"
-                 f" target {100 * settings['engine_utilization']:.0f}%, {100 * UTILIZATION_LOW:.0f} to "
-                 f"{100 * UTILIZATION_HIGH:.0f}%)")
-    report.check(True, f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um")
+                 f" target {100 * settings['engine_utilization']:.0f}%, {100 * low:g} to {100 * high:g}%)")
+    if outline:
+        report.check(abs(x1 - x0 - outline[0]) < 0.001 and abs(y1 - y0 - outline[1]) < 0.001,
+                     f"outline {x1 - x0:.3f} x {y1 - y0:.3f} um, kept at {outline[0]:.3f} x {outline[1]:.3f} um")
+    else:
+        report.check(True, f"outline {x1 - x0:.2f} x {y1 - y0:.2f} um")
+    if fill_only:
+        return
     check_halos(report, design, masters, set(macros), settings["macro_halo"])
     rams = sorted(name for name, component in macros.items() if component["master"] == "fakeram_256x64")
     files = sorted(name for name, component in macros.items() if component["master"] != "fakeram_256x64")

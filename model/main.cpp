@@ -14,8 +14,9 @@ using namespace kwle;
 
 namespace {
 
-// Release 1.2's engine front (schedule E of the mechanism runs)
-const std::string kRelease12 = "fold=0xd+early=2+far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12";
+// Release 1.2's engine front: schedule E without the history fold and with one early word, which fits the
+// engine's outline (runs mc3 and ea5)
+const std::string kRelease12 = "early=1+far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12";
 
 struct Options {
   std::string image_path;

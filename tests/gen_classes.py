@@ -32,7 +32,7 @@ FULL_SIZE = (1016, 24)
 SHORT_SIZE = (248, 48)
 PERIODS = list(range(3, 23)) + [24, 32, 64]
 NOISE_COLOURS = [2, 3, 4, 6, 8, 16]
-SHORT_CLASSES = ["noise_8", "noise_6", "noise_4", "period_24", "period_16"]
+SHORT_CLASSES = ["noise_8", "noise_6", "period_16"]
 
 
 # Class images

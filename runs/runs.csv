@@ -160,3 +160,4 @@ tc9,kwle_top,5_cts (release 1.2 trial),16.5,0.0,14.9,,,7991.4,52282,"as tc6 with
 cs2,kwle_top,coupling (1.2 settings on 1.1's routed top),51.7 (update rules),0.0,15.0,,0,8116.2,52967,"reset step on the 2 failing rst_n endpoints, aim 25 ps: model worst -14.5 to +2.6 ps; cs1 (8 endpoints) dropped; top_closure_1_2.rst"
 cs4,kwle_top,coupling (release 1.2 trial),47.3 (update rules),0.0,10.9,,0,8193.6,53922,"tc6 with its own net lists and the reset step (4 passes), on 1.1's engine views: sign-off --only slack,electrical +53.8 / +14.6 ps, pass; flat bound func -20.7 / -122.8, shift +62.1, hold -7.0 (data nets -26.3 / -94.2, +62.0, -10.0); clock about 6.90 mW (extracted 7.140); top_closure_1_2.rst"
 ea5,"kwle_engine, kwle_top",release 1.2 front (final schedule; no RTL change),,,,,,,,"schedule 1.2 = early=1+far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12 (no fold, one early word): make cases rewrote 39 lost.hex of tests/cases_1_2 and nothing else; RTL stalls equal the model's on 756 of 756 bands (short, full and a scratch extra form); cycle cases stall in no band, beat times held again; benches 12/12; engine bench starts with a 16-cycle reset so the units' assertions run (far_cap seen failing on a broken copy); short class form cut to noise_8, noise_6, period_16, top still about 38 s; sign-off --only function checks: engine 29/30, 20/20, lines and branches 100%; top 27/30, 19/20, survivor 27 in kwle_match (e_fetch way 0) open; top coverage 99.04%/97.81% against 1.1's 98.99%/97.73%; engine_front_1_2.rst"
+bc2,"kwle_engine, kwle_top",bench (content classes; release 1.2 RTL),,,,,,,,"make bench-classes on 53a3fcb: every class meets the budget; worst band 0.302 lost cycles a pixel (6-colour noise; 1.1: 0.865), multiples of 8 pixels 0.25; slowest frame 4.17 pixels a cycle in both passes (1.1: 2.94); workload coded size +0.18% against 1.1; bench_classes_1_2.rst"

@@ -8,7 +8,8 @@ reports against the specification added M-1, and a reading of release
 1.0.1's records against the specification's known risks, and of the release
 1.0.2 plan, added R4-1 to R4-6. Readings of release 1.0's sign-off inputs
 and of release 1.0.2's records against the release 1.1 plan added R3-1 to
-R3-5 and R5-1 to R5-5. Each row gives the failing case, its severity,
+R3-5 and R5-1 to R5-5, and a reading of the release 1.2 plan against
+release 1.1's records added R6-1 to R6-5. Each row gives the failing case, its severity,
 the fix (or the reason for none) and the test or run that covers it.
 
 .. list-table::
@@ -286,3 +287,48 @@ the fix (or the reason for none) and the test or run that covers it.
      - The breakdown classes each hold buffer by the driver its path starts
        from, seen failing on a written case, and ran on 1.0.2 first.
      - run cb1; the same breakdown on 1.1 in runs/release_1_1.rst
+   * - R6-1
+     - Every release synthesized from the one RTL list, so a change to the
+       history unit would break the rebuilds of 1.0.2 and 1.1 and, with a
+       new output, 1.1's bench.
+     - high
+     - Release 1.2's changed modules are files of their own
+       (``rtl/release_1_2``), named by 1.2's RTL list and design files
+       alone; 1.2's expected outputs and lost cycles stand in
+       ``tests/cases_1_2``, and each release's bench reads its own.
+     - runs rb2 and rb3: ``make rebuild-1-0-2`` and ``make rebuild-1-1``
+       from the 1.2 checkout against the recorded digests
+   * - R6-2
+     - The plan's area allowance did not fit the outline that it keeps.
+     - high
+     - The engine keeps 1.1's outline (the floorplan takes 1.1's core),
+       and the mechanisms were ranked by area: the history fold and the
+       second early word were left out (runs mc3, ea5), and four duplicated
+       registers were shared. The netlist fills 3,948 of 7,497 um2
+       (52.7%).
+     - ``check-engine-1-2`` (53% within half a point, die kept) in ``make
+       signoff``
+   * - R6-3
+     - 1.1's flow would repeat the top's hold, clock-power and shift-bound
+       misses.
+     - high
+     - The top's hold aim is 15 ps; the queues come off the clock before
+       the tree is built (clock power read by group at the tree stage);
+       a coupling-stage step sizes the reset's bound paths with shift mode
+       timed on their endpoints alone. The clock network still misses
+       6.63 mW (listed in the README).
+     - runs tc1 to tc9 and cs1 to cs4 (runs/top_closure_1_2.rst); sign-off
+       hold of ``kwle_top_1_2``; ``make coupling-bound-1-2``
+   * - R6-4
+     - The bucket banks alone can exceed the budget on periodic content.
+     - high
+     - The class bench prints bucket and history losses apart, and the
+       model compares a longer bypass with the skip rule; release 1.2 skips
+       the bucket inside copies of 64 pixels or more.
+     - runs bc1 (1.1) and bc2 (1.2), mc1 to mc3
+   * - R6-5
+     - Random 32-bit content meets the write port's bound in pass two.
+     - medium
+     - The random class is opaque (24 bits a pixel), and pass two is judged
+       only for classes within 32 coded bits a pixel (all of them here).
+     - the top's class frames in runs bc1 and bc2

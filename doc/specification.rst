@@ -11,7 +11,7 @@ statistics, builds the prefix codes and the header, and writes the output.
 The block is built on ASAP7 at 1.06 GHz (943 ps) and holds about 224,000
 placed cells (six engines of about 28,200 and a top of about 54,600) and 94
 SRAM macros. Ports and registers are given in the
-interface description (doc/interface.rst). The bitstream format is the one of
+interface description. The bitstream format is the one of
 the WebP lossless bitstream specification (RFC 9649, section 3), which this
 document cites as "the format".
 
@@ -127,11 +127,30 @@ and written back as ``{tag(i), i[11:0]}, e_0, ..., e_{WAYS-2}``. Entries above
 position 0, not an empty one. The last pixel of the sub-stream neither reads
 nor writes a bucket, and none of its candidates is valid.
 
+From release 1.2 on, a pixel inside a long copy leaves its bucket alone too.
+Let ``R(i)`` be the longest run over all slots after pixel ``i``'s compare
+(next section), and ``R(i) = 0`` for ``i < 0``. Pixel ``i`` neither reads nor
+writes its bucket when ``R(i-6) >= 64``, and none of its candidates is valid.
+The rule reads the run six pixels back because that is where the chooser stage
+holds it when the pixel's bucket is addressed.
+
 The candidate distance of entry ``k`` is
 ``d_k = (i[11:0] - e_k.position) mod 4096``. The candidate is valid when
 ``e_k.tag == tag(i)``, ``1 <= d_k <= 2048`` and ``d_k <= i``. The tag keeps
 most false candidates from reading the history, so that the banks have room
 for the reads of real matches.
+
+A candidate with ``d_k > 8`` is far: its pixels come from the history banks,
+while nearer ones come from the compare stage's window. From release 1.2 on, a
+pixel keeps at most two far candidates, those of the lowest entries, and drops
+its other far candidates (they are not valid). The cap is lifted, and every far
+candidate kept, while ``5 <= R(i-6) < 12``: a copy of middle length is running,
+where older candidates pay for their reads. Near candidates are never dropped.
+Both rules read only the pixel sequence, so that pass two repeats pass one
+whatever the stream's gaps and the write port's back-pressure. Releases 1.1
+and earlier have neither this rule nor the bucket rule above; the reference
+model gives their output with ``--schedule 1.1`` and release 1.2's with
+``--schedule 1.2``.
 
 Comparators and runs
 ~~~~~~~~~~~~~~~~~~~~
@@ -420,6 +439,21 @@ bank conflict delays a prefetch and stalls the engine only when a prefetch
 register runs empty. History writes and the oldest prefetch win a conflict and
 are not held by the stall.
 
+Word ``w`` (pixels ``2w`` and ``2w+1``) lies in bank ``w[1:0]``, row
+``w[9:2]``, so streams whose distances differ by a multiple of eight pixels
+read one bank in the same cycles. Each bank serves, in this order, the pair
+write, streams short of their current word, streams short of their next word,
+the words of candidates that a way takes, the words of other candidates,
+prefetches and, last, the early word. The early word is the first word of the
+lowest far candidate, asked for at the candidate stage, one cycle before the
+stage that reads candidates' words otherwise, from registered candidates; no
+read starts from the bucket banks' outputs. Release 1.1 served prefetches
+before the words of candidates that no way takes, and had no early word.
+Release 1.2 keeps the bank map: a fold of higher word bits
+into the bank spread periods that are multiples of eight pixels, but it let
+every prefetch register take any of the four banks and did not fit the
+engine's outline (run mc3).
+
 Stall
 ~~~~~
 
@@ -435,19 +469,38 @@ The block sustains 4.0 streamed pixels a cycle. Each engine needs 0.668 on
 average, but the shared stream follows the slowest engine in each window, so
 an engine may lose at most 0.40 cycles a pixel in its worst band. A
 1440x3200 screenshot then takes about 2.2 ms at 1.06 GHz. The model measures
-pixels a cycle and the worst band's lost cycles a pixel (runs/).
+pixels a cycle and the worst band's lost cycles a pixel, and follows the
+RTL's bucket and history schedule cycle for cycle (runs mc1 and ea5).
 
 An engine that loses ``L`` cycles a pixel in a band takes ``1 + L`` cycles for
 each of its pixels there, and while every engine's band is of that kind the
 six engines sustain ``6 / (1 + L)`` pixels a cycle: 4.29 at the 0.40 allowed.
-By content class, unit runs of the engine front measured these losses in an
-engine's RTL: screenshot-like bands 0.15 and random bands 0.055; periodic
-content (period 3 to 22 pixels) 0.42, where four way streams meet on one bank;
-six-colour noise 0.83, where the two-word prefetch registers run empty (those
-runs' bench is not kept in the repository). The last two are over the 0.40
-and stay listed as open (signoff/pending); a frame made only of such bands
-streams at 4.23 and 3.28 pixels a cycle. The block's workload, on the top
-bench, gives 4.73 pixels a cycle against the 4.0 required (run st7).
+
+The content-class bench measures each class's worst band at the engine's
+ports, with bucket and history stalls apart, and each class's frame at the
+top in both passes (testbench description, "Content classes"; 32 classes at
+1,016 x 24). Worst bands in lost cycles a pixel, and the slowest frame in
+pixels a cycle:
+
+=========================================  ===================  ===================
+class                                      release 1.1 (bc1)    release 1.2 (bc2)
+=========================================  ===================  ===================
+screenshot-like                            0.138                0.067
+photo-like, opaque random                  0.053, 0.051         0.039, 0.039
+periodic, multiples of 8 pixels            0.49 to 0.74         0.25
+periodic, other periods 3 to 22            up to 0.30           under 0.005
+N-colour noise, N = 2 to 16                0.24 to 0.865        0.11 to 0.302
+slowest frame, pass one and pass two       2.94 (8 colours)     4.17 (6 colours)
+=========================================  ===================  ===================
+
+Release 1.1 lost almost all of it to history stalls: way streams at
+distances that differ by a multiple of eight pixels read one bank, and in
+few-colour noise new candidates missed their one cycle for the first word.
+Release 1.2 meets the budget in every class by the candidate rules of
+"Comparators and runs" and "Hash and buckets", one early first word and the
+order of the history's requests. The block's workload, on the top bench,
+gives 4.73 pixels a cycle against the 4.0 required (run st7), and its coded
+size grows by 0.18% in release 1.2.
 
 Top
 ---

@@ -5,6 +5,12 @@ This is what is seen at the ports and registers of ``kwle_top`` and of the
 hardened engine ``kwle_engine``. Together with the specification it is meant
 to be complete enough to write a testbench from.
 
+Release 1.2 keeps every port, register and timing of release 1.1. What changes
+is what they carry for a given image: its engines leave some candidates out
+(specification, "Comparators and runs"), so the bitstream, ``CODED_BITS``, the
+band sizes and the stream's beat times can differ from release 1.1's, and a
+benchmark compares each release with its own expected outputs.
+
 Top ports
 ---------
 

@@ -129,18 +129,21 @@ power, so these totals and the drop are estimates.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views of the current release, 1.1, into
-``build/handoff_1_1``: both levels as laid out again on the updated kit,
-after their coupling stage (``make handoff-1-1``). Release 1.0.2's views stay
-buildable from the same checkout: ``make RELEASE=1.0.2 handoff`` gathers the
-frozen design's two levels into ``build/handoff`` and those of the design
-after the ECO into ``build/handoff_eco`` (``make handoff-frozen`` and ``make
-handoff-eco`` make one of them); ``RELEASE=1.0.1`` gives the kit update's ECO
-alone. The views of one release must not be mixed with another's: the
-engine's abstract, timing models and GDS of release 1.1 belong only with
-release 1.1's top, whose engine input budget and clock plan they were built
-with. Each ``MANIFEST.txt`` names the layouts its files come from. Each
-level's folder:
+``make handoff`` gathers the views of the current release, 1.2, into
+``build/handoff_1_2``: both levels as laid out again with the engine's new
+front, after their coupling stage (``make handoff-1-2``). Release 1.1's views
+stay buildable from the same checkout with ``make RELEASE=1.1 handoff``
+(``build/handoff_1_1``), and release 1.0.2's with ``make RELEASE=1.0.2
+handoff``, which gathers the frozen design's two levels into
+``build/handoff`` and those of the design after the ECO into
+``build/handoff_eco`` (``make handoff-frozen`` and ``make handoff-eco`` make
+one of them); ``RELEASE=1.0.1`` gives the kit update's ECO alone. The views
+of one release must not be mixed with another's: the engine's abstract,
+timing models and GDS of release 1.2 belong only with release 1.2's top,
+whose engine input budget and clock plan they were built with, and the
+engines of releases 1.1 and 1.2 code some images differently although their
+outlines and pins are the same. Each ``MANIFEST.txt`` names the layouts its
+files come from. Each level's folder:
 
 ======================  =======================================================
 file                    view
@@ -160,13 +163,14 @@ file                    view
 ``_FF.spef``
 ======================  =======================================================
 
-In release 1.1 the engine's constraints give its data inputs a minimum input
+In releases 1.1 and 1.2 the engine's constraints give its data inputs a minimum input
 delay of 40 ps, where release 1.0.2 had 0. The engine therefore pads its
 input paths for hold only beyond what its top gives: each input is launched
 from a spine register at least 43.9 ps (FF) and 95.1 ps (SS) after the
 engine's own registers clock, with every coupling left out and the common
-path's credit counted (``make input-budget``). An engine of release 1.1
-placed under another top needs the same.
+path's credit counted (``make input-budget``; release 1.2's with ``make
+input-budget-1-2``). An engine of release 1.1 or 1.2 placed under another top
+needs the same.
 
 A model written with several corners loaded gets the slow corner's clock to
 output in its fast view, which hides hold misses one level up. The hand-off

@@ -9,7 +9,7 @@ Release 1.2 keeps every port, register and timing of release 1.1. What changes
 is what they carry for a given image: its engines leave some candidates out
 (specification, "Comparators and runs"), so the bitstream, ``CODED_BITS``, the
 band sizes and the stream's beat times can differ from release 1.1's, and a
-benchmark compares each release with its own expected outputs.
+testbench compares each release with its own expected outputs.
 
 Top ports
 ---------

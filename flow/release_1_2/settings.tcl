@@ -8,6 +8,14 @@ if {$level eq "kwle_engine"} {
   set route_setup_margin 25
 }
 
+# The engine's hold aim in its coupling stage. At 10 ps, sign-off read +9.3 ps at FF on release 1.2's engine
+# (run s17, a scan path inside u_inbuf), under release 1.0.2's +9.8 ps, so the coupling stage aims 3 ps higher.
+# Aimed from the tree on, it changed the engine's views and the top's layout after them, which then routed 20 ps
+# short of its setup target (runs ly2 and ly3).
+if {$level eq "kwle_engine" && [info exists ::env(STEP)]} {
+  set hold_margin 13
+}
+
 # The top's hold aim. Sign-off reads the top's hold at FF where the repair stops (+10.0 ps at release 1.1's
 # 10 ps, against release 1.0.2's +10.4 ps), and flat timing reads hold inside a block 4 to 6 ps worse than the
 # block alone, so the top aims 5 ps higher.

@@ -518,17 +518,18 @@ module kwle_match #(
   end
 
   // At most the cap's far candidates a pixel, and a dropped one has that
-  // many kept below it
+  // many kept below it; an empty stage's flags are not judged, since they
+  // stay unknown after a reset
   property far_cap;
     @(posedge clk) disable iff (!rst_n || !checks_on)
-    $countones(e_fetch) <= (e_widen ? WIDEN_CANDIDATES : FAR_CANDIDATES);
+    e_valid |-> $countones(e_fetch) <= (e_widen ? WIDEN_CANDIDATES : FAR_CANDIDATES);
   endproperty
   assert property (far_cap);
 
   for (genvar k = 0; k < WAYS; k++) begin : g_far_cap
     property far_lowest_first;
       @(posedge clk) disable iff (!rst_n || !checks_on)
-      (cand_found[k] && !cand_near[k] && !cand_kept[k]) |->
+      (e_valid && cand_found[k] && !cand_near[k] && !cand_kept[k]) |->
         $countones(e_fetch & WAYS'((1 << k) - 1)) ==
           (e_widen ? WIDEN_CANDIDATES : FAR_CANDIDATES);
     endproperty

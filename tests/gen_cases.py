@@ -700,6 +700,29 @@ def write_model_lost(model, name, target, marker):
     return lost
 
 
+def model_span(model, name, schedule):
+    """Cycles from the first to the last beat of pass one in the model's six-engine stream estimate."""
+    command = [str(model), f"tests/cases/{name}/image.hex", "--schedule", schedule]
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    if result.returncode != 0:
+        raise RuntimeError(f"{' '.join(command)}: {result.stderr.strip()}")
+    for line in result.stdout.splitlines():
+        fields = line.split()
+        if fields[:1] == ["cycles"] and "first_beat" in fields and "last_beat" in fields:
+            first = int(fields[fields.index("first_beat") + 1])
+            last = int(fields[fields.index("last_beat") + 1])
+            return last - first
+    raise RuntimeError(f"{name}: no stream estimate in the model's cycle report")
+
+
+def write_model_span(model, name, target, marker):
+    """Expected pass-one span of the top's stream at full rate, for the top bench."""
+    span = model_span(model, name, target.schedule)
+    lines = [target.marker(marker), f"{span:08x} // pass one, first to last beat"]
+    (target.folder(name) / "span.hex").write_text("\n".join(lines) + "\n")
+    return span
+
+
 def write_lost(model, name, lost, buckets, target):
     """Expected lost cycles a band. Release 1.1's are the planted conflicts, and the model's bucket
     conflicts in the stream estimate must agree with them; release 1.2's come from the model."""

@@ -101,6 +101,7 @@ def write_expected(model, name, canvas, out_addr, target):
     # No bench reads a class case's symbols, and they are the largest file of a literal-heavy case.
     (target.folder(name) / "tok.hex").unlink()
     gen_cases.write_model_lost(model, name, target, MARKER)
+    gen_cases.write_model_span(model, name, target, MARKER)
 
 
 # Summary of the benches' class runs

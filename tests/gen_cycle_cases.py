@@ -102,6 +102,11 @@ CASE_MAKERS = {
 }
 
 
+# Cases that the top bench runs at full stream rate with the write port open, held to the model's
+# pass-one span; the colour cache case runs with the port held
+SPAN_CASES = ("cycle_ways_w56_h48", "cycle_bypass_w16_h96")
+
+
 def write_image(path, width, height, pixels):
     lines = [MARKER, f"// width {width} height {height}"] + [f"{p:08x}" for p in pixels]
     path.write_text("\n".join(lines) + "\n")
@@ -112,6 +117,8 @@ def expect(model, name, width, height, pixels, out_addr, target):
     canvas.pixels = pixels
     gen_cases.expect(model, name, canvas, out_addr, vp8l_file.Layout(), target, MARKER)
     gen_cases.write_model_lost(model, name, target, MARKER)
+    if name in SPAN_CASES:
+        gen_cases.write_model_span(model, name, target, MARKER)
 
 
 def main():

@@ -161,3 +161,12 @@ cs2,kwle_top,coupling (1.2 settings on 1.1's routed top),51.7 (update rules),0.0
 cs4,kwle_top,coupling (release 1.2 trial),47.3 (update rules),0.0,10.9,,0,8193.6,53922,"tc6 with its own net lists and the reset step (4 passes), on 1.1's engine views: sign-off --only slack,electrical +53.8 / +14.6 ps, pass; flat bound func -20.7 / -122.8, shift +62.1, hold -7.0 (data nets -26.3 / -94.2, +62.0, -10.0); clock about 6.90 mW (extracted 7.140); top_closure_1_2.rst"
 ea5,"kwle_engine, kwle_top",release 1.2 front (final schedule; no RTL change),,,,,,,,"schedule 1.2 = early=1+far=2+order=USTDCEPA+skip=64+widen=5/4+narrow=12 (no fold, one early word): make cases rewrote 39 lost.hex of tests/cases_1_2 and nothing else; RTL stalls equal the model's on 756 of 756 bands (short, full and a scratch extra form); cycle cases stall in no band, beat times held again; benches 12/12; engine bench starts with a 16-cycle reset so the units' assertions run (far_cap seen failing on a broken copy); short class form cut to noise_8, noise_6, period_16, top still about 38 s; sign-off --only function checks: engine 29/30, 20/20, lines and branches 100%; top 27/30, 19/20, survivor 27 in kwle_match (e_fetch way 0) open; top coverage 99.04%/97.81% against 1.1's 98.99%/97.73%; engine_front_1_2.rst"
 bc2,"kwle_engine, kwle_top",bench (content classes; release 1.2 RTL),,,,,,,,"make bench-classes on 53a3fcb: every class meets the budget; worst band 0.302 lost cycles a pixel (6-colour noise; 1.1: 0.865), multiples of 8 pixels 0.25; slowest frame 4.17 pixels a cycle in both passes (1.1: 2.94); workload coded size +0.18% against 1.1; bench_classes_1_2.rst"
+ly1,kwle_engine,7_final (release 1.2),50.9,0.0,10.0,,,4243.9,27141,"first 1.2 engine from 53a3fcb in 1.1's outline (core 134.082 x 111.780 um); floorplan fill 3,948 of 7,497 um2 (52.7%); release_1_2.rst"
+ly1,kwle_top,7_final (release 1.2),40.5,0.0,8.7,,,,54737,"first 1.2 top on ly1's engine with tc6/cs4's settings; release_1_2.rst"
+nl2,"kwle_engine, kwle_top",coupling nets (release 1.2),,,,,,,,"make coupling-nets-1-2 on ly1: 36 engine nets, 1,014 top nets; flat bound before the coupling stage func -131.9 ps (TNS -4,959), shift +39.0 ps; release_1_2.rst"
+cf2,"kwle_engine, kwle_top",coupling fit (release 1.2),,,,,,,,"make coupling-fit-1-2 on ly1: top 1.8 gives -126.5 ps against the flat -131.9; factors stay 1.9 and 1.8; release_1_2.rst"
+s17,kwle_engine_1_2,signoff,62.7,0.0,9.3,0,0,4244.0,27141,"clean make signoff of be54310: SIGNOFF FAIL on the hold goal alone (0.009278 against 0.0098; scan path in u_inbuf), 27 passed; 31.575 mW; bench lost_worst 0.3024; release_1_2.rst, signoff_1_2.rst"
+s17,kwle_top_1_2,signoff,48.8,0.0,14.6,0,0,8152.1,54762,"same run: every check passes but levels (the engine's verdict); 218.37 mW; workload 5.121 pixels a cycle; class_worst_pass1 4.0; own steps 14 of 16 (xcheck-1-2: far-cap assertion on an empty stage's unknown flags; coupling-bound-1-2: func -83.5 / -3,733, data -80.7 / -3,417, hold x0 -16.5 / data -17.4; shift +39.0); release_1_2.rst"
+ly2,"kwle_engine, kwle_top",7_final (release 1.2 trial),20.0,0.0,14.0,,,,,"engine hold aim 13 ps from the tree: engine hold +12.8 ps, but the top re-laid on its new views routed +20.0 ps (u_codes.u_build), flat bound func -135.7 ps, shift -84.7 ps; dropped; release_1_2.rst"
+ly3,kwle_top,7_final (release 1.2 trial),18.8,0.0,11.6,,,,56252,"ly2 with the top's setup aims 40/35 ps: +55.3 after the tree, +2.1 on the global routes, +18.8 routed; dropped; release_1_2.rst"
+ly4,"kwle_engine, kwle_top",7_final (release 1.2),40.5,0.0,8.7,,,,,"ly1's stages unchanged (routed layouts and coupling nets equal ly1's); engine hold aim 13 ps and top scan-input hold padding 20 ps in the coupling stages alone; release_1_2.rst"

@@ -1590,7 +1590,7 @@ check-views:
 	$(call check_views,$(EE)/views,kwle_engine)
 	$(call check_views,$(EER)/views,kwle_engine)
 
-ci-signoff: macro-power-views
+ci-signoff: macro-power-views $(KIT_UPDATE_FILES)
 	signoff run signoff/kwle_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine
 	signoff run signoff/kwle_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
 	signoff run signoff/kwle_engine_1_2.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine_1_2

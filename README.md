@@ -110,15 +110,15 @@ release; `make handoff` builds release 1.1's into `build/handoff_1_1`.
 | folder | contents |
 |---|---|
 | doc/ | specification, interface, integration notes (with the hand-off views), design review, the kit update's change report |
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog, one module per file; release 1.2's changed engine units in rtl/release_1_2, in place of their namesakes in its RTL list |
 | model/ | C++ reference model and the generated distance tables |
 | tb/ | top and engine testbenches, scan and reset benches, macro simulation models |
-| tests/ | test-case generator, cases with the model's expected outputs, decode test |
-| constraints/ | SDC by level and mode; release 1.1's own in constraints/release_1_1 (with the top's layout aims) |
-| flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl), the coupling repair (flow/coupling.tcl, with its net lists in flow/coupling_nets) and the hand-off views; release 1.1's settings, clock plan and coupling net lists in flow/release_1_1 |
-| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing and the engine input budget, the coupling bound, its diagnosis and model fit, the views' worst hold paths, cell breakdown by class and driver, kit update, ECO change count and report, pictures |
+| tests/ | test-case and content-class generators, cases with release 1.1's expected outputs (tests/cases) and release 1.2's (tests/cases_1_2), decode test, the class bench's make targets |
+| constraints/ | SDC by level and mode; releases 1.1's and 1.2's own in constraints/release_1_1 and release_1_2 (with the top's layout aims) |
+| flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl), the coupling repair (flow/coupling.tcl, with its net lists in flow/coupling_nets) and the hand-off views; releases 1.1's and 1.2's settings, clock plans and coupling net lists in flow/release_1_1 and release_1_2 (1.2's reset bound step among them) |
+| scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing and the engine input budget, the coupling bound, its diagnosis and model fit, the views' worst hold paths, cell breakdown by class and driver, clock power by group, kit update, ECO change count and report, pictures |
 | tools/ | the synthesis script, the layout tool's repair settings and its own commands as procedures, the list of the tools' own words, and everything else that names the team's tools (tools/README.rst) |
-| signoff/ | sign-off configurations (release 1.1: `*_1_1.toml`; release 1.0.2 frozen and after the ECO), locked limits and the pending list |
+| signoff/ | sign-off configurations (release 1.2: `*_1_2.toml`, with its design files in designs/ and the top's design.json for earlier releases; release 1.1: `*_1_1.toml`; release 1.0.2 frozen and after the ECO), locked limits and the pending list |
 | runs/ | runs table, run records and layout pictures |
 
 ## Building
@@ -130,21 +130,26 @@ venv (the decode test installs Pillow into build/venv).
 
 ```
 make ci                  # the test command (below)
-make signoff             # release 1.1 built and signed off at both levels, with its own checks (about 60 minutes)
-                         # RELEASE=1.0.2 (or 1.0.1) builds and signs off that release's four configurations
-make release-1-1         # release 1.1: both levels on the updated kit, with their coupling stage
+make signoff             # release 1.2 built and signed off at both levels, with its own checks (about 75 minutes)
+                         # RELEASE=1.1, 1.0.2 (or 1.0.1) builds and signs off that release's configurations
+make release-1-2         # release 1.2: both levels with the engine's new front, with their coupling stage
+make bench-classes       # the content-class bench, full set, on release 1.2 (CLASS_RELEASE=1.1 for 1.1's RTL)
+make bench-classes-short # its short form, in make signoff
+make rebuild-1-1         # release 1.1 rebuilt and compared with the recorded layout digests
 make rebuild-1-0-2       # release 1.0.2 rebuilt and compared with the recorded layout digests
-make coupling-nets-1-1   # 1.1's coupling net lists from its routed layouts, compared with the committed ones
-make coupling-fit-1-1    # the bound's model in each level's session at several factors (run cf1)
-make coupling-bound-1-1 input-budget flat-timing-1-1   # 1.1's bound, the engine input budget, flat timing
-make picture-1-1         # the picture of 1.1's top above
+make cases               # both releases' expected outputs written again by the model, compared with the committed ones
+make coupling-nets-1-2   # 1.2's coupling net lists from its routed layouts, compared with the committed ones
+make coupling-fit-1-2    # the bound's model in each level's session at several factors (run cf2)
+make coupling-bound-1-2 input-budget-1-2 flat-timing-1-2   # 1.2's bound, the engine input budget, flat timing
+make picture-1-2         # the picture of 1.2's top above
+make release-1-1 coupling-bound-1-1 input-budget flat-timing-1-1 picture-1-1   # the same for release 1.1
 make engine top          # release 1.0.2's frozen levels to GDS and the engine's views
 make kit-update eco      # the kit update derived from the installed kit, and the ECO of both levels
 make coupling-nets       # the coupling repair's net lists from the 1.0.1 ECO layouts, compared with the committed ones
 make coupling-bound      # the coupling bound after the ECO against the frozen design's figures
 make eco-pictures        # both levels after the ECO with the changed cells marked
-make handoff             # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC of both levels of release 1.1
-                         # (build/handoff_1_1); with RELEASE=1.0.2 frozen (build/handoff) and after the ECO
+make handoff             # GDS, LEF, Liberty at SS/TT/FF, netlist, SPEF and SDC of both levels of release 1.2
+                         # (build/handoff_1_2); with RELEASE=1.0.2 frozen (build/handoff) and after the ECO
 make ir-top-bumps        # the top's own static drop check, fed at the modelled bump array
 make ir-top-eco          # the same on the ECO's top
 make ir-top              # the same with the M9 straps held at the supply along their length
@@ -162,7 +167,7 @@ tests/run_bench.sh top   # the top bench's runs by hand
 ```
 
 `make ci` runs the sign-off of sources, benches and mutants at both levels,
-rebuilds the model's expected outputs and decodes every case with a standard
+for release 1.0.2's RTL and for release 1.2's, rebuilds both releases' expected outputs and decodes every case with a standard
 WebP decoder, takes the engine through placement with the floorplan check and
 proves the placed netlist equal to the RTL, runs the timing-view check, the
 feed-point generator, the macro power views, the bound's rules, its

@@ -10,100 +10,105 @@ codes and the header, and merges their output words. Software programs it over
 APB4. The block is built on ASAP7 at 1.06 GHz (943 ps): six hardened engines on
 a spine, 94 SRAM macros.
 
-<img src="runs/pictures/kwle_top_1_1.png" width="600" alt="top of release 1.1">
+<img src="runs/pictures/kwle_top_1_2.png" width="600" alt="top of release 1.2">
 
-*The top of release 1.1 after its coupling stage (run s16's layout): two
+*The top of release 1.2 after its coupling stage (run s18's layout): two
 rows of three engines on the spine, the top's four SRAMs at the spine's
-ends, the spine's cells coloured by unit and the clock buffers as dots, the
-M7 corridors as blue bands; supply layers are not drawn (`make
-picture-1-1`).*
+ends, the spine's cells coloured by unit and the 567 clock buffers as dots,
+the M7 corridors as blue bands; supply layers are not drawn (`make
+picture-1-2`).*
 
-## Status: release 1.1
+## Status: release 1.2
 
-**Release 1.1 lays both levels out again from the same RTL on the updated
-kit, with no ECO, and signs them off: the engine SIGNOFF PASS, and the top passes every check of its locked limits and fails two of the release's own goals (hold +10.0 ps against +10.4 ps, power 221.29 mW against 220.64 mW), which stand in signoff/pending.** The figures come from
-commit `18d2bc4`: one `make signoff` from a clean checkout of it, on an empty
-build folder with `SIGNOFF_RECORD=--record` (run s16,
-runs/signoff_1_1.rst), which builds and signs off release 1.1 and runs its
-own checks (12 of its 13 steps pass; `coupling-bound-1-1` fails on shift mode's one path, 4 of its 12 figures, while every functional and hold figure meets its target):
+**Release 1.2 changes the engine's front so that every content class's
+worst band loses at most 0.40 cycles a pixel, lays both levels out again,
+and signs both off: SIGNOFF PASS at both levels, with the release's goals.**
+The figures come from commit `8884f6f`: one `make signoff` from a clean
+checkout of it, on an empty build folder with `SIGNOFF_RECORD=--record` (run
+s18, runs/signoff_1_2.rst), which builds and signs off release 1.2 and runs
+its own checks (15 of its 16 steps pass; `coupling-bound-1-2` misses the
+functional bound, 4 of its 12 figures):
 
 | configuration | verdict | run |
 |---|---|---|
-| engine, release 1.1 (`kwle_engine_1_1`) | SIGNOFF PASS (28 checks) | s16 |
-| top, release 1.1 (`kwle_top_1_1`) | SIGNOFF FAIL on goals alone (28 checks passed); both goals in signoff/pending since the run | s16 |
+| engine, release 1.2 (`kwle_engine_1_2`) | SIGNOFF PASS (28 checks, goals included) | s18 |
+| top, release 1.2 (`kwle_top_1_2`) | SIGNOFF PASS (29 checks, goals included) | s18 |
 
-What release 1.1 changes (runs/release_1_1.rst):
+What release 1.2 changes:
 
-* Every layout stage reads the kit update: its banned cells as don't-use,
-  the 10% higher M1 to M7 capacitance in the layer RC, and its extraction
-  rules; sign-off extracts every corner with them. Release 1.1's
-  constraints (`constraints/release_1_1`), settings and clock plan
-  (`flow/release_1_1`) and sign-off configurations (`signoff/*_1_1.toml`)
-  are files of their own. `RELEASE` chooses the release (1.1 by default);
-  `make rebuild-1-0-2` rebuilt release 1.0.2 (frozen, 1.0.1's ECO and
-  1.0.2's ECO) from the 1.1 checkout with all twelve final DEF and GDS files
-  equal to the recorded digests (run rb1).
-* The top's clock plan gives the writer's 3,072 queue flops a branch of
-  their own, clocked with the engines' registers (257 ps at FF against 289
-  ps on the tree's leaves), and hangs the launch flop of the pixel enable
-  tree where its capture flops clock.
-* The engine takes a minimum input delay of 40 ps, derived from the top's
-  launches into all six engines with coupling left out and the common path
-  counted (43.9 ps at FF, 95.1 ps at SS, `make input-budget`), in place of
-  0; the engine's sign-off configuration raises its port budget to match.
-* The top's layout pads the stream's inputs 25 ps for hold beyond their
-  port budget, since coupling is about a third of their delay.
-* A coupling stage of its own from each routed database, on net lists
-  derived from 1.1's routed layouts (`make coupling-nets-1-1`) and under
-  factors fitted again on them (run cf1), before the bound is judged by
-  `make coupling-bound-1-1` against release 1.0.2's figures.
-* The cell breakdown classes each hold buffer by the driver its path starts
-  from (release 1.0.2's baseline: run cb1, runs/baseline_1_0_2.rst).
+* The content-class bench (run bc1 on release 1.1, runs/bench_classes_1_1.rst)
+  showed 10 of 32 classes over the budget, all by history stalls: eight-colour
+  noise at 0.865 lost cycles a pixel, periods that are multiples of eight
+  pixels at 0.49 to 0.74. The model was made to follow the RTL's bucket and
+  history schedule cycle for cycle (equal on 756 of 756 bands) and compared
+  front mechanisms (runs mc1 to mc3, runs/model_mechanisms.rst).
+* Release 1.2's engine (rtl/release_1_2, the model's schedule `1.2`): at most
+  two far candidates a pixel, lowest entry first, all four while the
+  longest run six pixels back is 5 to 11; no bucket access inside a run of
+  64 or more; one early first word; candidates' words served before
+  prefetches (specification, "Comparators and runs", "Hash and buckets",
+  "History"). The history fold and a second early word were left out, since
+  they did not fit the engine's outline (run mc3). On the class bench every
+  class is within budget: worst band 0.302, slowest frame 4.17 pixels a
+  cycle in both passes (run bc2, runs/bench_classes_1_2.rst). The workload's
+  coded size grows 0.18%; the workload streams 5.12 pixels a cycle (4.73).
+* Each release synthesizes its own RTL list and is judged against its own
+  expected outputs (tests/cases for 1.1, tests/cases_1_2 for 1.2); releases
+  1.0.2 and 1.1 rebuild byte for byte from this checkout (runs rb2, rb3: 12
+  and 8 final DEF and GDS files equal to the recorded digests), and each
+  release's hand-off views build.
+* The engine keeps 1.1's outline, filled to 52.7% at the floorplan; four
+  duplicated registers were shared to make room.
+* The top's clock plan takes the writer's queues off the clock before the
+  tree is built (567 clock buffers against 687, 6.77 mW against 7.40); the
+  top aims its hold at 15 ps, the engine its hold at 13 ps in its coupling
+  stage, and the top's coupling stage pads the scan inputs' hold and sizes
+  the reset's shift-bound paths alone (runs/top_closure_1_2.rst,
+  runs/release_1_2.rst).
 
-CI (`.ci/run` from a fresh clone with an empty HOME) passed on `ce106b4`, the
-record of run s16, in 19 minutes; later commits change comments and records
-only.
+CI (`.ci/run` from a fresh clone with an empty HOME) is given under
+"Checks" below.
 
-Release 1.0.2's figures (runs s12, st14, se8, ste8, xb1, cb1) are recorded
-in runs/signoff_1_0_2.rst and runs/baseline_1_0_2.rst; its layouts, views and
-sign-off still build with `RELEASE=1.0.2`.
+Releases 1.1's and 1.0.2's figures are in runs/signoff_1_1.rst and
+runs/signoff_1_0_2.rst; their layouts, views and sign-off still build with
+`RELEASE=1.1` and `RELEASE=1.0.2`.
 
 ## Targets and measured results
 
-Release 1.1 against release 1.0.2 after its ECO. A "missed" target is listed
-under open items with its cause.
+Release 1.2 against releases 1.1 and 1.0.2 after its ECO. A "missed" target
+is listed under open items with its cause.
 
-| target | specification or plan | release 1.0.2 after the ECO | release 1.1 | run |
-|---|---|---|---|---|
-| locked limits, both levels | SIGNOFF PASS | PASS (29, 30 checks) | every limit passes at both levels; engine PASS, top FAIL on two goals | s16 |
-| worst setup at SS | no worse than 1.0.2 | engine +27.2, top +39.6, flat +27.1 ps | engine +60.1, top +59.6, flat +57.7 ps | s16 |
-| sign-off hold at FF | no worse than 1.0.2 | engine +9.8, top +10.4, flat +9.8 ps | engine +10.3, top +10.0 (missed), flat +10.0 ps | s16 |
-| coupling bound, func, every net | -69.8 ps, -1,278.3 ps TNS | -69.8, -1,278.3 | -27.0, -518.6 | s16 (coupling-bound-1-1) |
-| coupling bound, func, data nets | -53.5 ps, -798.4 ps | -53.5, -798.4 | -28.0, -267.1 | s16 |
-| coupling bound, shift | no negative endpoint | +43.6 ps | -19.9 ps (missed: one path) | s16 |
-| hold bound at FF, coupling left out | -14.0 ps every net, -16.0 ps data nets | -14.0, -16.0 | -6.1, -9.8 | s16 |
-| engine hold buffers from input ports | at most 100 | 1,060 | 392 (missed) | cb1, cb2 |
-| top hold buffers into engine pins | none | 0 | 0 | cb1, cb2 |
-| hold buffers in `u_writer` | at most 200 | 1,119 | 98 | cb1, cb2 |
-| other hold-buffer classes | their recorded targets | engine macro inputs 728, shift 165, data 1,316; top ingress 203, shift 119 | engine 594, 165, 1,109; top 422 (stream padding), 300 | cb2 (runs/release_1_1.rst) |
-| engine cells, area, power at TT | below 1.0.2 | 28,333, 4,384.7 um2, 31.95 mW | 27,410, 4,314.7 um2, 31.947 mW | s16 |
-| top cells, area, power at TT | below 1.0.2 | 54,074, 8,191.8 um2, 220.64 mW | 52,687, 8,095.7 um2, 221.29 (missed) mW | s16 |
-| SLVT share at the top | at most 10.0% | 10.0% | 7.8% (engine 3.3%) | check-targets-1-1 |
-| engines' clock pins at FF | no later than 1.0.2 | 126 to 134 ps late | 132 to 149 ps late (missed for four engines) | input-budget |
-| core clock | 943 ps | met | met | s16 |
-| static IR drop | 1.0% engine, 1.5% top | engine 0.68%, top 0.75% / 0.69% | engine 0.54%, top 0.75% | s16 |
-| scan chains balanced within 10% | every clk chain | 3.9% | 3.9% (31 clk chains of 1,433 to 1,491 flops) | check-top-1-1 |
-| DRC, LVS | clean | clean | clean at both levels | s16 |
-| throughput, workload | 4.0 pixels a cycle | 4.73 | 4.73 (same RTL) | s16 bench |
-| SRAM macros, outline, channels, pin sides, M7 corridors | as the plan | as frozen | unchanged (same floorplan scripts) | check-targets-1-1 |
+| target | specification or plan | 1.0.2 after the ECO | 1.1 | 1.2 | run |
+|---|---|---|---|---|---|
+| worst band, every content class | at most 0.40 lost cycles a pixel | not measured | 0.865 (missed) | 0.302 | bc1, bc2 |
+| every class's frame, pass one / pass two | at least 4.0 pixels a cycle | not measured | 2.94 | 4.17 (full frames); 4.00 on the short frames | bc1, bc2, s18 |
+| workload | 4.0, no lower than 4.73 | 4.73 | 4.73 | 5.12 | s18 |
+| workload's coded size | at most +0.5% against 1.1 | | | +0.18% | bc2 |
+| locked limits and goals, both levels | SIGNOFF PASS | PASS | engine PASS, top FAIL on goals | PASS, PASS | s18 |
+| worst setup at SS | no worse than 1.0.2 | engine +27.2, top +39.6, flat +27.1 ps | +60.1, +59.6, +57.7 | +62.7, +48.8, +48.7 | s18 |
+| sign-off hold at FF | no worse than 1.0.2 | engine +9.8, top +10.4, flat +9.8 ps | +10.3, +10.0, +10.0 | +11.3, +14.6, +11.3 | s18 |
+| coupling bound, func, every net | -69.8 ps, -1,278.3 ps TNS | -69.8, -1,278.3 | -27.0, -518.6 | -83.5, -3,734.3 (missed) | s18 |
+| coupling bound, func, data nets | -53.5 ps, -798.4 ps | -53.5, -798.4 | -28.0, -267.1 | -80.7, -3,417.8 (missed) | s18 |
+| coupling bound, shift | no negative endpoint | +43.6 ps | -19.9 ps | +39.0 ps | s18 |
+| hold bound at FF, coupling left out | -14.0 ps every net, -16.0 ps data nets | -14.0, -16.0 | -6.1, -9.8 | -3.8, -7.8 | s18 |
+| top clock network at TT | at most 6.63 mW | 6.63 | 7.40 | 6.77 (missed) | s18 |
+| engine utilization in 1.1's outline | 53% within 0.5 | | 52.7% | 52.7% (3,948 of 7,497 um2) | s18 |
+| engine cells, area, power at TT | stated | 28,333, 4,384.7 um2, 31.950 mW | 27,410, 4,314.7, 31.947 | 27,159, 4,245.3, 31.575 | s18 |
+| top cells, area, power at TT | stated (each engine six times) | 54,074, 8,191.8 um2, 220.64 mW | 52,687, 8,095.7, 221.29 | 54,763, 8,152.2, 218.37 | s18 |
+| SLVT share at the top | at most 10.0% | 10.0% | 7.8% | 4.4% (engine 7.6%) | s18 |
+| scan chains within 10% | every clk chain | 3.9% | 3.9% | 7.2% (31 clk chains of 1,384 to 1,491 flops) | s18 (check-top-1-2) |
+| static IR drop | 1.0% engine, 1.5% top | 0.68%, 0.75% | 0.54%, 0.75% | 0.71%, 0.74%; own check 1.32% / 1.23% | s18 |
+| DRC, LVS | clean | clean | clean | clean at both levels | s18 |
+| SRAM macros, outline, channels, pin sides, M7 corridors | as the plan | as frozen | unchanged | unchanged | s18 (check-targets-1-2) |
 
-Power by class at TT on the workload, engine / top (mW): release 1.0.2
-after the ECO clock 3.29 / 6.63, sequential 6.30 / 13.86, combinational
-2.27 / 2.00, macro 20.10 / 198.16, leakage 0.033 / 0.132; release 1.1
-clock 3.35 / 7.40, sequential 6.32 / 13.87, combinational 2.21 / 1.89, macro 20.07 / 198.14, leakage 0.029 / 0.101 (run s16).
+Power by class at TT on the workload, engine / top (mW): release 1.1 clock
+3.35 / 7.40, sequential 6.32 / 13.87, combinational 2.21 / 1.89, macro
+20.07 / 198.14; release 1.2 clock 3.05 / 6.77, sequential 6.15 / 13.89,
+combinational 2.33 / 1.81, macro 20.05 / 195.90 (run s18). Release 1.2's
+engine takes 0.37 mW less than 1.1's, about 2.2 mW at the top.
 
 The integration notes (section "Hand-off views") list the views of each
-release; `make handoff` builds release 1.1's into `build/handoff_1_1`.
+release; `make handoff` builds release 1.2's into `build/handoff_1_2`.
 
 ## Repository
 
@@ -180,47 +185,66 @@ and may be a link to a cache folder.
 
 ## Open items
 
-Every open item of sign-off stands in signoff/pending with its figure and
-cause:
+Release 1.2 signs off at both levels, and its configurations have no open
+item. signoff/pending keeps release 1.1's row (`kwle_top_1_1:goals`: hold
++10.0 ps against +10.4 ps and power 221.29 mW against 220.64 mW), since
+that configuration still judges release 1.1's layout; the worst band's row
+left the list with run bc2.
 
-* An engine's worst band: periodic content loses 0.42 and six-colour noise
-  0.83 cycles a pixel against 0.40 (the workload gives 4.73 pixels a cycle
-  against 4.0).
-* Release 1.1's top misses two of its goals against release 1.0.2: hold at
-  FF +10.0 ps against +10.4 ps, since the hold repair stops at its 10 ps
-  margin, which the release keeps; and power at TT 221.29 mW against 220.64
-  mW, since its clock network takes 0.77 mW more (687 clock buffers against
-  569, under the update's clock wire RC).
+Release 1.2's targets that are missed and are not sign-off checks, each with
+its best figure and what limits it:
 
-Release 1.1's targets that are missed and are not sign-off checks, each with
-its best figure and the attempts made (runs/release_1_1.rst):
-
-* The coupling bound in shift mode: one path at -19.9 ps, the asynchronous
-  reset's 943 ps bound from `rst_n` through the synchronizer's bypass into
-  `cfg_bit_phase_q[0][4]`, whose long nets are driven by small cells. The
-  coupling stage's model times the functional mode and did not mend it; an
-  aim of 700 ps on that bound in the stage's session reached the reset
-  tree's hundreds of endpoints and cost the top 31 ps of setup (run ts1),
-  so it was dropped. The functional and hold bounds all meet their targets.
-* Engine hold buffers on paths from input ports: 392 against at most 100
-  (1,060 in 1.0.2). The top's launches give 43.9 ps of input budget at FF;
-  what remains comes from the engine tree's spread, the early and late
-  derates and the 10 ps repair margin. A 28 ps budget failed routing's
-  gate (run ea4), and hanging the engines' clock pins earlier to give more
-  put 1,452 hold buffers into the writer (run ta3).
-* The engines' clock pins arrive at 132 to 149 ps at FF (late), later than
-  release 1.0.2's 126 to 134 ps for four of the six engines (runs ta2, ta3).
-* The top's 7,515 setup repair buffers were not read path by path.
+* The coupling bound in functional mode: -83.5 ps and -3,734.3 ps TNS on
+  every net, -80.7 and -3,417.8 ps on data nets, against release 1.0.2's
+  -69.8 / -1,278.3 and -53.5 / -798.4 (release 1.1 met them with -27.0 /
+  -518.6). The worst paths run inside the top, from `u_codes.u_table` into
+  a code bank's address and from `u_ingress` into the engines' pixel
+  inputs. Before the coupling stage the bound read -131.9 ps; the stage's
+  first round took its model from -126.5 to -85.2 ps, and its second round
+  gained nothing and was taken back. A trial top of the same netlist
+  (run tc6 on 1.1's engine) reached -20.7 ps after its stage, so the figure
+  rests on this one layout; the top's routed setup also moved by 20 ps
+  between layouts of the same netlist (runs ly1 to ly3). No further attempt
+  was made in this release.
+* The top's clock network at TT: 6.77 mW against 6.63 mW (7.40 in 1.1).
+  Taking the queues off the clock before the tree is built and lighter
+  queue leaves took it from 7.40 down; every cheaper tree tried (no
+  BUFx16f, larger clusters, smaller queue leaves: runs tc3, tc4, tc7, tc9)
+  moved the engines' clock pins 10 to 18 ps later and was dropped
+  (runs/top_closure_1_2.rst).
+* The class frames on sign-off's top bench (three classes at 248 x 48)
+  stream exactly 4.0 pixels a cycle in eight-colour noise, the goal's bound
+  with no margin; the full frames give 4.17.
 
 Known weaknesses, not pending rows:
 
+* The class bench's lost cycles at the engine's ports are exact against the
+  model only for the lost-cycle cases; a class band may end one cycle early
+  (its end marker leaves the symbol queue sooner), so the bench accepts the
+  model's figure or one below. The stall counter bound into the engine
+  (`make bench-checks-1-2`, `make bench-classes`) equals the model on every
+  band. The top bench holds each class frame's pass one within 17 cycles
+  below and 2 above the model's stream estimate, a window read, not derived;
+  it is what kills the mutant of the early-word request (run mk1).
+* Sign-off's top bench of release 1.2 takes about 42 s against the 40 s the
+  command asks for (it notes, not fails, the overrun); the short class form
+  was cut to three classes for it.
+* Class figures come from one image a class and are not bounds; the
+  workload's coded size (+0.18%) rests on one workload image.
+* Release 1.2's engine keeps 1.1's outline by fixing its core in the
+  floorplan; its placed fill reads 58.2% against the check's informative
+  50 to 57% (59.1% in 1.1).
 * Mutants that survive (runs/mutants.rst): in the engine's draw, the hash
   unit's `d_valid` term, which can change only flags of an empty stage (the
   argument and its bound checks), and its `l_hashed` advance, which only
   adds stalls and which the top bench's beat times catch in a scratch copy,
   but not the engine bench. In the top's draw, the bucket-index fold bit,
   the packer's reset term and the writer's clear term, each with its
-  written argument and bound claim. The claims and the engine's stall
+  written argument and bound claim. Release 1.2's draws give the same
+  survivors in its files (the hash unit's `d_valid` term at the engine; the
+  fold bit, the packer's and the writer's terms at the top); the top's
+  survivor in the changed match unit (the early-word request of way 0) is
+  killed by the top bench's stream check (run mk1), after run s18. The claims and the engine's stall
   checkers run only in `make bench-checks`, since sign-off's design check
   refuses a bench that binds into the design; the engine's lost-cycle
   latency (278 cycles) and the top's beat-time offset were measured, not
@@ -228,7 +252,8 @@ Known weaknesses, not pending rows:
 * Sign-off's drop puts each engine's current at the centre of each of its
   M6 pins. With the specified macro power it passes with margin (0.75% on
   release 1.1's top), and the project's own check with the current spread
-  along the pins reads 1.08% and 1.20% (0.99% and 1.01% on 1.0.2's). The macros' power is the specification's assumption, so power and
+  along the pins reads 1.32% and 1.23% on release 1.2's top (1.08% and 1.20%
+  on 1.1's, 0.99% and 1.01% on 1.0.2's). The macros' power is the specification's assumption, so power and
   drop are estimates.
 * Crosstalk is not analysed by sign-off, and the project only bounds it,
   with every coupling doubled at once and no timing windows (`make
@@ -250,12 +275,15 @@ Known weaknesses, not pending rows:
   within 100 um, that brings them nearest the engines' registers (257 ps
   against 263 ps); the launch flop of the pixel enable tree already clocked
   with its captures in 1.1's tree, so its plan changed nothing.
+* The hold buffers of release 1.2 were not classed by driver (the cell
+  breakdown was not run on its layouts).
 * Release 1.1's shift-path hold buffers at the top rose from 119 to 300
   (chains stitched across the queues' new leaves), and the stream's 25 ps
   padding put 422 hold buffers into `u_ingress` (203 in 1.0.2).
 * Release 1.0.2's records (runs/coupling_repair.rst and others) describe
-  its ECO; that release still rebuilds byte for byte (run rb1), but its
-  sign-off was not run again from the 1.1 checkout.
+  its ECO; that release and release 1.1 still rebuild byte for byte from
+  the 1.2 checkout (runs rb2, rb3), but neither sign-off was run again from
+  it.
 * `make portability` finds only the words that tools/own_words.txt lists
   (the layout tool's own commands from its guide, the own options in use,
   the synthesis tool's own commands, the equivalence job's keys); the
@@ -266,4 +294,4 @@ Known weaknesses, not pending rows:
   driving cells, so their worst FF hold reads -2.1 ps against +8.6 ps with
   the driver, on the path from `scan_in[24]` into the first flop of its
   chain (`make view-paths`; integration notes, section "Timing of the
-  views"). Release 1.1's views were not read that way.
+  views"). Releases 1.1's and 1.2's views were not read that way.

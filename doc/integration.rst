@@ -168,8 +168,9 @@ delay of 40 ps, where release 1.0.2 had 0. The engine therefore pads its
 input paths for hold only beyond what its top gives: each input is launched
 from a spine register at least 43.9 ps (FF) and 95.1 ps (SS) after the
 engine's own registers clock, with every coupling left out and the common
-path's credit counted (``make input-budget``; release 1.2's with ``make
-input-budget-1-2``). An engine of release 1.1 or 1.2 placed under another top
+path's credit counted (``make input-budget``). Release 1.2's top gives its
+engines 53.4 ps (FF) and 104.7 ps (SS) by the same measure (``make
+input-budget-1-2``, run s18). An engine of release 1.1 or 1.2 placed under another top
 needs the same.
 
 A model written with several corners loaded gets the slow corner's clock to

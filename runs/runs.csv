@@ -174,3 +174,4 @@ s18,kwle_engine_1_2,signoff,62.7,0.0,11.3,0,0,4245.3,27159,"clean make signoff o
 s18,kwle_top_1_2,signoff,48.8,0.0,14.6,0,0,8152.2,54763,"same run: SIGNOFF PASS (29), goals included; 218.37 mW, clock 6.77 mW; workload 5.121 pixels a cycle, class_worst_pass1 4.0; flat +48.7 / +11.3; input budget 53.4 ps FF; own drop 1.316% / 1.226%; own steps 15 of 16 (coupling-bound-1-2 misses func -83.5 / -3,734.3 and data -80.7 / -3,417.8; shift +39.0, hold x0 -3.8 / -7.8 meet); signoff_1_2.rst"
 rb2,"kwle_engine, kwle_top",rebuild (release 1.0.2),,,,,,,,"make rebuild-1-0-2 from a fresh clone of be54310 into an empty build: all 12 final DEF and GDS files equal the recorded digests; make RELEASE=1.0.2 handoff builds both hand-offs; signoff_1_2.rst"
 rb3,"kwle_engine, kwle_top",rebuild (release 1.1),,,,,,,,"make rebuild-1-1 from the same clone into another empty build: all 8 final DEF and GDS files equal run s16's digests; make RELEASE=1.1 handoff builds; signoff_1_2.rst"
+mk1,kwle_top_1_2,signoff --only lock design bench mutants,,,,,,,,"the top bench with e8639a4's stream check: bench 16 of 16 (42 s against 40 asked), mutants pass; survivors 0 (hash fold bit), 6 (pack reset term), 106 (writer clear term); s18's survivor 27 (kwle_match early-word request) caught in dr4; signoff_1_2.rst"

@@ -76,8 +76,17 @@ did not read that difference further.
 
 After s18, ``e8639a4`` added the top bench's check of each class frame's pass
 one against the model's stream estimate. The sign-off command's bench and
-mutants on ``kwle_top_1_2`` with it (run mk1) are given below; the layouts do
-not read the bench.
+mutants on ``kwle_top_1_2`` with it, run on the checkout with ``e8639a4``'s
+bench (run mk1; the layouts do not read the bench):
+
+.. code-block:: text
+
+   PASS  lock, design, bench (16 of 16; the runs took 42 s in all, against the 40 s asked), mutants
+   survivors: kwle_hash.sv:132 (fold bit), kwle_pack.sv:88 (reset term), kwle_writer.sv:423 (clear term)
+   SIGNOFF PARTIAL kwle_top_1_2 (the checks run with --only)
+
+The early-word request's mutant (``kwle_match.sv:147``, survivor 27 of s18)
+is caught in the ``dr4`` run, on six-colour noise.
 
 Rebuilds and hand-offs
 ----------------------

@@ -66,8 +66,10 @@ What release 1.2 changes:
   the reset's shift-bound paths alone (runs/top_closure_1_2.rst,
   runs/release_1_2.rst).
 
-CI (`.ci/run` from a fresh clone with an empty HOME) is given under
-"Checks" below.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed on `b79b983`,
+which holds every source, bench and case of the release, in about an hour
+(release 1.2's benches and mutants now run in it); later commits change
+records, the picture and the documents only.
 
 Releases 1.1's and 1.0.2's figures are in runs/signoff_1_1.rst and
 runs/signoff_1_0_2.rst; their layouts, views and sign-off still build with

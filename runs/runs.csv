@@ -171,7 +171,7 @@ ly2,"kwle_engine, kwle_top",7_final (release 1.2 trial),20.0,0.0,14.0,,,,,"engin
 ly3,kwle_top,7_final (release 1.2 trial),18.8,0.0,11.6,,,,56252,"ly2 with the top's setup aims 40/35 ps: +55.3 after the tree, +2.1 on the global routes, +18.8 routed; dropped; release_1_2.rst"
 ly4,"kwle_engine, kwle_top",7_final (release 1.2),40.5,0.0,8.7,,,,,"ly1's stages unchanged (routed layouts and coupling nets equal ly1's); engine hold aim 13 ps and top scan-input hold padding 20 ps in the coupling stages alone; release_1_2.rst"
 s18,kwle_engine_1_2,signoff,62.7,0.0,11.3,0,0,4245.3,27159,"clean make signoff of 8884f6f: SIGNOFF PASS (28), goals included; 31.575 mW; bench lost_worst 0.3024; fill 52.7% at the floorplan in 1.1's outline; signoff_1_2.rst"
-s18,kwle_top_1_2,signoff,48.8,0.0,14.6,0,0,8152.2,54763,"same run: SIGNOFF PASS (29), goals included; 218.37 mW, clock 6.77 mW; workload 5.121 pixels a cycle, class_worst_pass1 4.0; flat +48.7 / +11.3; input budget 53.4 ps FF; own drop 1.316% / 1.226%; own steps 15 of 16 (coupling-bound-1-2 misses func -83.5 / -3,734.3 and data -80.7 / -3,417.8; shift +39.0, hold x0 -3.8 / -7.8 meet); signoff_1_2.rst"
+s18,kwle_top_1_2,signoff,48.8,0.0,14.6,0,0,8152.2,54763,"same run: SIGNOFF PASS (29), goals included; 218.37 mW, clock 6.77 mW; workload 5.121 pixels a cycle, class_worst_pass1 4.0; flat +48.7 / +11.3; input budget 53.4 ps FF; own drop 1.316% / 1.226%; own steps 13 of 14 (coupling-bound-1-2 misses func -83.5 / -3,734.3 and data -80.7 / -3,417.8; shift +39.0, hold x0 -3.8 / -7.8 meet); signoff_1_2.rst"
 rb2,"kwle_engine, kwle_top",rebuild (release 1.0.2),,,,,,,,"make rebuild-1-0-2 from a fresh clone of be54310 into an empty build: all 12 final DEF and GDS files equal the recorded digests; make RELEASE=1.0.2 handoff builds both hand-offs; signoff_1_2.rst"
 rb3,"kwle_engine, kwle_top",rebuild (release 1.1),,,,,,,,"make rebuild-1-1 from the same clone into another empty build: all 8 final DEF and GDS files equal run s16's digests; make RELEASE=1.1 handoff builds; signoff_1_2.rst"
 mk1,kwle_top_1_2,signoff --only lock design bench mutants,,,,,,,,"the top bench with e8639a4's stream check: bench 16 of 16 (42 s against 40 asked), mutants pass; survivors 0 (hash fold bit), 6 (pack reset term), 106 (writer clear term); s18's survivor 27 (kwle_match early-word request) caught in dr4; signoff_1_2.rst"

@@ -26,8 +26,8 @@ and signs both off: SIGNOFF PASS at both levels, with the release's goals.**
 The figures come from commit `8884f6f`: one `make signoff` from a clean
 checkout of it, on an empty build folder with `SIGNOFF_RECORD=--record` (run
 s18, runs/signoff_1_2.rst), which builds and signs off release 1.2 and runs
-its own checks (15 of its 16 steps pass; `coupling-bound-1-2` misses the
-functional bound, 4 of its 12 figures):
+its own checks (14 steps after the two sign-offs; 13 pass, and
+`coupling-bound-1-2` misses the functional bound, 4 of its 12 figures):
 
 | configuration | verdict | run |
 |---|---|---|

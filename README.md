@@ -66,6 +66,11 @@ What release 1.2 changes:
   the reset's shift-bound paths alone (runs/top_closure_1_2.rst,
   runs/release_1_2.rst).
 
+After s18, `e8639a4` added the top bench's check of each class frame against
+the model's stream estimate, which kills the last survivor of the changed
+units (run mk1), and `b79b983` made CI build the kit update's rules before
+release 1.2's source sign-off; neither changes a layout.
+
 CI (`.ci/run` from a fresh clone with an empty HOME) passed on `b79b983`,
 which holds every source, bench and case of the release, in about an hour
 (release 1.2's benches and mutants now run in it); later commits change

@@ -147,7 +147,7 @@ $(E)/sources.f $(T)/sources.f: FORCE
 $(E)/synth.sha: FORCE $(E)/sources.f $(BANNED)
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk constraints/kwle_engine.sdc $(E)/sources.f $(RTL_ORDERED) \
 		$(BANNED) $(KIT) --setting "threads $(THREADS)"
-$(E)/synth.v: $(E)/synth.sha $(E)/sources.f $(BANNED)
+$(E)/synth.v: $(E)/synth.sha | $(E)/sources.f $(BANNED)
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_engine $(E) $(E)/sources.f constraints/kwle_engine.sdc $(BANNED) \
 		> $(E)/synth.log 2>&1 || { tail -20 $(E)/synth.log; exit 1; }
 	$(PYTHON) scripts/kit_cells.py report --banned $(BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_engine \
@@ -157,7 +157,7 @@ synth-engine: $(E)/synth.v
 $(T)/synth.sha: FORCE $(T)/sources.f $(BANNED) $(E)/views/kwle_engine_SS.lib
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk constraints/kwle_top.sdc $(T)/sources.f $(RTL_ORDERED) \
 		$(BANNED) $(KIT) $(E)/views/kwle_engine_SS.lib --setting "threads $(THREADS)"
-$(T)/synth.v: $(T)/synth.sha $(T)/sources.f $(BANNED) $(E)/views/kwle_engine_SS.lib
+$(T)/synth.v: $(T)/synth.sha | $(T)/sources.f $(BANNED) $(E)/views/kwle_engine_SS.lib
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_top $(T) $(T)/sources.f constraints/kwle_top.sdc $(BANNED) \
 		$(E)/views/kwle_engine_SS.lib > $(T)/synth.log 2>&1 || { tail -20 $(T)/synth.log; exit 1; }
 	$(PYTHON) scripts/kit_cells.py report --banned $(BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_top \
@@ -176,7 +176,7 @@ TOP_PLACE_DENSITY ?= 0.75
 define stage
 $(2)/$(3).sha: FORCE $(6)
 	@$$(STAMP) $$@ $(4) $(5) $(FLOW_COMMON) constraints/$(1).sdc $(6) $$(BANNED) $$(KIT) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
-$(2)/$(3).odb: $(2)/$(3).sha $(6)
+$(2)/$(3).odb: $(2)/$(3).sha | $(6)
 	$$(LAYOUT_ENV) $(7) LEVEL=$(1) BUILD_DIR=$$(abspath $(2)) NETLIST=$$(abspath $(2)/synth.v) \
 		$$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
 endef
@@ -206,7 +206,7 @@ $(T)/final/kwle_top.odb $(T)/final/kwle_top.def: $(T)/7_final.odb ;
 define stream
 $(2)/gds.sha: FORCE $(2)/final/$(1).def $(4)
 	@$$(STAMP) $$@ flow/stream.py $(2)/final/$(1).def $(3) $(4) $$(LAYER_MAP)
-$(2)/final/$(1).gds: $(2)/gds.sha $(2)/final/$(1).def $(4)
+$(2)/final/$(1).gds: $(2)/gds.sha | $(2)/final/$(1).def $(4)
 	$$(KLAYOUT) -r flow/stream.py -rd TECH=$$(LAYER_MAP) -rd LEFS="$(abspath $(3))" \
 		-rd GDS="$(abspath $(4))" -rd DEF=$(2)/final/$(1).def -rd TOP=$(1) -rd OUT=$$@ -rd ALLOW_EMPTY='fake.*' \
 		> $(2)/gds.log 2>&1 || { tail -20 $(2)/gds.log; exit 1; }
@@ -239,7 +239,7 @@ check_views = $(PYTHON) scripts/check_views.py --views $(1) --level $(2)
 $(E)/views.sha: FORCE $(E)/final/kwle_engine.odb
 	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) $(CLOSING) constraints/kwle_engine.sdc $(E)/final/kwle_engine.odb \
 		$(KIT) --setting "threads $(THREADS)"
-$(ENGINE_VIEWS) &: $(E)/views.sha $(E)/final/kwle_engine.odb
+$(ENGINE_VIEWS) &: $(E)/views.sha | $(E)/final/kwle_engine.odb
 	@mkdir -p $(E)/views
 	for corner in SS TT FF; do \
 		$(LAYOUT_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(E)) CORNER=$$corner $(PNR) flow/views.tcl \
@@ -736,14 +736,14 @@ endef
 
 $(EE)/eco.sha: FORCE $(KIT_UPDATE_FILES)
 	@$(STAMP) $@ $(ECO_INPUTS) constraints/kwle_engine.sdc $(E)/final/kwle_engine.odb --setting "threads $(THREADS)"
-$(EE)/final/kwle_engine.odb $(EE)/final/kwle_engine.def $(EE)/final/kwle_engine.v &: $(EE)/eco.sha $(KIT_UPDATE_FILES)
+$(EE)/final/kwle_engine.odb $(EE)/final/kwle_engine.def $(EE)/final/kwle_engine.v &: $(EE)/eco.sha | $(KIT_UPDATE_FILES)
 	$(call eco_run,kwle_engine,$(EE),$(E),$(E)/views,$(EE)/views)
 
 # The engine's views after the ECO, as for the frozen engine but extracted with the update's rules
 $(EE)/views.sha: FORCE $(EE)/final/kwle_engine.odb
 	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) $(CLOSING) constraints/kwle_engine.sdc $(EE)/final/kwle_engine.odb \
 		$(ECO_RULES) $(ECO_BANNED) $(KIT) --setting "threads $(THREADS)"
-$(ECO_ENGINE_VIEWS) &: $(EE)/views.sha $(EE)/final/kwle_engine.odb
+$(ECO_ENGINE_VIEWS) &: $(EE)/views.sha | $(EE)/final/kwle_engine.odb
 	@mkdir -p $(EE)/views
 	for corner in SS TT FF; do \
 		$(ECO_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(EE)) CORNER=$$corner RULES=$(abspath $(ECO_RULES)) \
@@ -754,7 +754,7 @@ $(ECO_ENGINE_VIEWS) &: $(EE)/views.sha $(EE)/final/kwle_engine.odb
 $(ET)/eco.sha: FORCE $(KIT_UPDATE_FILES) $(ECO_ENGINE_VIEWS)
 	@$(STAMP) $@ $(ECO_INPUTS) constraints/kwle_top.sdc $(T)/final/kwle_top.odb $(ENGINE_VIEWS) $(ECO_ENGINE_VIEWS) \
 		--setting "threads $(THREADS)"
-$(ET)/final/kwle_top.odb $(ET)/final/kwle_top.def $(ET)/final/kwle_top.v &: $(ET)/eco.sha $(KIT_UPDATE_FILES) \
+$(ET)/final/kwle_top.odb $(ET)/final/kwle_top.def $(ET)/final/kwle_top.v &: $(ET)/eco.sha | $(KIT_UPDATE_FILES) \
 		$(ECO_ENGINE_VIEWS)
 	$(call eco_run,kwle_top,$(ET),$(T),$(E)/views,$(EE)/views)
 
@@ -809,7 +809,7 @@ $(EC)/final/kwle_engine.odb $(EC)/final/kwle_engine.def $(EC)/final/kwle_engine.
 $(EC)/views.sha: FORCE $(EC)/final/kwle_engine.odb
 	@$(STAMP) $@ flow/views.tcl $(FLOW_COMMON) $(CLOSING) constraints/kwle_engine.sdc $(EC)/final/kwle_engine.odb \
 		$(ECO_RULES) $(call bound_rules,kwle_engine) $(ECO_BANNED) $(KIT) --setting "threads $(THREADS)"
-$(COUPLING_ENGINE_VIEWS) $(COUPLING_BOUND_VIEW) &: $(EC)/views.sha $(EC)/final/kwle_engine.odb
+$(COUPLING_ENGINE_VIEWS) $(COUPLING_BOUND_VIEW) &: $(EC)/views.sha | $(EC)/final/kwle_engine.odb
 	@mkdir -p $(EC)/views $(EC)/views_bound
 	for corner in SS TT FF; do \
 		$(ECO_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(EC)) CORNER=$$corner RULES=$(abspath $(ECO_RULES)) \
@@ -859,7 +859,7 @@ $(E11)/sources.f $(T11)/sources.f: FORCE
 $(E11)/synth.sha: FORCE $(E11)/sources.f $(KIT_UPDATE_FILES)
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R11_SDC)/kwle_engine.sdc $(E11)/sources.f $(RTL_ORDERED) \
 		$(ECO_BANNED) $(KIT) --setting "threads $(THREADS)"
-$(E11)/synth.v: $(E11)/synth.sha $(E11)/sources.f
+$(E11)/synth.v: $(E11)/synth.sha | $(E11)/sources.f
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_engine $(E11) $(E11)/sources.f $(R11_SDC)/kwle_engine.sdc \
 		$(ECO_BANNED) > $(E11)/synth.log 2>&1 || { tail -20 $(E11)/synth.log; exit 1; }
 	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_engine \
@@ -867,7 +867,7 @@ $(E11)/synth.v: $(E11)/synth.sha $(E11)/sources.f
 $(T11)/synth.sha: FORCE $(T11)/sources.f $(KIT_UPDATE_FILES) $(E11)/views/kwle_engine_SS.lib
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R11_SDC)/kwle_top.sdc $(T11)/sources.f $(RTL_ORDERED) \
 		$(ECO_BANNED) $(KIT) $(E11)/views/kwle_engine_SS.lib --setting "threads $(THREADS)"
-$(T11)/synth.v: $(T11)/synth.sha $(T11)/sources.f $(E11)/views/kwle_engine_SS.lib
+$(T11)/synth.v: $(T11)/synth.sha | $(T11)/sources.f $(E11)/views/kwle_engine_SS.lib
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_top $(T11) $(T11)/sources.f $(R11_SDC)/kwle_top.sdc $(ECO_BANNED) \
 		$(E11)/views/kwle_engine_SS.lib > $(T11)/synth.log 2>&1 || { tail -20 $(T11)/synth.log; exit 1; }
 	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_top \
@@ -879,7 +879,7 @@ synth-top-1-1: $(T11)/synth.v
 define stage_1_1
 $(2)/$(3).sha: FORCE $(6) $$(KIT_UPDATE_FILES)
 	@$$(STAMP) $$@ $(4) $(5) $$(R11_STAMP_INPUTS) $$(R11_SDC)/$(1).sdc $$(R11_LAYOUT_SDC_$(1)) $(6) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
-$(2)/$(3).odb: $(2)/$(3).sha $(6)
+$(2)/$(3).odb: $(2)/$(3).sha | $(6)
 	$$(R11_ENV) $(7) LEVEL=$(1) SDC_FILE=$$(abspath $$(R11_LAYOUT_SDC_$(1))) BUILD_DIR=$$(abspath $(2)) \
 		NETLIST=$$(abspath $(2)/synth.v) $$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
 endef
@@ -905,7 +905,7 @@ $(T11)/final/kwle_top.odb $(T11)/final/kwle_top.def: $(T11)/7_final.odb ;
 $(E11)/views.sha: FORCE $(E11)/final/kwle_engine.odb
 	@$(STAMP) $@ flow/views.tcl $(R11_STAMP_INPUTS) $(CLOSING) $(R11_SETTINGS) $(R11_SDC)/kwle_engine.sdc $(E11)/final/kwle_engine.odb \
 		--setting "threads $(THREADS)"
-$(ENGINE_VIEWS_11) &: $(E11)/views.sha $(E11)/final/kwle_engine.odb
+$(ENGINE_VIEWS_11) &: $(E11)/views.sha | $(E11)/final/kwle_engine.odb
 	@mkdir -p $(E11)/views
 	for corner in SS TT FF; do \
 		$(R11_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R11_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E11)) \
@@ -979,7 +979,7 @@ $(E11C)/final/kwle_engine.odb $(E11C)/final/kwle_engine.def $(E11C)/final/kwle_e
 $(E11C)/views.sha: FORCE $(E11C)/final/kwle_engine.odb
 	@$(STAMP) $@ flow/views.tcl $(R11_STAMP_INPUTS) $(CLOSING) $(R11_SETTINGS) $(R11_SDC)/kwle_engine.sdc \
 		$(E11C)/final/kwle_engine.odb $(call bound_rules_1_1,kwle_engine) --setting "threads $(THREADS)"
-$(COUPLING_ENGINE_VIEWS_1_1) $(COUPLING_BOUND_VIEW_1_1) &: $(E11C)/views.sha $(E11C)/final/kwle_engine.odb
+$(COUPLING_ENGINE_VIEWS_1_1) $(COUPLING_BOUND_VIEW_1_1) &: $(E11C)/views.sha | $(E11C)/final/kwle_engine.odb
 	@mkdir -p $(E11C)/views $(E11C)/views_bound
 	for corner in SS TT FF; do \
 		$(R11_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R11_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E11C)) \
@@ -1175,7 +1175,7 @@ $(E12)/sources.f $(T12)/sources.f: FORCE
 $(E12)/synth.sha: FORCE $(E12)/sources.f $(KIT_UPDATE_FILES)
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R12_SDC)/kwle_engine.sdc $(E12)/sources.f $(RTL_1_2_ORDERED) \
 		$(ECO_BANNED) $(KIT) --setting "threads $(THREADS)"
-$(E12)/synth.v: $(E12)/synth.sha $(E12)/sources.f
+$(E12)/synth.v: $(E12)/synth.sha | $(E12)/sources.f
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_engine $(E12) $(E12)/sources.f $(R12_SDC)/kwle_engine.sdc \
 		$(ECO_BANNED) > $(E12)/synth.log 2>&1 || { tail -20 $(E12)/synth.log; exit 1; }
 	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_engine \
@@ -1183,7 +1183,7 @@ $(E12)/synth.v: $(E12)/synth.sha $(E12)/sources.f
 $(T12)/synth.sha: FORCE $(T12)/sources.f $(KIT_UPDATE_FILES) $(E12)/views/kwle_engine_SS.lib
 	@$(STAMP) $@ $(SYNTH_SCRIPT) tools/tools.mk $(R12_SDC)/kwle_top.sdc $(T12)/sources.f $(RTL_1_2_ORDERED) \
 		$(ECO_BANNED) $(KIT) $(E12)/views/kwle_engine_SS.lib --setting "threads $(THREADS)"
-$(T12)/synth.v: $(T12)/synth.sha $(T12)/sources.f $(E12)/views/kwle_engine_SS.lib
+$(T12)/synth.v: $(T12)/synth.sha | $(T12)/sources.f $(E12)/views/kwle_engine_SS.lib
 	THREADS=$(THREADS) $(SYNTH) $(SYNTH_SCRIPT) kwle_top $(T12) $(T12)/sources.f $(R12_SDC)/kwle_top.sdc $(ECO_BANNED) \
 		$(E12)/views/kwle_engine_SS.lib > $(T12)/synth.log 2>&1 || { tail -20 $(T12)/synth.log; exit 1; }
 	$(PYTHON) scripts/kit_cells.py report --banned $(ECO_BANNED) --lib $(CELL_LIBS) $(MACRO_LIBS) --top kwle_top \
@@ -1195,7 +1195,7 @@ synth-top-1-2: $(T12)/synth.v
 define stage_1_2
 $(2)/$(3).sha: FORCE $(6) $$(KIT_UPDATE_FILES)
 	@$$(STAMP) $$@ $(4) $(5) $$(R12_STAMP_INPUTS) $$(R12_SDC)/$(1).sdc $$(R12_LAYOUT_SDC_$(1)) $(6) --setting "threads $$(THREADS)"$(if $(7), --setting "$(7)")
-$(2)/$(3).odb: $(2)/$(3).sha $(6)
+$(2)/$(3).odb: $(2)/$(3).sha | $(6)
 	$$(R12_ENV) $(7) LEVEL=$(1) SDC_FILE=$$(abspath $$(R12_LAYOUT_SDC_$(1))) BUILD_DIR=$$(abspath $(2)) \
 		NETLIST=$$(abspath $(2)/synth.v) $$(PNR) $(4) > $(2)/$(3).log 2>&1 || { tail -20 $(2)/$(3).log; exit 1; }
 endef
@@ -1224,7 +1224,7 @@ $(T12)/final/kwle_top.odb $(T12)/final/kwle_top.def: $(T12)/7_final.odb ;
 $(E12)/views.sha: FORCE $(E12)/final/kwle_engine.odb
 	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS_FILES) $(R12_SDC)/kwle_engine.sdc $(E12)/final/kwle_engine.odb \
 		--setting "threads $(THREADS)"
-$(ENGINE_VIEWS_12) &: $(E12)/views.sha $(E12)/final/kwle_engine.odb
+$(ENGINE_VIEWS_12) &: $(E12)/views.sha | $(E12)/final/kwle_engine.odb
 	@mkdir -p $(E12)/views
 	for corner in SS TT FF; do \
 		$(R12_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R12_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E12)) \
@@ -1306,7 +1306,7 @@ $(E12C)/final/kwle_engine.odb $(E12C)/final/kwle_engine.def $(E12C)/final/kwle_e
 $(E12C)/views.sha: FORCE $(E12C)/final/kwle_engine.odb
 	@$(STAMP) $@ flow/views.tcl $(R12_STAMP_INPUTS) $(CLOSING) $(R12_SETTINGS_FILES) $(R12_SDC)/kwle_engine.sdc \
 		$(E12C)/final/kwle_engine.odb $(call bound_rules_1_2,kwle_engine) --setting "threads $(THREADS)"
-$(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) &: $(E12C)/views.sha $(E12C)/final/kwle_engine.odb
+$(COUPLING_ENGINE_VIEWS_1_2) $(COUPLING_BOUND_VIEW_1_2) &: $(E12C)/views.sha | $(E12C)/final/kwle_engine.odb
 	@mkdir -p $(E12C)/views $(E12C)/views_bound
 	for corner in SS TT FF; do \
 		$(R12_ENV) LEVEL=kwle_engine SDC_FILE=$(abspath $(R12_SDC)/kwle_engine.sdc) BUILD_DIR=$(abspath $(E12C)) \

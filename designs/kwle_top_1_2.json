@@ -19,14 +19,14 @@
   "rtl/release_1_2/kwle_engine.sv",
   "rtl/kwle_reset_sync.sv",
   "rtl/kwle_rst.sv",
-  "rtl/kwle_regs.sv",
+  "rtl/release_1_2/kwle_regs.sv",
   "rtl/kwle_ingress.sv",
   "rtl/kwle_sequencer.sv",
   "rtl/kwle_codes_table.sv",
   "rtl/kwle_codes_build.sv",
   "rtl/kwle_codes_header.sv",
   "rtl/kwle_codes.sv",
-  "rtl/kwle_writer.sv",
+  "rtl/release_1_2/kwle_writer.sv",
   "rtl/kwle_top.sv"
  ],
  "inc": [],
@@ -64,15 +64,15 @@
   "plusargs": [
    "+test=workload +expected=tests/cases_1_2",
    "+test=dr1 +seed=11 +expected=tests/cases_1_2",
-   "+test=dr3 +seed=12 +expected=tests/cases_1_2",
+   "+test=dr3 +seed=12 +then=response_hold +then_seed=31 +expected=tests/cases_1_2",
    "+test=dr4 +seed=13 +classes=short +expected=tests/cases_1_2",
    "+test=dr5 +seed=14 +expected=tests/cases_1_2",
    "+test=regs +seed=15 +expected=tests/cases_1_2",
-   "+test=reset_core +seed=16 +expected=tests/cases_1_2",
-   "+test=reset_apb +seed=17 +expected=tests/cases_1_2",
+   "+test=reset_core +seed=16 +then=core_reset_abort +then_seed=33 +expected=tests/cases_1_2",
+   "+test=reset_apb +seed=17 +then=apb_reset_status +then_seed=32 +expected=tests/cases_1_2",
    "+test=reset_both +seed=18 +verilator+rand+reset+2 +verilator+seed+18 +expected=tests/cases_1_2",
    "+test=reset_cdc +seed=19 +expected=tests/cases_1_2",
-   "+test=abort +seed=20 +expected=tests/cases_1_2",
+   "+test=abort +seed=20 +then=abort_slow_port +then_seed=34 +expected=tests/cases_1_2",
    "+test=stream_errors +seed=21 +expected=tests/cases_1_2"
   ]
  },

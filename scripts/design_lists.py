@@ -2,9 +2,10 @@
 """Release 1.2's design files from release 1.1's and rtl/release_1_2/.
 
 Each 1.2 file is its 1.1 file with "files" naming rtl/release_1_2/NAME wherever that file
-exists in place of rtl/NAME, with the short content-class forms added to one bench run, and
-with every bench run reading release 1.2's expected outputs. Without --write the committed 1.2
-files are compared with what would be written, and any difference fails.
+exists in place of rtl/NAME, with the short content-class forms added to one bench run, the
+top's runs for the faults mended in release 1.2 added after some of its runs, and every bench
+run reading release 1.2's expected outputs. Without --write the committed 1.2 files are
+compared with what would be written, and any difference fails.
 """
 
 import argparse
@@ -22,6 +23,17 @@ DESIGNS = [
 ]
 CLASS_ARGUMENT = "+classes=short"
 
+# Top bench runs of the faults that release 1.2 mends, which 1.0.2 and 1.1 keep: each follows
+# one of the 1.1 runs (+then, with its own +then_seed), since sign-off allows a bench twelve runs
+FOLLOWING = {
+    "designs/kwle_top_1_2.json": [
+        ("+test=dr3 +seed=12", "response_hold", 31),
+        ("+test=reset_apb +seed=17", "apb_reset_status", 32),
+        ("+test=reset_core +seed=16", "core_reset_abort", 33),
+        ("+test=abort +seed=20", "abort_slow_port", 34),
+    ],
+}
+
 # Release 1.2's expected outputs; the images stay in tests/cases
 EXPECTED_FOLDER = "tests/cases_1_2"
 EXPECTED_ARGUMENT = f"+expected={EXPECTED_FOLDER}"
@@ -35,13 +47,17 @@ def release_files(files, replaced):
     return out
 
 
-def release_design(source, run, replaced):
+def release_design(source, target, run, replaced):
     design = json.loads((ROOT / source).read_text())
     design["files"] = release_files(design["files"], replaced)
     runs = design["bench"]["plusargs"]
     if run not in runs:
         raise SystemExit(f"{source}: no bench run {run}")
     runs[runs.index(run)] = f"{run} {CLASS_ARGUMENT}"
+    for host, test, seed in FOLLOWING.get(target, []):
+        if host not in runs:
+            raise SystemExit(f"{source}: no bench run {host} for {test} to follow")
+        runs[runs.index(host)] = f"{host} +then={test} +then_seed={seed}"
     design["bench"]["plusargs"] = [f"{line} {EXPECTED_ARGUMENT}" for line in runs]
     if EXPECTED_FOLDER not in design["bench"]["data"]:
         design["bench"]["data"].append(EXPECTED_FOLDER)
@@ -57,7 +73,7 @@ def main():
     status = 0
     listed = set()
     for source, target, run in DESIGNS:
-        text = release_design(source, run, replaced)
+        text = release_design(source, target, run, replaced)
         listed |= {pathlib.PurePosixPath(name).name for name in json.loads(text)["files"]}
         path = ROOT / target
         if args.write:

@@ -165,5 +165,5 @@ reason = "configuration and command bits are held while a command crosses and ar
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.snap_events", "u_regs.snap_fresh", "u_regs.snap_cycles", "u_regs.snap_status", "u_codes.u_header.header_bits", "u_codes.coded_bits", "u_codes.u_table.band_size"]
-reason = "status and results are held in the core while the status handshake crosses, and are copied in the pclk domain only once its synchronized request arrives"
+from = ["u_regs.snap_events", "u_regs.snap_fresh", "u_regs.snap_results", "u_regs.snap_cycles", "u_regs.snap_status", "u_codes.u_header.header_bits", "u_codes.coded_bits", "u_codes.u_table.band_size"]
+reason = "status and results are held in the core while the status handshake crosses, and are copied in the pclk domain only once its synchronized request arrives; the results only from a message started outside the code build, the one time when the codes change them"

@@ -4,36 +4,39 @@ EQUIV := eqcheck
 REFERENCE := gatesyn ref
 EQUIV_THREADS := 4
 EQUIV_WALL := 540
-EQUIV_DIR := $(E)/equiv
-ENGINE_NETLIST ?= $(E)/4_place.v
 
 EQUIV_LIBS = $(realpath $(CELL_LIBS) $(MACRO_LIBS))
 EQUIV_COMMA := ,
 EQUIV_EMPTY :=
 EQUIV_SPACE := $(EQUIV_EMPTY) $(EQUIV_EMPTY)
 
-.PHONY: equiv-engine
+.PHONY: equiv-engine equiv-engine-1-2
 
-$(E)/4_place.v: $(E)/4_place.odb flow/netlist.tcl flow/common.tcl
-	$(LAYOUT_ENV) LEVEL=kwle_engine BUILD_DIR=$(abspath $(E)) $(PNR) flow/netlist.tcl > $(E)/netlist.log 2>&1 \
-		|| { tail -20 $(E)/netlist.log; exit 1; }
-
-# Reference, netlist copy and job, then the proof
+# equiv_engine(target, engine build folder): the placed netlist of that folder's engine against its RTL
 # The scan outputs leave both designs: the RTL ties them low and the layout stitches the chains to them.
 # eqcheck refuses paths through links and inputs in its working folder, so it runs in the real folder of
 # the engine's build with its inputs in equiv/ and the synthesis stages in stages/ as hints.
-equiv-engine: $(ENGINE_NETLIST) $(E)/synth.v $(E)/sources.f tools/equiv_engine.yaml scripts/drop_ports.py
-	rm -rf $(EQUIV_DIR)
-	mkdir -p $(EQUIV_DIR)
-	test -f $(E)/stages/hints.lec || { echo "equiv-engine: no synthesis stages in $(E)/stages"; exit 1; }
-	$(REFERENCE) --top kwle_engine $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --blackbox ,$(MACROS)) \
-		--remove-port scan_out --threads $(EQUIV_THREADS) --findings $(EQUIV_DIR)/ref.findings \
-		-o $(EQUIV_DIR)/ref.v $$(cat $(E)/sources.f) > $(EQUIV_DIR)/ref.log 2>&1 \
-		|| { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	$(PYTHON) scripts/drop_ports.py --top kwle_engine --port scan_out -o $(EQUIV_DIR)/net.v $(ENGINE_NETLIST)
-	sed -e "s|@LIBERTY@|$(subst $(EQUIV_SPACE),$(EQUIV_COMMA) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))|" \
-		-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" tools/equiv_engine.yaml > $(EQUIV_DIR)/job.yaml
-	cd "$$(realpath $(E))" && timeout $$(($(EQUIV_WALL) + 120)) $(EQUIV) --config equiv/job.yaml \
-		> equiv/eqcheck.out 2>&1; status=$$?; \
+define equiv_engine
+$(2)/4_place.v: $(2)/4_place.odb flow/netlist.tcl flow/common.tcl
+	$$(LAYOUT_ENV) LEVEL=kwle_engine BUILD_DIR=$$(abspath $(2)) $$(PNR) flow/netlist.tcl > $(2)/netlist.log 2>&1 \
+		|| { tail -20 $(2)/netlist.log; exit 1; }
+
+$(1): $(2)/4_place.v $(2)/synth.v $(2)/sources.f tools/equiv_engine.yaml scripts/drop_ports.py
+	rm -rf $(2)/equiv
+	mkdir -p $(2)/equiv
+	test -f $(2)/stages/hints.lec || { echo "$(1): no synthesis stages in $(2)/stages"; exit 1; }
+	$$(REFERENCE) --top kwle_engine $$(addprefix --lib ,$$(EQUIV_LIBS)) $$(addprefix --blackbox ,$$(MACROS)) \
+		--remove-port scan_out --threads $$(EQUIV_THREADS) --findings $(2)/equiv/ref.findings \
+		-o $(2)/equiv/ref.v $$$$(cat $(2)/sources.f) > $(2)/equiv/ref.log 2>&1 \
+		|| { tail -20 $(2)/equiv/ref.log; exit 1; }
+	$$(PYTHON) scripts/drop_ports.py --top kwle_engine --port scan_out -o $(2)/equiv/net.v $(2)/4_place.v
+	sed -e "s|@LIBERTY@|$$(subst $$(EQUIV_SPACE),$$(EQUIV_COMMA) ,$$(foreach lib,$$(EQUIV_LIBS),'$$(lib)'))|" \
+		-e "s|@THREADS@|$$(EQUIV_THREADS)|" -e "s|@WALL@|$$(EQUIV_WALL)|" tools/equiv_engine.yaml > $(2)/equiv/job.yaml
+	cd "$$$$(realpath $(2))" && timeout $$$$(($$(EQUIV_WALL) + 120)) $$(EQUIV) --config equiv/job.yaml \
+		> equiv/eqcheck.out 2>&1; status=$$$$?; \
 		grep -h "Found difference\|Verdict" equiv/eqcheck.out | tail -5; \
-		echo "equiv-engine: eqcheck exit $$status"; test $$status -eq 0
+		echo "$(1): eqcheck exit $$$$status"; test $$$$status -eq 0
+endef
+
+# Release 1.0.2's engine here; release 1.2's once its build folder is known (EQUIV_1_2 in the Makefile)
+$(eval $(call equiv_engine,equiv-engine,$(E)))

@@ -46,9 +46,9 @@ proc reset_bound_report {label paths} {
   }
 }
 
-# The coupling stage's own step: shift mode under the bound's model, the worst endpoints' path cells sized, the
-# changed nets routed again; returns what legalize_and_route returns
-proc coupling_release_step {} {
+# Shift mode under the bound's model, the worst endpoints' path cells sized, the changed nets routed again;
+# returns what legalize_and_route returns
+proc reset_bound_step {} {
   global level bound_rules reset_bound_port reset_bound_select reset_bound_endpoints reset_bound_aim
   global reset_bound_passes
   if {$level ne "kwle_top"} { return [list {} {} {}] }

@@ -23,5 +23,13 @@ if {$level eq "kwle_top"} {
   set hold_margin 15
 }
 
-# The coupling stage's step on the core reset's bound in shift mode
+# The coupling stage's own steps: long listed routes spaced, then the core reset's bound in shift mode
 source [file join [file dirname [file normalize [info script]]] reset_bound.tcl]
+source [file join [file dirname [file normalize [info script]]] spaced_routes.tcl]
+proc coupling_release_step {} {
+  set spaced [spaced_routes_step]
+  set reset [reset_bound_step]
+  set merged {}
+  foreach a $spaced b $reset { lappend merged [concat $a $b] }
+  return $merged
+}

@@ -175,3 +175,6 @@ s18,kwle_top_1_2,signoff,48.8,0.0,14.6,0,0,8152.2,54763,"same run: SIGNOFF PASS 
 rb2,"kwle_engine, kwle_top",rebuild (release 1.0.2),,,,,,,,"make rebuild-1-0-2 from a fresh clone of be54310 into an empty build: all 12 final DEF and GDS files equal the recorded digests; make RELEASE=1.0.2 handoff builds both hand-offs; signoff_1_2.rst"
 rb3,"kwle_engine, kwle_top",rebuild (release 1.1),,,,,,,,"make rebuild-1-1 from the same clone into another empty build: all 8 final DEF and GDS files equal run s16's digests; make RELEASE=1.1 handoff builds; signoff_1_2.rst"
 mk1,kwle_top_1_2,signoff --only lock design bench mutants,,,,,,,,"the top bench with e8639a4's stream check: bench 16 of 16 (42 s against 40 asked), mutants pass; survivors 0 (hash fold bit), 6 (pack reset term), 106 (writer clear term); s18's survivor 27 (kwle_match early-word request) caught in dr4; signoff_1_2.rst"
+csw1,"kwle_engine, kwle_top",model (class sweep; release 1.1; no RTL change),,,,,,,,"tests/class_sweep.py --schedule 1.1 at 1016 x 24 on 0d450d0: N-colour noise N = 2 to 16 with 1000 images a class, the other 26 classes with 200, each plus its case; worst band 0.8936 (noise_10 seed 657), slowest frame 2.894 pixels a cycle (noise_9 seed 104); noise_8 0.8857 / 2.911; periods 5, 6, 7 and 9 up to 0.60, 0.67, 0.43 and 0.56 (bucket stalls), periods 8/16/24/32/64 0.73-0.75; model estimate, not the RTL; 961 s, 3,792 s CPU at 4 processes; class_sweep.rst"
+csw2,"kwle_engine, kwle_top",model (class sweep; release 1.2 short frames; no RTL change),,,,,,,,"tests/class_sweep.py --schedule 1.2 at 248 x 48, same classes and counts: worst band 0.4390 (noise_3 seed 441, 2 of 1001 over 0.40), slowest frame 3.638 (noise_3 seed 441); noise 3 to 16 colours under 4.0 on 2 to 369 of 1001 images; noise_8 3.893, noise_6 3.838, period_16 4.156 against the cases' 3.995 / 4.000 / 4.163; periodic at most 0.2591; 455 s, 1,799 s CPU; class_sweep.rst"
+csw3,"kwle_engine, kwle_top",model (class sweep; release 1.2 full frames; no RTL change),,,,,,,,"tests/class_sweep.py --schedule 1.2 at 1016 x 24, same classes and counts: worst band 0.4365 (noise_3 seed 552, 4 of 1001 over 0.40), slowest frame 3.790 (noise_3 seed 422); noise_4 3.954 and noise_5 3.964 under 4.0, 6 colours up at least 4.009; periodic at most 0.2586 and at least 4.333; 839 s, 3,288 s CPU; class_sweep.rst"

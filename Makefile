@@ -66,7 +66,9 @@ ENGINE_VIEWS := $(E)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E)/views/kwle_
 	pictures ci-flow versions clean-engine clean-top flat-timing flat-inputs-engine flat-inputs-top check-targets
 .DELETE_ON_ERROR:
 
-ci-flow: place-engine check-engine equiv-engine
+# The engine through placement with its floorplan check, and its placed netlist proved equal to the RTL: release
+# 1.0.2's and the delivered release 1.2's
+ci-flow: place-engine check-engine equiv-engine check-engine-1-2 equiv-engine-1-2
 
 include tools/equiv.mk
 
@@ -1242,6 +1244,8 @@ $(T12)/synth/kwle_top.v: $(T12)/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 
+$(eval $(call equiv_engine,equiv-engine-1-2,$(E12)))
+
 engine-1-2: $(E12)/final/kwle_engine.gds $(ENGINE_VIEWS_12) $(E12)/synth/kwle_engine.v
 top-1-2: $(T12)/final/kwle_top.gds $(T12)/synth/kwle_top.v
 release-1-2: engine-1-2 top-1-2 coupling-1-2
@@ -1484,12 +1488,13 @@ clean-top:
 
 # Continuous integration: sign-off of the sources and benches at both levels,
 # the model and its decode test, the engine's flow through placement with its
-# checks, and the early sign-off of both levels.
+# checks, and the early sign-off of both levels, for release 1.0.2 and for the
+# delivered release 1.2 (with coverage).
 CI_OUT := $(BUILD)/ci
 VENV := $(BUILD)/venv
 
 .PHONY: ci ci-signoff ci-model ci-early model cases
-ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks
+ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks bench-checks-1-2
 
 # Release 1.2's bench classes (bench-classes-short among them)
 include tests/classes.mk
@@ -1593,8 +1598,8 @@ check-views:
 ci-signoff: macro-power-views $(KIT_UPDATE_FILES)
 	signoff run signoff/kwle_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine
 	signoff run signoff/kwle_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
-	signoff run signoff/kwle_engine_1_2.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine_1_2
-	signoff run signoff/kwle_top_1_2.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_1_2
+	signoff run signoff/kwle_engine_1_2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_1_2
+	signoff run signoff/kwle_top_1_2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_1_2
 
 $(VENV)/bin/python:
 	$(PYTHON) -m venv $(VENV)
@@ -1628,9 +1633,11 @@ ci-model: cases $(VENV)/bin/python
 	$(VENV)/bin/python tests/decode_test.py
 	$(VENV)/bin/python tests/decode_test.py --expected tests/cases_1_2
 
-ci-early: $(E)/4_place.odb $(T)/synth.v macro-power-views
-	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def
-	signoff run signoff/kwle_top.toml --early $(T)/synth.v
+ci-early: $(E)/4_place.odb $(T)/synth.v $(E12)/4_place.odb $(T12)/synth.v macro-power-views
+	signoff run signoff/kwle_engine.toml --early $(E)/4_place.def --out $(CI_OUT)/early_engine
+	signoff run signoff/kwle_top.toml --early $(T)/synth.v --out $(CI_OUT)/early_top
+	signoff run signoff/kwle_engine_1_2.toml --early $(E12)/4_place.def --out $(CI_OUT)/early_engine_1_2
+	signoff run signoff/kwle_top_1_2.toml --early $(T12)/synth.v --out $(CI_OUT)/early_top_1_2
 
 # The design's sign-off for RELEASE: release 1.2's or 1.1's two levels with their coupling stage, or release
 # 1.0.2's frozen levels and the ECO of both; the sign-off command whole on each configuration, and the

@@ -8,8 +8,9 @@ and its floorplan are in the specification.
 Clocks
 ------
 
-``clk`` runs at 943 ps in functional mode and ``pclk`` at 5.0 ns. The two are
-asynchronous, and every path between them is a synchronizer or data held
+``clk`` runs at 943 ps in functional mode and ``pclk`` at 5.0 ns. The
+interface's rules hold for ``clk`` at 943 ps to 5 ns and ``pclk`` at 5 to 20 ns,
+in any ratio and phase. The two are asynchronous, and every path between them is a synchronizer or data held
 under a synchronized handshake, bounded to one ``clk`` period. In scan shift
 both clocks come from the tester at 10 ns with ``scan_en`` at 1. The block's
 clock latency and its input and output timing are in the Liberty views of the

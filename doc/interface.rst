@@ -9,7 +9,11 @@ Release 1.2 keeps every port, register and timing of release 1.1. What changes
 is what they carry for a given image: its engines leave some candidates out
 (specification, "Comparators and runs"), so the bitstream, ``CODED_BITS``, the
 band sizes and the stream's beat times can differ from release 1.1's, and a
-testbench compares each release with its own expected outputs.
+testbench compares each release with its own expected outputs. This
+description is release 1.2's. Releases 1.0.2 and 1.1 differ from it where an
+``ABORT`` meets a core reset or a write port that holds ``wready`` low, where
+``presetn`` is asserted alone during a pass, and where the header's last word
+waits for the code build behind eight outstanding bursts (README, "Releases").
 
 Top ports
 ---------
@@ -78,6 +82,8 @@ beat for a band with no rows, or after that        beat taken and dropped, ``ERR
 band's ``tlast``
 ``tlast`` missing                                 the pass does not end; software ends it with
                                                   ``CTRL.ABORT``
+beat offered after every band's ``tlast`` of the   not taken; it is the next pass's first beat
+pass has been taken
 beat offered between passes                       not taken (``s_axis_tready`` = 0)
 ================================================  =================================================
 
@@ -95,11 +101,15 @@ Registers
 
 All registers are 32 bits at word addresses. Reads of unused addresses return
 0 without an error, and writes to read-only registers are ignored without an
-error. A write to an unused address, a write with ``pstrb`` other
+error. ``CTRL`` reads 0. Bits outside a register's fields read 0, and writes
+to them are ignored. A write to an unused address, a write with ``pstrb`` other
 than 4'hf, and a write that the table below refuses complete with
 ``apb_pslverr`` = 1 and change nothing. Every transfer takes one wait state
 (``apb_pready`` is 1 in the second access cycle), except while ``presetn`` is
-being synchronized, when ``apb_pready`` stays 0.
+being synchronized, when ``apb_pready`` stays 0. After ``presetn``, a read of
+``STATUS`` or of a result and a ``START1`` or ``START2`` also wait until the core's
+first status message after the reset has arrived (a few cycles), so that
+``STATUS`` and a start are judged on the core's state, not on reset values.
 
 =======  ===============  ====  ==========  ===========================================================
 offset   name             type  reset       fields
@@ -123,7 +133,8 @@ offset   name             type  reset       fields
 0x03C    ``CODED_BITS``   RO    0           stream length in bits from ``OUT_ADDR``, after pass one
 0x040    ``HEADER_BITS``  RO    0           header length in bits, lead-in excluded
 0x044    ``BAND_BITS0``   RO    0           band 0 size in bits; bands 1 to 5 follow at 0x048 to 0x058
-0x05C    ``PASS_CYCLES``  RO    0           core cycles from the first to the last beat of the last pass
+0x05C    ``PASS_CYCLES``  RO    0           core cycles from the first to the last beat taken in the last
+                                            pass, both counted, dropped beats included
 =======  ===============  ====  ==========  ===========================================================
 
 Lead-in bits above ``LEAD_BITS`` are ignored. ``STATUS`` reads 0x8 (``IDLE``)
@@ -145,10 +156,14 @@ write                               outcome
 ``ABORT``                           the stream stops being taken, engines are cleared, open bursts and
                                     their responses complete, then ``BUSY`` = 0 and ``IDLE`` = 1; no
                                     interrupt. During the code build it takes effect when the build
-                                    ends. Ignored while idle
+                                    ends. Ignored while idle; refused with ``apb_pslverr`` while the
+                                    core is in reset
 two command bits in one write, or   refused with ``apb_pslverr``
-a command while the previous one
-is still crossing to the core
+``START1`` or ``START2`` while the
+previous command is still crossing
+to the core
+``ABORT`` while a ``START1`` or     taken, and carried out after that command
+``START2`` is still crossing
 write to ``WIDTH`` .. ``AXI_ATTR``  refused with ``apb_pslverr``; the configuration is stable while busy
 while ``BUSY`` = 1
 ==================================  =======================================================================
@@ -165,10 +180,11 @@ Interrupts
 ~~~~~~~~~~
 
 ``irq`` is ``|(IRQ_STATUS & IRQ_ENABLE)``, registered in the ``pclk`` domain.
-Pass one done is set when the codes are built and the header is written,
-together with ``PASS1_DONE``. Pass two done is set when every word has been
-written and acknowledged, together with ``DONE``. Error is set with
-``ERR_STREAM`` or ``ERR_BRESP``. When a write-one-to-clear of a bit meets a new
+Pass one done is set when the codes are built and the header's words are
+written and acknowledged, together with ``PASS1_DONE``. Pass two done is set
+when every word has been written and acknowledged, together with ``DONE``.
+Error is set on every stream or response error, also when ``ERR_STREAM`` or
+``ERR_BRESP`` is already 1. When a write-one-to-clear of a bit meets a new
 event for that bit in the same ``pclk`` cycle, the event wins and the bit stays
 set.
 
@@ -176,7 +192,7 @@ Results
 ~~~~~~~
 
 ``CODED_BITS``, ``HEADER_BITS`` and ``BAND_BITS0`` to ``5`` are valid from pass
-one done until the next ``START1``. Software writes the RIFF and VP8L headers
+one done until the next ``START1``, and ``rst_n`` alone clears them. Software writes the RIFF and VP8L headers
 from them: the VP8L chunk ends ``ceil(CODED_BITS / 8)`` bytes after
 ``OUT_ADDR``, and RIFF adds one pad byte when the chunk's size is odd. The part
 of the headers that lies in the lead-in is written to ``LEAD_DATA`` before
@@ -203,13 +219,18 @@ Both resets are asynchronous, active low and must stay asserted for at least
 reset                    outcome
 =======================  ==================================================================================
 ``rst_n`` alone          every core register, the engines and the core side of both handshakes are cleared;
-                         ``s_axis_tready``, ``m_axi_awvalid`` and ``m_axi_wvalid`` are 0 from the third
-                         ``clk`` edge of the reset; ``STATUS`` shows ``CORE_RESET`` within 4 ``pclk`` cycles;
+                         ``s_axis_tready``, ``m_axi_awvalid``, ``m_axi_wvalid`` and ``m_axi_bready`` are 0
+                         from the third ``clk`` edge of the reset; ``STATUS`` shows ``CORE_RESET`` within 4 ``pclk`` cycles;
                          configuration registers keep their values; a command in flight is dropped and not
                          carried out after the reset ends; commands are refused until ``CORE_RESET`` is 0
 ``presetn`` alone        the register file, ``IRQ_STATUS``, ``IRQ_ENABLE`` and the ``pclk`` side of both
                          handshakes take their reset values; ``irq`` = 0; a running pass goes on with the
-                         configuration it captured and its results are visible after the reset ends
+                         configuration it captured and its results are visible after the reset ends; the
+                         core restarts its side of the status handshake, so that ``STATUS`` and the results
+                         come from its first message after the reset (during a code build that message
+                         carries the status alone, and the results read 0 until the build ends); an
+                         interrupt event that falls while ``presetn`` is asserted is lost, and ``STATUS``
+                         still shows it
 both                     as if the block had been powered up
 =======================  ==================================================================================
 

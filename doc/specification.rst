@@ -142,8 +142,8 @@ for the reads of real matches.
 
 A candidate with ``d_k > 8`` is far: its pixels come from the history banks,
 while nearer ones come from the compare stage's window. From release 1.2 on, a
-pixel keeps at most two far candidates, those of the lowest entries, and drops
-its other far candidates (they are not valid). The cap is lifted, and every far
+pixel keeps at most two valid far candidates, those of the lowest entries, and
+drops its other valid far candidates. The cap is lifted, and every far
 candidate kept, while ``5 <= R(i-6) < 12``: a copy of middle length is running,
 where older candidates pay for their reads. Near candidates are never dropped.
 Both rules read only the pixel sequence, so that pass two repeats pass one
@@ -479,26 +479,43 @@ six engines sustain ``6 / (1 + L)`` pixels a cycle: 4.29 at the 0.40 allowed.
 The content-class bench measures each class's worst band at the engine's
 ports, with bucket and history stalls apart, and each class's frame at the
 top in both passes (testbench description, "Content classes"; 32 classes at
-1,016 x 24). Worst bands in lost cycles a pixel, and the slowest frame in
-pixels a cycle:
+1,016 x 24, one image a class). The model, which follows the RTL's schedule,
+then gave the worst over 1,001 images of each N-colour noise class and 201
+of each other class (runs csw1 to csw3). Worst bands in lost cycles a pixel,
+and the slowest frame in pixels a cycle, both passes alike:
 
-=========================================  ===================  ===================
-class                                      release 1.1 (bc1)    release 1.2 (bc2)
-=========================================  ===================  ===================
-screenshot-like                            0.138                0.067
-photo-like, opaque random                  0.053, 0.051         0.039, 0.039
-periodic, multiples of 8 pixels            0.49 to 0.74         0.25
-periodic, other periods 3 to 22            up to 0.30           under 0.005
-N-colour noise, N = 2 to 16                0.24 to 0.865        0.11 to 0.302
-slowest frame, pass one and pass two       2.94 (8 colours)     4.17 (6 colours)
-=========================================  ===================  ===================
+=========================================  ===================  ===================  ===================
+class                                      release 1.1          release 1.2          release 1.2,
+                                                                                     248 x 48 frames
+=========================================  ===================  ===================  ===================
+screenshot-like                            0.192                0.101                0.124
+photo-like, opaque random                  0.060, 0.063         0.049, 0.051         0.058, 0.054
+periodic, multiples of 8 pixels            0.73 to 0.75         0.25 to 0.26         0.25 to 0.26
+periodic, other periods 3 to 22            up to 0.67           under 0.04           under 0.04
+N-colour noise, N = 2 to 16                0.25 to 0.894        0.118 to 0.437       0.124 to 0.439
+worst band, every class                    0.894 (10 colours)   0.437 (3 colours)    0.439 (3 colours)
+slowest frame                              2.894 (9 colours)    3.790 (3 colours)    3.638 (3 colours)
+=========================================  ===================  ===================  ===================
+
+Both releases miss the budget. Release 1.1 misses it in every noise class
+from three colours on and in the periods that are multiples of eight.
+Release 1.2 misses the band bound only in three-colour noise (4 of 1,001
+images, from bucket stalls) and the frame rate in noise of 3 to 5 colours (13
+of 3,003 full frames). The short frames of 248 x 48, whose bands carry the
+start-up of each engine over 1,984 pixels only, stream under 4.0 pixels a
+cycle in every noise class from 3 to 16 colours (up to 369 of 1,001 images of
+eight-colour noise). The bench's class cases, one image each, meet the
+budget in release 1.2 (runs bc2 and s18), and the figures above are the
+model's, not the RTL's; the top bench holds the RTL's pass-one span within 17
+cycles below and 2 above the model's estimate.
 
 Release 1.1 lost almost all of it to history stalls: way streams at
 distances that differ by a multiple of eight pixels read one bank, and in
 few-colour noise new candidates missed their one cycle for the first word.
-Release 1.2 meets the budget in every class by the candidate rules of
+Release 1.2 takes most of those stalls away by the candidate rules of
 "Comparators and runs" and "Hash and buckets", one early first word and the
-order of the history's requests. The block's workload, on the top bench,
+order of the history's requests; what is left over the budget in three-colour
+noise is mostly bucket stalls. The block's workload, on the top bench,
 gives 4.73 pixels a cycle against the 4.0 required (run st7), and its coded
 size grows by 0.18% in release 1.2.
 

@@ -1155,7 +1155,8 @@ T12 := $(R12)/kwle_top
 R12_SDC := constraints/release_1_2
 R12_SETTINGS := flow/release_1_2/settings.tcl
 # The settings and the scripts they source, for the stamps
-R12_SETTINGS_FILES := $(R12_SETTINGS) flow/release_1_2/reset_bound.tcl flow/release_1_2/spaced_routes.tcl
+R12_SETTINGS_FILES := $(R12_SETTINGS) flow/release_1_2/reset_bound.tcl flow/release_1_2/spaced_routes.tcl \
+	flow/release_1_2/port_skew.tcl
 R12_CLOCK_PLAN := flow/release_1_2/clock_plan.tcl
 ENGINE_VIEWS_12 := $(E12)/views/kwle_engine.lef $(foreach c,SS TT FF,$(E12)/views/kwle_engine_$(c).lib)
 R12_ENV = $(LAYOUT_ENV) BANNED_CELLS=$(abspath $(ECO_BANNED)) LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) \

@@ -23,13 +23,16 @@ if {$level eq "kwle_top"} {
   set hold_margin 15
 }
 
-# The coupling stage's own steps: long listed routes spaced, then the core reset's bound in shift mode
+# The coupling stage's own steps: long listed routes spaced, the core reset's bound in shift mode, then the
+# clock of early registers at ports delayed
 source [file join [file dirname [file normalize [info script]]] reset_bound.tcl]
 source [file join [file dirname [file normalize [info script]]] spaced_routes.tcl]
+source [file join [file dirname [file normalize [info script]]] port_skew.tcl]
 proc coupling_release_step {} {
-  set spaced [spaced_routes_step]
-  set reset [reset_bound_step]
-  set merged {}
-  foreach a $spaced b $reset { lappend merged [concat $a $b] }
+  set merged {{} {} {}}
+  foreach step {spaced_routes_step reset_bound_step port_skew_step} {
+    set result [$step]
+    set merged [lmap a $merged b $result { concat $a $b }]
+  }
   return $merged
 }

@@ -178,3 +178,15 @@ mk1,kwle_top_1_2,signoff --only lock design bench mutants,,,,,,,,"the top bench 
 csw1,"kwle_engine, kwle_top",model (class sweep; release 1.1; no RTL change),,,,,,,,"tests/class_sweep.py --schedule 1.1 at 1016 x 24 on 0d450d0: N-colour noise N = 2 to 16 with 1000 images a class, the other 26 classes with 200, each plus its case; worst band 0.8936 (noise_10 seed 657), slowest frame 2.894 pixels a cycle (noise_9 seed 104); noise_8 0.8857 / 2.911; periods 5, 6, 7 and 9 up to 0.60, 0.67, 0.43 and 0.56 (bucket stalls), periods 8/16/24/32/64 0.73-0.75; model estimate, not the RTL; 961 s, 3,792 s CPU at 4 processes; class_sweep.rst"
 csw2,"kwle_engine, kwle_top",model (class sweep; release 1.2 short frames; no RTL change),,,,,,,,"tests/class_sweep.py --schedule 1.2 at 248 x 48, same classes and counts: worst band 0.4390 (noise_3 seed 441, 2 of 1001 over 0.40), slowest frame 3.638 (noise_3 seed 441); noise 3 to 16 colours under 4.0 on 2 to 369 of 1001 images; noise_8 3.893, noise_6 3.838, period_16 4.156 against the cases' 3.995 / 4.000 / 4.163; periodic at most 0.2591; 455 s, 1,799 s CPU; class_sweep.rst"
 csw3,"kwle_engine, kwle_top",model (class sweep; release 1.2 full frames; no RTL change),,,,,,,,"tests/class_sweep.py --schedule 1.2 at 1016 x 24, same classes and counts: worst band 0.4365 (noise_3 seed 552, 4 of 1001 over 0.40), slowest frame 3.790 (noise_3 seed 422); noise_4 3.954 and noise_5 3.964 under 4.0, 6 colours up at least 4.009; periodic at most 0.2586 and at least 4.333; 839 s, 3,288 s CPU; class_sweep.rst"
+tf1,kwle_top_1_2,bench (release 1.2 faults),,,,,,,,"four top-bench tests after dr3/reset_core/reset_apb/abort (+then): response_hold, apb_reset_status, core_reset_abort, abort_slow_port; each fails on rtl/'s writer and register file and passes on release 1.2's, 20 of 20 seeds each way; both top design files 12 of 12; release_1_2_mends.rst"
+ly5,kwle_top,7_final (release 1.2 mended RTL),43.1,0.0,14.1,,,8196.7,54491,"top synthesized from the mended RTL, release 1.2's flow; engine stages rebuilt from unchanged inputs; release_1_2_mends.rst"
+nl3,"kwle_engine, kwle_top",coupling nets (release 1.2 mended RTL),,,,,,,,"make coupling-nets-1-2 on ly5: 35 engine nets, 884 top nets; flat bound before the stage func -242.5 ps (TNS -3,878.9), shift -89.6 ps; after ly5's coupling stage func -69.9 / -895.4, data -62.8 / -832.7 (3 of 12 miss, two scan-out paths of engines 2 and 5); release_1_2_mends.rst"
+ly6,kwle_top,coupling stage (spaced routes),,,,,,,,"stage step routes listed nets at -100 ps or worse with coupling share >= 0.55 again at double spacing (10 nets): coupling bound func -48.0 / -790.2, data -41.9 / -732.6, shift +19.7, hold x0 -5.6 / -10.5 (12 of 12); release_1_2_mends.rst"
+s19,kwle_engine_1_2,signoff,62.7,0.0,12.6,0,0,4247.5,27179,"clean make signoff --record of 639b690 (ly6): SIGNOFF PASS (28); release_1_2_mends.rst"
+s19,kwle_top_1_2,signoff,56.5,0.0,14.6,0,0,8199.6,54521,"same run: SIGNOFF FAIL on clocks alone, port_skew/func/SS/clk 53.4 ps against 47.15 ps (3 of 629 registers at ports, queue flops at scan chain ends); coupling bound 12 of 12; release_1_2_mends.rst"
+rb4,"kwle_engine, kwle_top",rebuild (releases 1.0.2 and 1.1),,,,,,,,"make rebuild-1-0-2 (999 s) and make rebuild-1-1 (589 s) from a fresh clone of fbd5e4e: all 12 and all 8 final DEF and GDS files equal the recorded digests; release_1_2_mends.rst"
+ci19,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of fbd5e4e with an empty HOME: pass in 2,418 s, with release 1.2's placement, equivalence, early sign-off, bound checkers and coverage (engine 100% / 100%, top 99.04% / 97.81%); release_1_2_mends.rst"
+ly7,kwle_top,coupling stage (port skew),,,,,,,,"last stage step gives registers at ports more than 37 ps early at SS a BUFx2 on the clock pin: 3 queue flops at scan chain ends, 374-379 ps to 397-401 ps; clocks 16 of 16; setup/hold unchanged; release_1_2_mends.rst"
+s20,kwle_engine_1_2,signoff,62.7,0.0,12.6,0,0,4247.5,27179,"clean make signoff --record of c8d0faa: SIGNOFF PASS (28), goals included; 31.577 mW; release_1_2_mends.rst"
+s20,kwle_top_1_2,signoff,56.5,0.0,14.6,0,0,8199.8,54524,"same run: SIGNOFF PASS (29), goals included; 218.41 mW, clock 6.69 mW; workload 5.121; flat +56.2 / +12.6; input budget 40.2 ps FF; own drop 1.121% / 1.140%; coupling bound 12 of 12 (func -48.0); own steps 14 of 14; 2,922 s; release_1_2_mends.rst"
+ci20,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of c8d0faa with an empty HOME, beside s20: pass in 2,001 s; release_1_2_mends.rst"

@@ -29,18 +29,18 @@ kwle_engine_1_2,bench_lost_noise_6,0.3024
 kwle_engine_1_2,bench_lost_noise_8,0.301
 kwle_engine_1_2,bench_lost_period_16,0.2479
 kwle_engine_1_2,bench_lost_worst,0.3024
-kwle_engine_1_2,cell_area_um2,4245.3
+kwle_engine_1_2,cell_area_um2,4247.49
 kwle_engine_1_2,core_area_um2,14987.7
 kwle_engine_1_2,die_area_um2,15254.4
 kwle_engine_1_2,excepted_endpoints,0
 kwle_engine_1_2,exceptions,2
-kwle_engine_1_2,hold_slack_ns,0.01127
+kwle_engine_1_2,hold_slack_ns,0.012601
 kwle_engine_1_2,period_ns,0.943
-kwle_engine_1_2,power_mw,31.5755
+kwle_engine_1_2,power_mw,31.5767
 kwle_engine_1_2,setup_slack_ns,0.062726
 kwle_engine_1_2,synth_cells,22426
 kwle_engine_1_2,timed_endpoints,25754
-kwle_engine_1_2,wire_length_um,250367
+kwle_engine_1_2,wire_length_um,250423
 kwle_engine_eco,cell_area_um2,4384.72
 kwle_engine_eco,core_area_um2,14987.7
 kwle_engine_eco,die_area_um2,15254.4
@@ -103,19 +103,19 @@ kwle_top_1_2,bench_cycles,28914
 kwle_top_1_2,bench_pixels_per_cycle,5.121
 kwle_top_1_2,bench_stream_end_ns,27294.4
 kwle_top_1_2,bench_stream_start_ns,79.4
-kwle_top_1_2,cell_area_um2,8152.17
+kwle_top_1_2,cell_area_um2,8199.82
 kwle_top_1_2,core_area_um2,129339
 kwle_top_1_2,die_area_um2,130133
-kwle_top_1_2,excepted_endpoints,7370
+kwle_top_1_2,excepted_endpoints,7446
 kwle_top_1_2,exceptions,12
-kwle_top_1_2,hold_slack_ns,0.014634
+kwle_top_1_2,hold_slack_ns,0.014592
 kwle_top_1_2,max_delays_ns,0.943
 kwle_top_1_2,period_ns,0.943
-kwle_top_1_2,power_mw,218.368
-kwle_top_1_2,setup_slack_ns,0.048845
-kwle_top_1_2,synth_cells,43403
-kwle_top_1_2,timed_endpoints,49423
-kwle_top_1_2,wire_length_um,812425
+kwle_top_1_2,power_mw,218.407
+kwle_top_1_2,setup_slack_ns,0.056469
+kwle_top_1_2,synth_cells,43602
+kwle_top_1_2,timed_endpoints,49434
+kwle_top_1_2,wire_length_um,819367
 kwle_top_eco,bench_cycles,30476
 kwle_top_eco,bench_pixels_per_cycle,4.732
 kwle_top_eco,bench_stream_end_ns,28769.4

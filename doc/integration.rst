@@ -170,8 +170,8 @@ input paths for hold only beyond what its top gives: each input is launched
 from a spine register at least 43.9 ps (FF) and 95.1 ps (SS) after the
 engine's own registers clock, with every coupling left out and the common
 path's credit counted (``make input-budget``). Release 1.2's top gives its
-engines 53.4 ps (FF) and 104.7 ps (SS) by the same measure (``make
-input-budget-1-2``, run s18). An engine of release 1.1 or 1.2 placed under another top
+engines 40.2 ps (FF) and 96.7 ps (SS) by the same measure (``make
+input-budget-1-2``, run s20). An engine of release 1.1 or 1.2 placed under another top
 needs the same.
 
 A model written with several corners loaded gets the slow corner's clock to
@@ -330,13 +330,15 @@ worst in its view sessions is +9.1 ps frozen and +10.4 ps after the ECO.
 Open items
 ~~~~~~~~~~
 
-Both levels are signed off, frozen and after release 1.0.2's ECO (runs s12,
-st14, se8 and ste8; again in runs s13 and s14). One item stays open, a row of signoff/pending:
+Release 1.2 is signed off at both levels (run s20), and release 1.0.2 frozen
+and after its ECO (runs s12, st14, se8 and ste8). signoff/pending holds no
+row of release 1.2. Two of its targets stay open, neither a sign-off check:
 
-* An engine's worst band: periodic content loses 0.42 and six-colour noise
-  0.83 cycles a pixel against 0.40 (Functional description of the
-  specification, throughput by content class); the workload gives 4.73
-  pixels a cycle against 4.0.
+* Throughput over whole content classes (specification, "Throughput"): on
+  the model, an engine loses up to 0.437 cycles a pixel in three-colour
+  noise against 0.40, and frames of 248 x 48 stream as little as 3.638
+  pixels a cycle, full frames 3.790, against 4.0. The workload gives 5.12.
+* The top's clock network at TT: 6.69 mW against 6.63 mW.
 
 Not judged by any run here: crosstalk (coupling counts as load only; a
 bound, every coupling capacitance doubled at SS and left out at FF on every

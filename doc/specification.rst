@@ -505,7 +505,7 @@ of 3,003 full frames). The short frames of 248 x 48, whose bands carry the
 start-up of each engine over 1,984 pixels only, stream under 4.0 pixels a
 cycle in every noise class from 3 to 16 colours (up to 369 of 1,001 images of
 eight-colour noise). The bench's class cases, one image each, meet the
-budget in release 1.2 (runs bc2 and s18), and the figures above are the
+budget in release 1.2 (runs bc2 and s20), and the figures above are the
 model's, not the RTL's; the top bench holds the RTL's pass-one span within 17
 cycles below and 2 above the model's estimate.
 

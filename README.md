@@ -12,69 +12,87 @@ a spine, 94 SRAM macros.
 
 <img src="runs/pictures/kwle_top_1_2.png" width="600" alt="top of release 1.2">
 
-*The top of release 1.2 after its coupling stage (run s18's layout): two
+*The top of release 1.2 after its coupling stage (run s20's layout): two
 rows of three engines on the spine, the top's four SRAMs at the spine's
-ends, the spine's cells coloured by unit and the 567 clock buffers as dots,
+ends, the spine's cells coloured by unit and the 444 clock buffers as dots,
 the M7 corridors as blue bands; supply layers are not drawn (`make
 picture-1-2`).*
 
 ## Status: release 1.2
 
-**Release 1.2 changes the engine's front so that every content class's
-worst band loses at most 0.40 cycles a pixel, lays both levels out again,
-and signs both off: SIGNOFF PASS at both levels, with the release's goals.**
-The figures come from commit `8884f6f`: one `make signoff` from a clean
-checkout of it, on an empty build folder with `SIGNOFF_RECORD=--record` (run
-s18, runs/signoff_1_2.rst), which builds and signs off release 1.2 and runs
-its own checks (14 steps after the two sign-offs; 13 pass, and
-`coupling-bound-1-2` misses the functional bound, 4 of its 12 figures):
+**Release 1.2 changes the engine's front to cut its stalls, mends four faults
+of the top, lays both levels out again and signs both off: SIGNOFF PASS at
+both levels, with the release's goals.** The figures come from commit
+`c8d0faa`: one `make signoff` from a clean checkout of it, on an empty build
+folder with `SIGNOFF_RECORD=--record` (run s20, runs/release_1_2_mends.rst),
+which builds and signs off release 1.2 and runs its own checks (14 steps after the two sign-offs, all of which pass):
 
 | configuration | verdict | run |
 |---|---|---|
-| engine, release 1.2 (`kwle_engine_1_2`) | SIGNOFF PASS (28 checks, goals included) | s18 |
-| top, release 1.2 (`kwle_top_1_2`) | SIGNOFF PASS (29 checks, goals included) | s18 |
+| engine, release 1.2 (`kwle_engine_1_2`) | SIGNOFF PASS (28 checks, goals included) | s20 |
+| top, release 1.2 (`kwle_top_1_2`) | SIGNOFF PASS (29 checks, goals included) | s20 |
 
-What release 1.2 changes:
+The last round of release 1.2 (runs/release_1_2_mends.rst):
+
+* Four faults of the top, each found with legal input, are mended in
+  release 1.2's own writer and register file (rtl/release_1_2); releases
+  1.0.2 and 1.1 keep them (interface description, introduction). The word
+  that the header shares with band 0 counted the header's bits twice when
+  eight header bursts waited for their responses, so pass two never ended;
+  after `presetn` alone, `STATUS` and the results could come from before
+  the reset, or stay at reset values through the code build; `ABORT` was
+  taken while the core was in reset; and an `ABORT` in pass two with a slow
+  write port returned credits to an engine that had been cleared. The top
+  bench has a test of each, which fails on the unmended RTL and passes on
+  the mended one (run tf1).
+* The top was laid out again from the mended RTL, with new coupling net
+  lists, and its coupling stage now also routes its worst listed nets
+  again at double spacing and gives the few registers at ports that the
+  queues' branch clocks early a clock buffer of their own. The coupling
+  bound now meets all 12 of its figures (functional -48.0 ps against
+  -69.8 ps); run s19 had failed the top's clocks check by 6.2 ps before
+  the second step.
+* The content classes were measured over 1,001 or 201 images each on the
+  model (runs csw1 to csw3, runs/class_sweep.rst): one image a class had
+  hidden worse bands, and release 1.2 misses the throughput budget in
+  three-colour noise and on short frames (open items).
+* `make ci` now takes release 1.2's engine through placement and
+  equivalence, signs off its placed engine and synthesized top early, runs
+  its benches with their bound checkers, and measures coverage (below).
+
+What release 1.2 changed before that:
 
 * The content-class bench (run bc1 on release 1.1, runs/bench_classes_1_1.rst)
-  showed 10 of 32 classes over the budget, all by history stalls: eight-colour
-  noise at 0.865 lost cycles a pixel, periods that are multiples of eight
-  pixels at 0.49 to 0.74. The model was made to follow the RTL's bucket and
-  history schedule cycle for cycle (equal on 756 of 756 bands) and compared
-  front mechanisms (runs mc1 to mc3, runs/model_mechanisms.rst).
+  showed 10 of 32 classes over the budget, all by history stalls. The model
+  was made to follow the RTL's bucket and history schedule cycle for cycle
+  (equal on 756 of 756 bands) and compared front mechanisms (runs mc1 to
+  mc3, runs/model_mechanisms.rst).
 * Release 1.2's engine (rtl/release_1_2, the model's schedule `1.2`): at most
   two far candidates a pixel, lowest entry first, all four while the
   longest run six pixels back is 5 to 11; no bucket access inside a run of
   64 or more; one early first word; candidates' words served before
   prefetches (specification, "Comparators and runs", "Hash and buckets",
   "History"). The history fold and a second early word were left out, since
-  they did not fit the engine's outline (run mc3). On the class bench every
-  class is within budget: worst band 0.302, slowest frame 4.17 pixels a
-  cycle in both passes (run bc2, runs/bench_classes_1_2.rst). The workload's
-  coded size grows 0.18%; the workload streams 5.12 pixels a cycle (4.73).
+  they did not fit the engine's outline (run mc3). Every class case of the
+  bench is within budget (worst band 0.302, slowest frame 4.17 pixels a
+  cycle, run bc2). The workload's coded size grows 0.18%; the workload
+  streams 5.12 pixels a cycle (4.73).
 * Each release synthesizes its own RTL list and is judged against its own
   expected outputs (tests/cases for 1.1, tests/cases_1_2 for 1.2); releases
-  1.0.2 and 1.1 rebuild byte for byte from this checkout (runs rb2, rb3: 12
-  and 8 final DEF and GDS files equal to the recorded digests), and each
-  release's hand-off views build.
+  1.0.2 and 1.1 rebuild byte for byte from this checkout (run rb4: 12 and 8
+  final DEF and GDS files equal to the recorded digests).
 * The engine keeps 1.1's outline, filled to 52.7% at the floorplan; four
   duplicated registers were shared to make room.
 * The top's clock plan takes the writer's queues off the clock before the
-  tree is built (567 clock buffers against 687, 6.77 mW against 7.40); the
-  top aims its hold at 15 ps, the engine its hold at 13 ps in its coupling
-  stage, and the top's coupling stage pads the scan inputs' hold and sizes
-  the reset's shift-bound paths alone (runs/top_closure_1_2.rst,
-  runs/release_1_2.rst).
+  tree is built; the top aims its hold at 15 ps, the engine its hold at 13
+  ps in its coupling stage, and the top's coupling stage pads the scan
+  inputs' hold and sizes the reset's shift-bound paths alone
+  (runs/top_closure_1_2.rst, runs/release_1_2.rst).
 
-After s18, `e8639a4` added the top bench's check of each class frame against
-the model's stream estimate, which kills the last survivor of the changed
-units (run mk1), and `b79b983` made CI build the kit update's rules before
-release 1.2's source sign-off; neither changes a layout.
-
-CI (`.ci/run` from a fresh clone with an empty HOME) passed on `b79b983`,
-which holds every source, bench and case of the release, in about an hour
-(release 1.2's benches and mutants now run in it); later commits change
-records, the picture and the documents only.
+CI (`.ci/run` from a fresh clone with an empty HOME) passed on `fbd5e4e`
+in 2,418 s (run ci19), and again on `c8d0faa`, which holds every source of
+the release, in 2,001 s (run ci20, beside run s20); later commits change
+records, the picture and documents only.
 
 Releases 1.1's and 1.0.2's figures are in runs/signoff_1_1.rst and
 runs/signoff_1_0_2.rst; their layouts, views and sign-off still build with
@@ -83,35 +101,37 @@ runs/signoff_1_0_2.rst; their layouts, views and sign-off still build with
 ## Targets and measured results
 
 Release 1.2 against releases 1.1 and 1.0.2 after its ECO. A "missed" target
-is listed under open items with its cause.
+is listed under open items with its cause. The class figures give the one
+case of each class on the benches (runs bc1, bc2, s20) and the worst over
+1,001 or 201 images of each class on the model (runs csw1 to csw3).
 
 | target | specification or plan | 1.0.2 after the ECO | 1.1 | 1.2 | run |
 |---|---|---|---|---|---|
-| worst band, every content class | at most 0.40 lost cycles a pixel | not measured | 0.865 (missed) | 0.302 | bc1, bc2 |
-| every class's frame, pass one / pass two | at least 4.0 pixels a cycle | not measured | 2.94 | 4.17 (full frames); 4.00 on the short frames | bc1, bc2, s18 |
-| workload | 4.0, no lower than 4.73 | 4.73 | 4.73 | 5.12 | s18 |
+| worst band, every content class | at most 0.40 lost cycles a pixel | not measured | cases 0.865; over the classes 0.894 (missed) | cases 0.302; over the classes 0.437, three-colour noise (missed) | bc1, bc2, csw1, csw3 |
+| every class's frame, pass one / pass two | at least 4.0 pixels a cycle | not measured | cases 2.94; over the classes 2.894 (missed) | cases 4.17 full, 4.00 short; over the classes 3.790 full, 3.638 short (missed) | bc1, bc2, s20, csw1 to csw3 |
+| workload | 4.0, no lower than 4.73 | 4.73 | 4.73 | 5.12 | s20 |
 | workload's coded size | at most +0.5% against 1.1 | | | +0.18% | bc2 |
-| locked limits and goals, both levels | SIGNOFF PASS | PASS | engine PASS, top FAIL on goals | PASS, PASS | s18 |
-| worst setup at SS | no worse than 1.0.2 | engine +27.2, top +39.6, flat +27.1 ps | +60.1, +59.6, +57.7 | +62.7, +48.8, +48.7 | s18 |
-| sign-off hold at FF | no worse than 1.0.2 | engine +9.8, top +10.4, flat +9.8 ps | +10.3, +10.0, +10.0 | +11.3, +14.6, +11.3 | s18 |
-| coupling bound, func, every net | -69.8 ps, -1,278.3 ps TNS | -69.8, -1,278.3 | -27.0, -518.6 | -83.5, -3,734.3 (missed) | s18 |
-| coupling bound, func, data nets | -53.5 ps, -798.4 ps | -53.5, -798.4 | -28.0, -267.1 | -80.7, -3,417.8 (missed) | s18 |
-| coupling bound, shift | no negative endpoint | +43.6 ps | -19.9 ps | +39.0 ps | s18 |
-| hold bound at FF, coupling left out | -14.0 ps every net, -16.0 ps data nets | -14.0, -16.0 | -6.1, -9.8 | -3.8, -7.8 | s18 |
-| top clock network at TT | at most 6.63 mW | 6.63 | 7.40 | 6.77 (missed) | s18 |
-| engine utilization in 1.1's outline | 53% within 0.5 | | 52.7% | 52.7% (3,948 of 7,497 um2) | s18 |
-| engine cells, area, power at TT | stated | 28,333, 4,384.7 um2, 31.950 mW | 27,410, 4,314.7, 31.947 | 27,159, 4,245.3, 31.575 | s18 |
-| top cells, area, power at TT | stated (each engine six times) | 54,074, 8,191.8 um2, 220.64 mW | 52,687, 8,095.7, 221.29 | 54,763, 8,152.2, 218.37 | s18 |
-| SLVT share at the top | at most 10.0% | 10.0% | 7.8% | 4.4% (engine 7.6%) | s18 |
-| scan chains within 10% | every clk chain | 3.9% | 3.9% | 7.2% (31 clk chains of 1,384 to 1,491 flops) | s18 (check-top-1-2) |
-| static IR drop | 1.0% engine, 1.5% top | 0.68%, 0.75% | 0.54%, 0.75% | 0.71%, 0.74%; own check 1.32% / 1.23% | s18 |
-| DRC, LVS | clean | clean | clean | clean at both levels | s18 |
-| SRAM macros, outline, channels, pin sides, M7 corridors | as the plan | as frozen | unchanged | unchanged | s18 (check-targets-1-2) |
+| locked limits and goals, both levels | SIGNOFF PASS | PASS | engine PASS, top FAIL on goals | PASS, PASS | s20 |
+| worst setup at SS | no worse than 1.0.2 | engine +27.2, top +39.6, flat +27.1 ps | +60.1, +59.6, +57.7 | +62.7, +56.5, +56.2 | s20 |
+| sign-off hold at FF | no worse than 1.0.2 | engine +9.8, top +10.4, flat +9.8 ps | +10.3, +10.0, +10.0 | +12.6, +14.6, +12.6 | s20 |
+| coupling bound, func, every net | -69.8 ps, -1,278.3 ps TNS | -69.8, -1,278.3 | -27.0, -518.6 | -48.0, -790.2 | s20 |
+| coupling bound, func, data nets | -53.5 ps, -798.4 ps | -53.5, -798.4 | -28.0, -267.1 | -41.9, -732.6 | s20 |
+| coupling bound, shift | no negative endpoint | +43.6 ps | -19.9 ps | +19.7 ps | s20 |
+| hold bound at FF, coupling left out | -14.0 ps every net, -16.0 ps data nets | -14.0, -16.0 | -6.1, -9.8 | -5.6, -10.5 | s20 |
+| top clock network at TT | at most 6.63 mW | 6.63 | 7.40 | 6.69 (missed) | s20 |
+| engine utilization in 1.1's outline | 53% within 0.5 | | 52.7% | 52.7% (3,948 of 7,497 um2) | s20 |
+| engine cells, area, power at TT | stated | 28,333, 4,384.7 um2, 31.950 mW | 27,410, 4,314.7, 31.947 | 27,179, 4,247.5, 31.577 | s20 |
+| top cells, area, power at TT | stated (each engine six times) | 54,074, 8,191.8 um2, 220.64 mW | 52,687, 8,095.7, 221.29 | 54,524, 8,199.8, 218.41 | s20 |
+| SLVT share at the top | at most 10.0% | 10.0% | 7.8% | 7.0% (engine 7.6%) | s20 (check-targets-1-2) |
+| scan chains within 10% | every clk chain | 3.9% | 3.9% | 7.2% (31 clk chains of 1,384 to 1,491 flops) | s20 (check-top-1-2) |
+| static IR drop | 1.0% engine, 1.5% top | 0.68%, 0.75% | 0.54%, 0.75% | 0.71%, 0.74%; own check 1.12% / 1.14% | s20 |
+| DRC, LVS | clean | clean | clean | clean at both levels | s20 |
+| SRAM macros, outline, channels, pin sides, M7 corridors | as the plan | as frozen | unchanged | unchanged | s20 (check-targets-1-2) |
 
 Power by class at TT on the workload, engine / top (mW): release 1.1 clock
 3.35 / 7.40, sequential 6.32 / 13.87, combinational 2.21 / 1.89, macro
-20.07 / 198.14; release 1.2 clock 3.05 / 6.77, sequential 6.15 / 13.89,
-combinational 2.33 / 1.81, macro 20.05 / 195.90 (run s18). Release 1.2's
+20.07 / 198.14; release 1.2 clock 3.05 / 6.69, sequential 6.15 / 13.93,
+combinational 2.33 / 1.88, macro 20.05 / 195.91 (run s20). Release 1.2's
 engine takes 0.37 mW less than 1.1's, about 2.2 mW at the top.
 
 The integration notes (section "Hand-off views") list the views of each
@@ -142,7 +162,7 @@ venv (the decode test installs Pillow into build/venv).
 
 ```
 make ci                  # the test command (below)
-make signoff             # release 1.2 built and signed off at both levels, with its own checks (about 75 minutes)
+make signoff             # release 1.2 built and signed off at both levels, with its own checks (about 50 minutes here, run s20)
                          # RELEASE=1.1, 1.0.2 (or 1.0.1) builds and signs off that release's configurations
 make release-1-2         # release 1.2: both levels with the engine's new front, with their coupling stage
 make bench-classes       # the content-class bench, full set, on release 1.2 (CLASS_RELEASE=1.1 for 1.1's RTL)
@@ -169,26 +189,31 @@ make bump-sources        # sign-off's feed points for the bump array, from the t
 make check-sources       # the committed feed points equal the final layouts'
 make check-views         # each corner's timing model of the engine carries its own corner's delays
 make eco-report          # the change report's tables (doc/eco_tables.rst)
-make bench-checks        # every run of both benches with the checkers bound into the units
+make bench-checks        # every run of both benches with the checkers bound into the units (bench-checks-1-2: release 1.2's)
 make macro-power-views   # the kit macros' views without power groups, for sign-off's power and drop
 make portability         # the tools' own words stand only in tools/ (files, commit messages), and the
                          # layout scripts give OpenROAD's commands its own options only (runs/portability_audit.rst)
 make layout-digest       # SHA-256 of release 1.0.2's final DEFs and GDS files (frozen, 1.0.1 ECO, 1.0.2), compared with runs/layout_digests.txt
 make cell-breakdown picture-floorplan-top picture-drop-top
 tests/run_bench.sh top   # the top bench's runs by hand
+tests/class_sweep.py --model M --schedule 1.2 --size 248x48 --classes noise --count 1000   # a class sweep (runs/class_sweep.rst)
 ```
 
 `make ci` runs the sign-off of sources, benches and mutants at both levels,
-for release 1.0.2's RTL and for release 1.2's, rebuilds both releases' expected outputs and decodes every case with a standard
-WebP decoder, takes the engine through placement with the floorplan check and
-proves the placed netlist equal to the RTL, runs the timing-view check, the
-feed-point generator, the macro power views, the bound's rules, its
-comparison, the layout digests and the portability check on written
-cases, one of each of which it must fail, and the portability check on
-the checkout and its commit messages (`make ci-scripts`), runs both benches with their bound
-checkers (`make bench-checks`), and runs the early sign-off of the engine's
-placed layout and the top's synthesized netlist. `build/` holds every result
-and may be a link to a cache folder.
+for release 1.0.2's RTL and for release 1.2's, with coverage on release
+1.2's; rebuilds both releases' expected outputs and decodes every case with a
+standard WebP decoder; takes the engine of release 1.0.2 and that of release
+1.2 through placement with the floorplan check and proves each placed netlist
+equal to its RTL; runs the timing-view check, the feed-point generator, the
+macro power views, the bound's rules, its comparison, the layout digests and
+the portability check on written cases, one of each of which it must fail,
+and the portability check on the checkout and its commit messages (`make
+ci-scripts`); runs both benches of both releases with their bound checkers
+(`make bench-checks`, `make bench-checks-1-2`); and runs the early sign-off of
+each release's placed engine and synthesized top. Release 1.2's top is
+synthesized against its engine's timing view, so CI lays that engine out to
+its views first. `build/` holds every result and may be a link to a cache
+folder.
 
 ## Open items
 
@@ -196,32 +221,30 @@ Release 1.2 signs off at both levels, and its configurations have no open
 item. signoff/pending keeps release 1.1's row (`kwle_top_1_1:goals`: hold
 +10.0 ps against +10.4 ps and power 221.29 mW against 220.64 mW), since
 that configuration still judges release 1.1's layout; the worst band's row
-left the list with run bc2.
+left the list with run bc2, whose class cases are all within budget.
 
 Release 1.2's targets that are missed and are not sign-off checks, each with
 its best figure and what limits it:
 
-* The coupling bound in functional mode: -83.5 ps and -3,734.3 ps TNS on
-  every net, -80.7 and -3,417.8 ps on data nets, against release 1.0.2's
-  -69.8 / -1,278.3 and -53.5 / -798.4 (release 1.1 met them with -27.0 /
-  -518.6). The worst paths run inside the top, from `u_codes.u_table` into
-  a code bank's address and from `u_ingress` into the engines' pixel
-  inputs. Before the coupling stage the bound read -131.9 ps; the stage's
-  first round took its model from -126.5 to -85.2 ps, and its second round
-  gained nothing and was taken back. A trial top of the same netlist
-  (run tc6 on 1.1's engine) reached -20.7 ps after its stage, so the figure
-  rests on this one layout; the top's routed setup also moved by 20 ps
-  between layouts of the same netlist (runs ly1 to ly3). No further attempt
-  was made in this release.
-* The top's clock network at TT: 6.77 mW against 6.63 mW (7.40 in 1.1).
+* Throughput over whole content classes (model, runs csw2 and csw3; the
+  specification's throughput table). The worst band of three-colour noise
+  loses up to 0.437 cycles a pixel against 0.40 (4 of 1,001 full frames,
+  mostly bucket stalls), and noise of 3 to 5 colours streams as little as
+  3.790 pixels a cycle on full frames (13 of 3,003 frames under 4.0). The
+  248 x 48 frames, whose bands carry each engine's start-up over 1,984
+  pixels only, stream under 4.0 in every noise class from 3 to 16 colours,
+  3.638 at worst and 3.893 in eight-colour noise, against the 4.0 that the
+  sign-off goal reads on the one case of each short class (exactly 4.0 in
+  eight-colour noise). The figures are the model's, which the top bench
+  holds the RTL to within 17 cycles below and 2 above on a frame's span;
+  the worst images were not streamed on the RTL. Release 1.1 misses more
+  widely: 0.894 and 2.894.
+* The top's clock network at TT: 6.69 mW against 6.63 mW (7.40 in 1.1).
   Taking the queues off the clock before the tree is built and lighter
   queue leaves took it from 7.40 down; every cheaper tree tried (no
   BUFx16f, larger clusters, smaller queue leaves: runs tc3, tc4, tc7, tc9)
   moved the engines' clock pins 10 to 18 ps later and was dropped
   (runs/top_closure_1_2.rst).
-* The class frames on sign-off's top bench (three classes at 248 x 48)
-  stream exactly 4.0 pixels a cycle in eight-colour noise, the goal's bound
-  with no margin; the full frames give 4.17.
 
 Known weaknesses, not pending rows:
 
@@ -233,11 +256,30 @@ Known weaknesses, not pending rows:
   band. The top bench holds each class frame's pass one within 17 cycles
   below and 2 above the model's stream estimate, a window read, not derived;
   it is what kills the mutant of the early-word request (run mk1).
-* Sign-off's top bench of release 1.2 takes about 42 s against the 40 s the
-  command asks for (it notes, not fails, the overrun); the short class form
-  was cut to three classes for it.
-* Class figures come from one image a class and are not bounds; the
+* Sign-off's top bench of release 1.2 ran within the 40 s the command asks
+  for in run s20 (37.9 s alone, without the bound checkers); the short
+  class form was cut to three classes for it.
+  Sign-off takes at most twelve runs a bench, so the four tests of the
+  mended faults each run after one of the existing runs (`+then`).
+* The bench's class figures come from one image a class, and the class
+  sweep's are the model's worst over many images, not bounds; the
   workload's coded size (+0.18%) rests on one workload image.
+* The test of stale results after `presetn` held over `PASS1_DONE` (part d
+  of `apb_reset_status`) failed in none of 48 attempts on the unmended RTL;
+  the stale values came only from a `presetn` that ended during the code
+  build. `abort_slow_port` sees the credits left too high after `ABORT` only
+  through the packer's assertion, so gate-level runs, which have no
+  assertions, would not catch that fault. The simulator named in tools/
+  ends a run with a failed assertion with exit status 1 but still prints
+  `BENCH PASS`, so a harness on it must read the exit status.
+* After `presetn`, a read of `STATUS` or a result and a start wait for the
+  core's first status message; the bench measured the first access after
+  `presetn` at 7 access cycles in 300 of 300 samples, the same as an `ID`
+  read, and did not derive the bound.
+* The coupling stage's port step finds registers at ports by tracing logic
+  from every port but the clocks and test controls; its set (2,734 registers,
+  the core reset among them) is wider than sign-off's (629), so its mean lies
+  about 20 ps later than sign-off's, which makes it the stricter of the two.
 * Release 1.2's engine keeps 1.1's outline by fixing its core in the
   floorplan; its placed fill reads 58.2% against the check's informative
   50 to 57% (59.1% in 1.1).
@@ -259,8 +301,8 @@ Known weaknesses, not pending rows:
 * Sign-off's drop puts each engine's current at the centre of each of its
   M6 pins. With the specified macro power it passes with margin (0.75% on
   release 1.1's top), and the project's own check with the current spread
-  along the pins reads 1.32% and 1.23% on release 1.2's top (1.08% and 1.20%
-  on 1.1's, 0.99% and 1.01% on 1.0.2's). The macros' power is the specification's assumption, so power and
+  along the pins reads 1.12% and 1.14% on release 1.2's top in run s20, 1.08% and 1.20%
+  on 1.1's, 0.99% and 1.01% on 1.0.2's. The macros' power is the specification's assumption, so power and
   drop are estimates.
 * Crosstalk is not analysed by sign-off, and the project only bounds it,
   with every coupling doubled at once and no timing windows (`make
@@ -268,7 +310,9 @@ Known weaknesses, not pending rows:
   functional and hold figures with room, but the bound moved by tens of ps
   between layouts that sign-off's timing finds alike (-54.4 ps on ta1,
   -101.0 ps on ta4 before the coupling stage), so the figures rest on the
-  coupling stage of this one layout.
+  coupling stage of this one layout. Release 1.2's top read -242.5 ps before
+  its coupling stage and -48.0 ps after it, where its previous layout had
+  ended at -83.5 ps; its margin rests on two routes spaced by the stage.
 * The coupling stage times each level under a model of the bound, the
   layout tool's extraction with the coupling scaled by 1.8 (top) and 1.9
   (engine), fitted on each level's worst figures (run cf1); the model's

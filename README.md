@@ -32,35 +32,29 @@ which builds and signs off release 1.2 and runs its own checks (14 steps after t
 | engine, release 1.2 (`kwle_engine_1_2`) | SIGNOFF PASS (28 checks, goals included) | s20 |
 | top, release 1.2 (`kwle_top_1_2`) | SIGNOFF PASS (29 checks, goals included) | s20 |
 
-The last round of release 1.2 (runs/release_1_2_mends.rst):
+Release 1.2 as it stands (runs/release_1_2_mends.rst):
 
-* Four faults of the top, each found with legal input, are mended in
-  release 1.2's own writer and register file (rtl/release_1_2); releases
-  1.0.2 and 1.1 keep them (interface description, introduction). The word
-  that the header shares with band 0 counted the header's bits twice when
-  eight header bursts waited for their responses, so pass two never ended;
-  after `presetn` alone, `STATUS` and the results could come from before
-  the reset, or stay at reset values through the code build; `ABORT` was
-  taken while the core was in reset; and an `ABORT` in pass two with a slow
-  write port returned credits to an engine that had been cleared. The top
-  bench has a test of each, which fails on the unmended RTL and passes on
-  the mended one (run tf1).
-* The top was laid out again from the mended RTL, with new coupling net
-  lists, and its coupling stage now also routes its worst listed nets
-  again at double spacing and gives the few registers at ports that the
-  queues' branch clocks early a clock buffer of their own. The coupling
-  bound now meets all 12 of its figures (functional -48.0 ps against
-  -69.8 ps); run s19 had failed the top's clocks check by 6.2 ps before
-  the second step.
-* The content classes were measured over 1,001 or 201 images each on the
-  model (runs csw1 to csw3, runs/class_sweep.rst): one image a class had
-  hidden worse bands, and release 1.2 misses the throughput budget in
-  three-colour noise and on short frames (open items).
-* `make ci` now takes release 1.2's engine through placement and
-  equivalence, signs off its placed engine and synthesized top early, runs
-  its benches with their bound checkers, and measures coverage (below).
+* Release 1.2's writer and register file (rtl/release_1_2) mend four faults
+  of the top that releases 1.0.2 and 1.1 keep (interface description,
+  introduction): the word shared by the header and band 0 behind eight
+  outstanding header bursts, `STATUS` and the results after `presetn`
+  alone, `ABORT` while the core is in reset, and engine credits after an
+  `ABORT` with a slow write port. The top bench has a test of each, which
+  fails on the unmended RTL (run tf1).
+* The top is laid out from the mended RTL with its own coupling net lists.
+  Its coupling stage also routes its worst listed nets again at double
+  spacing and gives registers at ports that the queues' branch clocks
+  early a clock buffer of their own, so the coupling bound meets all 12 of
+  its figures (functional -48.0 ps against -69.8 ps) and the clocks check
+  passes.
+* Over 1,001 or 201 images of each content class on the model (runs csw1
+  to csw3, runs/class_sweep.rst), release 1.2 misses the throughput budget
+  in three-colour noise and on short frames (open items).
+* `make ci` takes release 1.2's engine through placement and equivalence,
+  signs off its placed engine and synthesized top early, runs its benches
+  with their bound checkers, and measures its coverage (below).
 
-What release 1.2 changed before that:
+What release 1.2 changed in the engine and the flow:
 
 * The content-class bench (run bc1 on release 1.1, runs/bench_classes_1_1.rst)
   showed 10 of 32 classes over the budget, all by history stalls. The model

@@ -1,5 +1,5 @@
-Release 1.2 with four faults of the top mended (runs tf1, ly5 to ly7, nl3, s19, s20, rb4, ci19, ci20)
-=====================================================================================================
+Release 1.2 with four faults of the top mended (runs tf1, ly5 to ly7, nl3, s19, s20, rb4, ci19 to ci21)
+=========================================================================================================
 
 Four faults of release 1.2's top were found with legal input: the word that
 the header shares with band 0 was never written once eight header bursts
@@ -139,7 +139,7 @@ benches of release 1.2 with their bound checkers (12 and 12 runs), and
 measures coverage on release 1.2: engine lines and branches 100% (1,144 and
 389), top 99.04% of 2,915 lines and 97.81% of 1,187 branches. Run ci20 ran
 it again from a fresh clone of ``c8d0faa`` beside run s20 and passed in
-2,001 s.
+2,001 s, and run ci21 from a fresh clone of ``1cc93f9``, alone, in 1,741 s.
 
 Not run
 -------

@@ -190,3 +190,4 @@ ly7,kwle_top,coupling stage (port skew),,,,,,,,"last stage step gives registers 
 s20,kwle_engine_1_2,signoff,62.7,0.0,12.6,0,0,4247.5,27179,"clean make signoff --record of c8d0faa: SIGNOFF PASS (28), goals included; 31.577 mW; release_1_2_mends.rst"
 s20,kwle_top_1_2,signoff,56.5,0.0,14.6,0,0,8199.8,54524,"same run: SIGNOFF PASS (29), goals included; 218.41 mW, clock 6.69 mW; workload 5.121; flat +56.2 / +12.6; input budget 40.2 ps FF; own drop 1.121% / 1.140%; coupling bound 12 of 12 (func -48.0); own steps 14 of 14; 2,922 s; release_1_2_mends.rst"
 ci20,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of c8d0faa with an empty HOME, beside s20: pass in 2,001 s; release_1_2_mends.rst"
+ci21,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of 1cc93f9 with an empty HOME, alone: pass in 1,741 s; release_1_2_mends.rst"

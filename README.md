@@ -84,9 +84,9 @@ What release 1.2 changed in the engine and the flow:
   (runs/top_closure_1_2.rst, runs/release_1_2.rst).
 
 CI (`.ci/run` from a fresh clone with an empty HOME) passed on `fbd5e4e`
-in 2,418 s (run ci19), and again on `c8d0faa`, which holds every source of
-the release, in 2,001 s (run ci20, beside run s20); later commits change
-records, the picture and documents only.
+in 2,418 s (run ci19), on `c8d0faa`, which holds every source of the
+release, in 2,001 s (run ci20, beside run s20), and on `1cc93f9` alone in
+1,741 s (run ci21); the commit after it changes tools/README.rst only.
 
 Releases 1.1's and 1.0.2's figures are in runs/signoff_1_1.rst and
 runs/signoff_1_0_2.rst; their layouts, views and sign-off still build with

@@ -86,7 +86,7 @@ What release 1.2 changed in the engine and the flow:
 CI (`.ci/run` from a fresh clone with an empty HOME) passed on `fbd5e4e`
 in 2,418 s (run ci19), on `c8d0faa`, which holds every source of the
 release, in 2,001 s (run ci20, beside run s20), and on `1cc93f9` alone in
-1,741 s (run ci21); the commit after it changes tools/README.rst only.
+1,741 s (run ci21); later commits change tools/README.rst, records and this README only.
 
 Releases 1.1's and 1.0.2's figures are in runs/signoff_1_1.rst and
 runs/signoff_1_0_2.rst; their layouts, views and sign-off still build with

@@ -40,3 +40,7 @@ endef
 
 # Release 1.0.2's engine here; release 1.2's once its build folder is known (EQUIV_1_2 in the Makefile)
 $(eval $(call equiv_engine,equiv-engine,$(E)))
+
+# Equivalence of a patched netlist with the one synthesized from the patched RTL, for the patch generator of
+# the top's mends (scripts/logic_eco.py --check); the engine's slow view is added last
+MENDS_CHECK = tools/equiv_netlists.sh @GOLDEN@ @CANDIDATE@ @FOLDER@ $(EQUIV_LIBS)

@@ -30,15 +30,16 @@ KLAYOUT ?= klayout -zz
 
 # Release that make builds, checks and signs off: 1.0.1 is the kit update's ECO alone, 1.0.2 adds the
 # coupling repair, 1.1 lays both levels out again on the updated kit (R11), and 1.2 does so with the engine's
-# new front (R12). RELEASE_DIR is the stage's folder within each level's ECO folder; under 1.1 and 1.2 the
+# new front (R12). 1.0.3 and 1.1.1 are 1.0.2 and 1.1 with the top's writer and register file mended by a
+# logic ECO. RELEASE_DIR is the stage's folder within each level's ECO folder; under the other releases the
 # ECO's targets still build 1.0.2.
 RELEASE ?= 1.2
 ifeq ($(RELEASE),1.0.1)
 RELEASE_DIR := .
-else ifneq ($(filter $(RELEASE),1.0.2 1.1 1.2),)
+else ifneq ($(filter $(RELEASE),1.0.2 1.0.3 1.1 1.1.1 1.2),)
 RELEASE_DIR := coupling
 else
-$(error RELEASE $(RELEASE): expected 1.0.1, 1.0.2, 1.1 or 1.2)
+$(error RELEASE $(RELEASE): expected 1.0.1, 1.0.2, 1.0.3, 1.1, 1.1.1 or 1.2)
 endif
 
 RTL := $(sort $(wildcard rtl/*.sv))
@@ -666,6 +667,10 @@ $(HO)/MANIFEST.txt: $(HW)/manifest.sha
 .PHONY: handoff handoff-frozen handoff-eco
 ifeq ($(RELEASE),1.2)
 handoff: handoff-1-2
+else ifeq ($(RELEASE),1.1.1)
+handoff: handoff-1-1-1
+else ifeq ($(RELEASE),1.0.3)
+handoff: handoff-1-0-3
 else ifeq ($(RELEASE),1.1)
 handoff: handoff-1-1
 else
@@ -1455,6 +1460,166 @@ handoff-1-2:
 		HANDOFF_FLOORPLAN=$(T12)/floorplan.txt HANDOFF_EXTRA_ENV="BANNED_CELLS=$(abspath $(ECO_BANNED)) \
 		LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) RELEASE_SETTINGS=$(abspath $(R12_SETTINGS))"
 
+# Mends of the top's writer and register file (eco/top_mends.patch) as an ECO on the signed-off tops of
+# releases 1.0.2 and 1.1, which gives releases 1.0.3 and 1.1.1. make applies the patch to copies of the two
+# files in MENDS/rtl; each release's top is synthesized from the patched RTL as its start was, and the ECO
+# stage (flow/mends.tcl) copies the changed registers' cones into a copy of the start's database
+# (scripts/logic_eco.py writes the edits). The frozen RTL and every earlier stage stay as they are.
+MENDS := $(BUILD)/mends
+MENDS_FILES := kwle_writer.sv kwle_regs.sv
+MENDS_RTL := $(addprefix $(MENDS)/rtl/,$(MENDS_FILES))
+RTL_MENDS := $(foreach f,$(RTL_ORDERED),$(if $(filter $(MENDS_FILES),$(notdir $(f))),$(MENDS)/rtl/$(notdir $(f)),$(f)))
+TM := $(ET)/mends
+T11M := $(T11)/mends
+MENDS_LIBERTY := $(CELL_LIBS)
+MENDS_LEFS = $(KIT_LEFS) $(1)/kwle_engine.lef
+.PHONY: mends-rtl mends-1-0-3 mends-1-1-1 synth-mends-1-0-3 synth-mends-1-1-1
+
+$(MENDS)/rtl.sha: FORCE
+	@$(STAMP) $@ eco/top_mends.patch $(addprefix rtl/,$(MENDS_FILES))
+$(MENDS_RTL) &: $(MENDS)/rtl.sha
+	@mkdir -p $(MENDS)/rtl
+	cp $(addprefix rtl/,$(MENDS_FILES)) $(MENDS)/rtl/
+	patch --quiet --fuzz=0 --no-backup-if-mismatch -d $(MENDS) -p1 < eco/top_mends.patch
+mends-rtl: $(MENDS_RTL)
+
+# mends_synth(folder, constraints, engine's slow view): the top from the patched RTL
+define mends_synth
+$(1)/sources.f: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $$(abspath $$(RTL_MENDS)) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+$(1)/synth.sha: FORCE $(1)/sources.f $$(MENDS_RTL) $$(KIT_UPDATE_FILES) $(3)
+	@$$(STAMP) $$@ $$(SYNTH_SCRIPT) tools/tools.mk $(2) $(1)/sources.f $$(RTL_MENDS) $$(ECO_BANNED) $$(KIT) $(3) \
+		--setting "threads $$(THREADS)"
+$(1)/synth.v: $(1)/synth.sha | $(1)/sources.f $(3)
+	THREADS=$$(THREADS) $$(SYNTH) $$(SYNTH_SCRIPT) kwle_top $(1) $(1)/sources.f $(2) $$(ECO_BANNED) $(3) \
+		> $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+$(1)/synth/kwle_top.v: $(1)/synth.v
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+$(eval $(call mends_synth,$(TM),constraints/kwle_top.sdc,$(EC)/views/kwle_engine_SS.lib))
+$(eval $(call mends_synth,$(T11M),$(R11_SDC)/kwle_top.sdc,$(E11)/views/kwle_engine_SS.lib))
+synth-mends-1-0-3: $(TM)/synth.v
+synth-mends-1-1-1: $(T11M)/synth.v
+
+# mends_stage(folder, start folder, start chains, engine views folder, environment): the edits, then the ECO
+define mends_stage
+$(1)/stage.sha: FORCE $(2)/final/kwle_top.odb $(1)/synth.v
+	@$$(STAMP) $$@ flow/mends.tcl scripts/logic_eco.py tools/equiv_netlists.sh tools/equiv.mk $$(ECO_INPUTS) $(2)/final/kwle_top.odb $(2)/final/kwle_top.v \
+		$(1)/synth.v $(3) $(4)/kwle_engine.lef $(4)/kwle_engine_SS.lib $$(RELEASE_SETTINGS_OF_$(1)) --setting "threads $$(THREADS)"
+$(1)/final/kwle_top.odb $(1)/final/kwle_top.def $(1)/final/kwle_top.v $(1)/chains.txt &: $(1)/stage.sha
+	@mkdir -p $(1)
+	$$(PYTHON) scripts/logic_eco.py --start $(2)/final/kwle_top.v --new $(1)/synth.v --liberty $$(MENDS_LIBERTY) \
+		--lef $$(call MENDS_LEFS,$(4)) -o $(1)/patch.txt --removed $(1)/patch_removed.txt --report $(1)/patch_report.txt \
+		--netlist-out $(1)/patched.v --check-dir $(1)/equiv --check "$$(MENDS_CHECK) $$(abspath $(4))/kwle_engine_SS.lib" \
+		> $(1)/patch.log 2>&1 || { tail -20 $(1)/patch.log; exit 1; }
+	$(5) LEVEL=kwle_top BUILD_DIR=$$(abspath $(1)) START_DB=$$(abspath $(2))/final/kwle_top.odb \
+		PATCH=$$(abspath $(1))/patch.txt START_CHAINS=$$(abspath $(3)) ENGINE_LEF=$$(abspath $(4))/kwle_engine.lef \
+		ENGINE_LIB=$$(abspath $(4))/kwle_engine_SS.lib $$(PNR) flow/mends.tcl > $(1)/mends.log 2>&1 \
+		|| { tail -20 $(1)/mends.log; exit 1; }
+endef
+$(eval $(call mends_stage,$(TM),$(TC),$(T)/chains.txt,$(EC)/views,$(ECO_ENV)))
+$(eval $(call mends_stage,$(T11M),$(T11C),$(T11)/chains.txt,$(E11C)/views,$(call R11_COUPLING_ENV,kwle_top)))
+RELEASE_SETTINGS_OF_$(T11M) := $(R11_SETTINGS) $(R11_LAYOUT_SDC_kwle_top)
+$(eval $(call stream,kwle_top,$(TM),$(KIT_LEFS) $(EC)/views/kwle_engine.lef,$(KIT_GDS) $(EC)/final/kwle_engine.gds))
+$(eval $(call stream,kwle_top,$(T11M),$(KIT_LEFS) $(E11C)/views/kwle_engine.lef,$(KIT_GDS) $(E11C)/final/kwle_engine.gds))
+mends-1-0-3: $(TM)/final/kwle_top.gds $(TM)/synth/kwle_top.v
+mends-1-1-1: $(T11M)/final/kwle_top.gds $(T11M)/synth/kwle_top.v
+
+# Releases 1.0.3's and 1.1.1's own checks, on the mended top's final layout and on its sign-off's netlist and
+# parasitics; the engines are releases 1.0.2's and 1.1's as signed off
+TM_SIGNOFF := $(BUILD)/signoff/kwle_top_1_0_3
+T11M_SIGNOFF := $(BUILD)/signoff/kwle_top_1_1_1
+MENDS_REPLACE := $(foreach f,$(MENDS_FILES),$(f)=$(abspath $(MENDS)/rtl/$(f)))
+.PHONY: check-mends-1-0-3 check-mends-1-1-1 mends-except-1-0-3 mends-except-1-1-1 scan-sim-1-0-3 scan-sim-1-1-1 \
+	xcheck-mends xcheck-netlist-1-0-3 xcheck-netlist-1-1-1 flat-timing-1-0-3 flat-timing-1-1-1 coupling-bound-1-0-3 \
+	coupling-bound-1-1-1 ir-top-1-0-3 ir-top-1-1-1 check-targets-1-0-3 check-targets-1-1-1 bench-checks-mends \
+	layout-digest-1-0-3 layout-digest-1-1-1
+
+# The committed [frozen] table of each mended top's configuration lists the cells that its stage took out
+# (mends-except-* writes it)
+FROZEN_EXCEPT_1_0_3 = --config signoff/kwle_top_1_0_3.toml --start '$$build/eco/kwle_top/coupling/final/kwle_top.def' \
+	--removed $(TM)/removed.txt --summary $(TM)/mends_summary.txt
+FROZEN_EXCEPT_1_1_1 = --config signoff/kwle_top_1_1_1.toml \
+	--start '$$build/release_1_1/kwle_top/coupling/final/kwle_top.def' --removed $(T11M)/removed.txt \
+	--summary $(T11M)/mends_summary.txt
+check-mends-1-0-3:
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_EXCEPT_1_0_3)
+check-mends-1-1-1:
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_EXCEPT_1_1_1)
+mends-except-1-0-3:
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_EXCEPT_1_0_3) --write
+mends-except-1-1-1:
+	$(PYTHON) scripts/frozen_except.py $(FROZEN_EXCEPT_1_1_1) --write
+
+scan-sim-1-0-3:
+	$(MAKE) scan-sim SCAN_ENGINE_NETLIST=$(EC)/final/kwle_engine.v SCAN_TOP_NETLIST=$(TM)/final/kwle_top.v \
+		SCAN_ENGINE_CHAINS=$(E)/chains.txt SCAN_TOP_CHAINS=$(TM)/chains.txt SCAN_DIR=$(TM)/scan_sim
+scan-sim-1-1-1:
+	$(MAKE) scan-sim SCAN_ENGINE_NETLIST=$(E11C)/final/kwle_engine.v SCAN_TOP_NETLIST=$(T11M)/final/kwle_top.v \
+		SCAN_ENGINE_CHAINS=$(E11)/chains.txt SCAN_TOP_CHAINS=$(T11M)/chains.txt SCAN_DIR=$(T11M)/scan_sim
+xcheck-mends: $(MENDS_RTL)
+	$(MAKE) xcheck XCHECK_DIR=$(MENDS)/xcheck XCHECK_REPLACE="$(MENDS_REPLACE)"
+xcheck-netlist-1-0-3:
+	$(MAKE) xcheck-netlist XCHECK_ENGINE_NETLIST=$(E)/synth.v XCHECK_TOP_NETLIST=$(TM)/synth.v XCHECK_DIR=$(TM)/xcheck
+xcheck-netlist-1-1-1:
+	$(MAKE) xcheck-netlist XCHECK_ENGINE_NETLIST=$(E11)/synth.v XCHECK_TOP_NETLIST=$(T11M)/synth.v XCHECK_DIR=$(T11M)/xcheck
+flat-timing-1-0-3:
+	$(MAKE) flat-timing FLAT=$(TM)/flat ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco TOP_SIGNOFF=$(TM_SIGNOFF)
+flat-timing-1-1-1:
+	$(MAKE) flat-timing FLAT=$(T11M)/flat ENGINE_SIGNOFF=$(E11_SIGNOFF) TOP_SIGNOFF=$(T11M_SIGNOFF) \
+		FLAT_TOP_SDC=$(R11_SDC)/kwle_top.sdc
+# The coupling bound against the targets of the release that each starts from
+coupling-bound-1-0-3:
+	$(MAKE) coupling-bound COUPLING_FLAT=$(TM)/flat ECO_ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco \
+		ECO_TOP_SIGNOFF=$(TM_SIGNOFF)
+coupling-bound-1-1-1:
+	$(MAKE) coupling-bound COUPLING_FLAT=$(T11M)/flat ECO_ENGINE_SIGNOFF=$(E11_SIGNOFF) ECO_TOP_SIGNOFF=$(T11M_SIGNOFF) \
+		FLAT_TOP_SDC=$(R11_SDC)/kwle_top.sdc COUPLING_TARGETS="$(COUPLING_TARGETS_1_1)"
+ir-top-1-0-3:
+	$(MAKE) ir-top TOP_LAYOUT=$(TM)/final/kwle_top.def IR_ENGINE_LEF=$(EC)/views/kwle_engine.lef IR_OUT=$(TM)/ir \
+		IR_ENGINE_SIGNOFF=$(BUILD)/signoff/kwle_engine_eco IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) \
+		IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
+ir-top-1-1-1:
+	$(MAKE) ir-top TOP_LAYOUT=$(T11M)/final/kwle_top.def IR_ENGINE_LEF=$(E11C)/views/kwle_engine.lef IR_OUT=$(T11M)/ir \
+		IR_ENGINE_SIGNOFF=$(E11_SIGNOFF) IR_BUMP_PITCH=$(IR_BUMP_MODEL_PITCH) IR_BUMP_SIZE=$(IR_BUMP_MODEL_SIZE)
+check-targets-1-0-3:
+	$(PYTHON) scripts/check_targets.py --engine-def $(EC)/final/kwle_engine.def --engine-floorplan $(E)/2_scan.def \
+		--top-def $(TM)/final/kwle_top.def --engine-lef $(EC)/views/kwle_engine.lef --platform $(PLATFORM) \
+		--banned $(ECO_BANNED)
+check-targets-1-1-1:
+	$(PYTHON) scripts/check_targets.py --engine-def $(E11C)/final/kwle_engine.def --engine-floorplan $(E11)/2_scan.def \
+		--top-def $(T11M)/final/kwle_top.def --engine-lef $(E11C)/views/kwle_engine.lef --platform $(PLATFORM) \
+		--banned $(ECO_BANNED)
+# Both benches with their bound checkers on the mended top's design file
+bench-checks-mends: $(MENDS_RTL)
+	@mkdir -p $(MENDS)/bench_checks
+	@DESIGN=designs/kwle_top_mends.json BUILD_DIR=$(MENDS)/bench_checks JOBS=$(BENCH_JOBS) tests/run_bench.sh top \
+		> $(MENDS)/bench_checks/top.txt 2>&1; status=$$?; cat $(MENDS)/bench_checks/top.txt; exit $$status
+# Each mended top's final DEF and GDS against the recorded digests
+layout-digest-1-0-3:
+	@$(PYTHON) scripts/layout_digest.py --expect runs/layout_digests.txt --root $(BUILD) \
+		$(TM)/final/kwle_top.def $(TM)/final/kwle_top.gds > $(TM)/layout_digest.txt; \
+		status=$$?; cat $(TM)/layout_digest.txt; exit $$status
+layout-digest-1-1-1:
+	@$(PYTHON) scripts/layout_digest.py --expect runs/layout_digests.txt --root $(BUILD) \
+		$(T11M)/final/kwle_top.def $(T11M)/final/kwle_top.gds > $(T11M)/layout_digest.txt; \
+		status=$$?; cat $(T11M)/layout_digest.txt; exit $$status
+
+# Hand-off of releases 1.0.3 and 1.1.1: the mended top with its release's engine after the coupling stage,
+# extracted with the update's rules
+.PHONY: handoff-1-0-3 handoff-1-1-1
+handoff-1-0-3:
+	$(MAKE) handoff-frozen HANDOFF_ENGINE=$(EC) HANDOFF_TOP=$(TM) HANDOFF_OUT=$(BUILD)/handoff_1_0_3 \
+		HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules HANDOFF_RECORDS="stage.sha gds.sha"
+handoff-1-1-1:
+	$(MAKE) handoff-frozen HANDOFF_ENGINE=$(E11C) HANDOFF_TOP=$(T11M) HANDOFF_OUT=$(BUILD)/handoff_1_1_1 \
+		HANDOFF_RULES=$(KIT_UPDATE)/rcx_patterns.rules HANDOFF_RECORDS="stage.sha gds.sha" HANDOFF_SDC_DIR=$(R11_SDC) \
+		HANDOFF_FLOORPLAN=$(T11)/floorplan.txt HANDOFF_EXTRA_ENV="BANNED_CELLS=$(abspath $(ECO_BANNED)) \
+		LAYER_RC=$(abspath $(KIT_UPDATE)/setRC.tcl) RELEASE_SETTINGS=$(abspath $(R11_SETTINGS))"
+
 EER := $(if $(filter coupling,$(RELEASE_DIR)),$(EC),$(EE))
 ETR := $(if $(filter coupling,$(RELEASE_DIR)),$(TC),$(ET))
 
@@ -1653,6 +1818,16 @@ SIGNOFF_LEVELS ?= kwle_engine_1_2 kwle_top_1_2
 SIGNOFF_STEPS ?= check-engine-1-2 check-top-1-2 check-views-1-2 check-targets-1-2 check-sources-1-2 scan-sim-1-2 xcheck-1-2 \
 	xcheck-netlist-1-2 flat-timing-1-2 input-budget-1-2 ir-top-1-2 coupling-bound-1-2 bench-checks-1-2 bench-classes-short
 SIGNOFF_BUILD := kit-update release-1-2
+else ifeq ($(RELEASE),1.1.1)
+SIGNOFF_LEVELS ?= kwle_engine_1_1 kwle_top_1_1_1
+SIGNOFF_STEPS ?= check-mends-1-1-1 check-targets-1-1-1 scan-sim-1-1-1 xcheck-mends xcheck-netlist-1-1-1 flat-timing-1-1-1 \
+	coupling-bound-1-1-1 ir-top-1-1-1 bench-checks-mends layout-digest-1-1 layout-digest-1-1-1
+SIGNOFF_BUILD := kit-update release-1-1 mends-1-1-1
+else ifeq ($(RELEASE),1.0.3)
+SIGNOFF_LEVELS ?= kwle_engine_eco kwle_top_1_0_3
+SIGNOFF_STEPS ?= check-mends-1-0-3 check-targets-1-0-3 scan-sim-1-0-3 xcheck-mends xcheck-netlist-1-0-3 flat-timing-1-0-3 \
+	coupling-bound-1-0-3 ir-top-1-0-3 bench-checks-mends layout-digest layout-digest-1-0-3
+SIGNOFF_BUILD := engine top kit-update eco mends-1-0-3
 else ifeq ($(RELEASE),1.1)
 SIGNOFF_LEVELS ?= kwle_engine_1_1 kwle_top_1_1
 SIGNOFF_STEPS ?= check-engine-1-1 check-top-1-1 check-views-1-1 check-targets-1-1 check-sources-1-1 scan-sim-1-1 xcheck \

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
-"""Release 1.2's design files from release 1.1's and rtl/release_1_2/.
+"""Release 1.2's design files from release 1.1's and rtl/release_1_2/, and the mended top's.
 
 Each 1.2 file is its 1.1 file with "files" naming rtl/release_1_2/NAME wherever that file
 exists in place of rtl/NAME, with the short content-class forms added to one bench run, the
 top's runs for the faults mended in release 1.2 added after some of its runs, and every bench
-run reading release 1.2's expected outputs. Without --write the committed 1.2 files are
-compared with what would be written, and any difference fails.
+run reading release 1.2's expected outputs. The mended top of releases 1.0.3 and 1.1.1 is
+release 1.1's top with the writer and register file that make patches (eco/top_mends.patch,
+copies in build/mends/rtl) and the same runs for the mended faults. Without --write the
+committed files are compared with what would be written, and any difference fails.
 """
 
 import argparse
@@ -33,6 +35,13 @@ FOLLOWING = {
         ("+test=abort +seed=20", "abort_slow_port", 34),
     ],
 }
+
+# The mended top of releases 1.0.3 and 1.1.1: release 1.1's design file with the patched copies
+MENDS_SOURCE = "design.json"
+MENDS_TARGET = "designs/kwle_top_mends.json"
+MENDS_FILES = {"rtl/kwle_writer.sv": "build/mends/rtl/kwle_writer.sv",
+               "rtl/kwle_regs.sv": "build/mends/rtl/kwle_regs.sv"}
+FOLLOWING[MENDS_TARGET] = FOLLOWING["designs/kwle_top_1_2.json"]
 
 # Release 1.2's expected outputs; the images stay in tests/cases
 EXPECTED_FOLDER = "tests/cases_1_2"
@@ -64,6 +73,20 @@ def release_design(source, target, run, replaced):
     return json.dumps(design, indent=1) + "\n"
 
 
+def mends_design():
+    design = json.loads((ROOT / MENDS_SOURCE).read_text())
+    for name in MENDS_FILES:
+        if name not in design["files"]:
+            raise SystemExit(f"{MENDS_SOURCE}: no file {name}")
+    design["files"] = [MENDS_FILES.get(name, name) for name in design["files"]]
+    runs = design["bench"]["plusargs"]
+    for host, test, seed in FOLLOWING[MENDS_TARGET]:
+        if host not in runs:
+            raise SystemExit(f"{MENDS_SOURCE}: no bench run {host} for {test} to follow")
+        runs[runs.index(host)] = f"{host} +then={test} +then_seed={seed}"
+    return json.dumps(design, indent=1) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--write", action="store_true", help="write the 1.2 files instead of comparing them")
@@ -84,6 +107,16 @@ def main():
             status = 1
         else:
             print(f"{target} matches")
+    text = mends_design()
+    path = ROOT / MENDS_TARGET
+    if args.write:
+        path.write_text(text)
+        print(f"wrote {MENDS_TARGET}")
+    elif not path.exists() or path.read_text() != text:
+        print(f"{MENDS_TARGET} differs from release 1.1's top with the mended files", file=sys.stderr)
+        status = 1
+    else:
+        print(f"{MENDS_TARGET} matches")
     # A new file has no place in the 1.1 order, so it must be listed by hand
     unplaced = sorted(replaced - listed)
     for name in unplaced:

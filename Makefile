@@ -1660,7 +1660,7 @@ CI_OUT := $(BUILD)/ci
 VENV := $(BUILD)/venv
 
 .PHONY: ci ci-signoff ci-model ci-early model cases
-ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks bench-checks-1-2
+ci: ci-signoff ci-model ci-flow ci-early ci-scripts bench-checks bench-checks-1-2 bench-checks-mends
 
 # Release 1.2's bench classes (bench-classes-short among them)
 include tests/classes.mk
@@ -1761,9 +1761,10 @@ check-views:
 	$(call check_views,$(EE)/views,kwle_engine)
 	$(call check_views,$(EER)/views,kwle_engine)
 
-ci-signoff: macro-power-views $(KIT_UPDATE_FILES)
+ci-signoff: macro-power-views $(KIT_UPDATE_FILES) $(MENDS_RTL)
 	signoff run signoff/kwle_engine.toml --only lock,design,bench,mutants --out $(CI_OUT)/engine
-	signoff run signoff/kwle_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/top
+	signoff run signoff/kwle_top.toml --only lock,design,bench --out $(CI_OUT)/top
+	signoff run signoff/kwle_top_1_0_3.toml --only lock,design,bench,mutants --out $(CI_OUT)/top_mends
 	signoff run signoff/kwle_engine_1_2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/engine_1_2
 	signoff run signoff/kwle_top_1_2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/top_1_2
 

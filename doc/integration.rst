@@ -132,13 +132,18 @@ Hand-off views
 
 ``make handoff`` gathers the views of the current release, 1.2, into
 ``build/handoff_1_2``: both levels as laid out again with the engine's new
-front, after their coupling stage (``make handoff-1-2``). Release 1.1's views
-stay buildable from the same checkout with ``make RELEASE=1.1 handoff``
-(``build/handoff_1_1``), and release 1.0.2's with ``make RELEASE=1.0.2
-handoff``, which gathers the frozen design's two levels into
-``build/handoff`` and those of the design after the ECO into
-``build/handoff_eco`` (``make handoff-frozen`` and ``make handoff-eco`` make
-one of them); ``RELEASE=1.0.1`` gives the kit update's ECO alone. The views
+front, after their coupling stage (``make handoff-1-2``). Releases 1.1.1 and
+1.0.3 are releases 1.1 and 1.0.2 with the top's writer and register file
+mended by a logic ECO on their signed-off tops; their engines are those of
+1.1 and 1.0.2. ``make RELEASE=1.1.1 handoff`` gathers release 1.1.1's views
+into ``build/handoff_1_1_1`` and ``make RELEASE=1.0.3 handoff`` release
+1.0.3's into ``build/handoff_1_0_3``. They take the place of releases 1.1 and
+1.0.2, whose tops keep four faults of the writer and register file; the
+views of those two still build from the same checkout (``make RELEASE=1.1
+handoff`` into ``build/handoff_1_1``, and ``make RELEASE=1.0.2 handoff``,
+which gathers the frozen design's two levels into ``build/handoff`` and
+those after the kit update's ECO into ``build/handoff_eco``), as the start
+of each ECO; ``RELEASE=1.0.1`` gives the kit update's ECO alone. The views
 of one release must not be mixed with another's: the engine's abstract,
 timing models and GDS of release 1.2 belong only with release 1.2's top,
 whose engine input budget and clock plan they were built with, and the

@@ -10,12 +10,9 @@ is what they carry for a given image: its engines leave some candidates out
 (specification, "Comparators and runs"), so the bitstream, ``CODED_BITS``, the
 band sizes and the stream's beat times can differ from release 1.1's, and a
 testbench compares each release with its own expected outputs. This
-description is release 1.2's. Releases 1.0.2 and 1.1 differ from it in four
-cases, where their faults stay: an ``ABORT`` while the core is in reset is
-taken, an ``ABORT`` in pass two with a slow write port can leave an engine more
-than four credits, ``STATUS`` and the results read after ``presetn`` alone can
-be stale, and the word that the header shares with band 0 is never written
-when the header's last word waits behind eight outstanding bursts.
+description holds for releases 1.0.3, 1.1.1 and 1.2. Releases 1.0.3 and 1.1.1
+keep the engine RTL of releases 1.0.2 and 1.1, so their bitstreams are release
+1.1's.
 
 Top ports
 ---------

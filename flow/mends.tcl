@@ -19,6 +19,11 @@ foreach flavour {L R SL} { lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_A
 # A new cell's place: the mean of the placed cells and ports on its nets, nets of many pins (clock leaves,
 # the shift enable) aside
 set place_net_pins 24
+set place_rounds 20
+# New cells keep a site free on each side when legalized, for their wires in the crowded spine; the
+# route's markers are mended, nets ripped up and routed again, up to this many of them
+set new_cell_padding 1
+set mends_mend_markers 1000
 
 proc pin_of {inst_name pin} {
   set inst [[block] findInst $inst_name]
@@ -96,7 +101,7 @@ proc apply_patch {path} {
 }
 
 proc place_new {names} {
-  global place_net_pins
+  global place_net_pins place_rounds
   foreach name $names {
     set inst [[block] findInst $name]
     lassign [neighbour_points $inst $place_net_pins] xs ys
@@ -106,6 +111,18 @@ proc place_new {names} {
     set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+  }
+
+  # Each new cell again to the mean of its neighbours, new ones included, round after round: a chain of new
+  # cells then lies along the line between the cells it joins
+  for {set round 0} {$round < $place_rounds} {incr round} {
+    foreach name $names {
+      set inst [[block] findInst $name]
+      lassign [neighbour_points $inst $place_net_pins] xs ys
+      if {![llength $xs]} continue
+      $inst setLocation [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}] \
+        [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    }
   }
 }
 
@@ -131,10 +148,37 @@ proc neighbour_points {inst most_pins} {
     return [list $xs $ys]
 }
 
+# Repairs change only the new cells and the nets they drive or read, clock nets aside: every other start
+# cell and net is held
+proc restrict_to_new {names} {
+  set_dont_touch [get_cells *]
+  set_dont_touch [get_nets *]
+  set free {}
+  foreach name $names {
+    unset_dont_touch [get_cells $name]
+    foreach iterm [[[block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+      dict set free [$net getName] 1
+    }
+  }
+  foreach name [dict keys $free] { unset_dont_touch [get_nets $name] }
+}
+proc release_all {} {
+  unset_dont_touch [get_cells *]
+  unset_dont_touch [get_nets *]
+}
+
 # New and resized cells get legal places with the start cells locked; the nets whose pins changed are
 # routed again, and every net left without wires
 proc legalize_and_route {nets_before label} {
-  global start_cells build route_retries route_mend_markers
+  global start_cells build route_retries mends_mend_markers new_cell_padding
+  set new_cells {}
+  foreach inst [[block] getInsts] {
+    if {![dict exists $start_cells [$inst getName]] && [is_cell $inst]} { lappend new_cells $inst }
+  }
+  set_placement_padding -instances $new_cells -left $new_cell_padding -right $new_cell_padding
   foreach inst [[block] getInsts] {
     if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" \
           && [lindex [dict get $start_cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
@@ -142,6 +186,7 @@ proc legalize_and_route {nets_before label} {
     }
   }
   detailed_placement
+  set_placement_padding -instances $new_cells -left 0 -right 0
   foreach inst [[block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_cells [$inst getName]]} {
       $inst setPlacementStatus PLACED
@@ -176,7 +221,7 @@ proc legalize_and_route {nets_before label} {
     lappend access_nets {*}$nets
   }
   set markers [drc_markers $report]
-  for {set retry 1} {$retry <= $route_retries && $markers > 0 && $markers <= $route_mend_markers} {incr retry} {
+  for {set retry 1} {$retry <= $route_retries && $markers > 0 && $markers <= $mends_mend_markers} {incr retry} {
     set nets [marker_nets $report]
     puts "detailed route: $markers markers on [llength $nets] nets, retry $retry"
     global_route -start_incremental
@@ -203,7 +248,8 @@ set start_cells [cell_table]
 extract_for_timing $update/rcx_patterns.rules
 stage_figures mends_start $corners $start
 
-# Edits, the new cells placed and their nets routed
+# Edits, the new cells placed, and a first repair of the new logic on placement estimates; then the
+# changed nets are routed
 
 remove_fillers
 set nets_before [net_table]
@@ -211,17 +257,37 @@ global_route -start_incremental
 lassign [apply_patch $patch] added chains
 place_new $added
 global_connect
+estimate_parasitics -placement
+restrict_to_new $added
+repair_design
+eco_setup_repair $route_setup_margin
+eco_hold_repair $hold_margin
+release_all
+global_connect
 lassign [legalize_and_route $nets_before patch] patch_nets patch_access
 extract_for_timing $update/rcx_patterns.rules
 stage_figures mends_patch $corners $start [list cells_added [llength $added]]
 
-# Repair on the extracted wires: limits, setup, hold; then the changed nets routed again
+# Repair again on the extracted wires, still only of the new logic and the nets it reads or drives: limits
+# on the routed wires, then setup and hold
 
+set repair_nets 0
+set repair_access 0
 set nets_before [net_table]
 global_route -start_incremental
+set new_cells {}
+foreach inst [[block] getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [is_cell $inst]} { lappend new_cells [$inst getName] }
+}
+restrict_to_new $new_cells
 repair_design
 eco_setup_repair $route_setup_margin
 eco_hold_repair $hold_margin
+release_all
+
+# Paths that the new cells alone cannot mend, the old adder of the writer's part count ahead of its new
+# select among them, take faster threshold flavours of any cell on them, which keep each footprint and wire
+coupling_setup_repair {threshold} $route_setup_margin
 global_connect
 lassign [legalize_and_route $nets_before repair] repair_nets repair_access
 set antennas [check_antennas -report_file $build/mends_antenna.rpt]

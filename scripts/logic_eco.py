@@ -35,6 +35,13 @@ import sys
 
 WIDTH = 1 << 15
 SCAN_ENABLE = "scan_en"
+# A net of the routed netlist with more loads is not read by a copied cone: the repair does not buffer the
+# start's nets, so that new loads on a wide net (a reset's tree, say) would slow all of it
+MAX_REUSE_LOADS = 12
+# A net of the routed netlist that the copied cones read more often than this gets a buffer of its own for
+# those new loads, so that the start's net keeps its load and the repair can buffer the new one
+MAX_NEW_LOADS = 8
+FAN_BUFFER = "BUFx4_ASAP7_75t_R"
 # Scan outputs that stitching drives, which the RTL ties low
 INSERTED_OUTPUTS = r"scan_out\["
 PREFIX = "mends"
@@ -681,6 +688,8 @@ def main():
         for net, word in start_value.items():
             if net.startswith("const:") or net not in start.drivers or shifted.get(net) != word:
                 continue
+            if len(start.loads.get(net, [])) > MAX_REUSE_LOADS:
+                continue
             ones = bin(word).count("1")
             if ones < margin or ones > WIDTH - margin:
                 continue
@@ -706,6 +715,20 @@ def main():
                     copied.add(key)
                 if key not in changed and not (key[0] == "pin" and key[1] in added_registers):
                     changed.append(key)
+
+    def port_buffer(port):
+        for inst, pin in start.loads.get(port, []):
+            if inst == "port":
+                continue
+            master = start.netlist.cells[inst][0]
+            inputs = [p for p, d in directions[master].items() if d == "input"]
+            outputs = list(functions.get(master, {}))
+            if len(inputs) == 1 and len(outputs) == 1 and \
+                    eval(functions[master][outputs[0]], {"v": {inputs[0]: 5}, "M": 7}) == 5:
+                buffered = start.pin_net.get((inst, outputs[0]))
+                if buffered is not None:
+                    return buffered
+        fail(f"input port {port} has no buffer in the routed netlist")
 
     def build(changed, copied):
         """Edits for the changed compare points, and what they add and take out."""
@@ -754,8 +777,9 @@ def main():
             if driver is None:
                 fail(f"net {net} of the new netlist has no driver")
             if driver[0] == "port":
-                made[net] = net
-                return net
+                # The port's own buffer in the routed netlist, which the port's electrical check asks for
+                made[net] = port_buffer(net)
+                return made[net]
             inst, pin = driver
             if inst in new.box_set:
                 if net in new_register_nets:
@@ -872,6 +896,30 @@ def main():
                     queue.append(source)
         for inst in removed:
             edits.append(f"remove {inst}")
+
+        # New loads on a start net beyond a few go behind a buffer of their own
+        new_loads = collections.defaultdict(list)
+        for index, edit in enumerate(edits):
+            words = edit.split(" ")
+            if words[0] != "connect" or words[1] not in new_cells or words[3].startswith(PREFIX) \
+                    or words[2] in ("CLK", "SE", "SI"):
+                continue
+            if directions[new_cells[words[1]]][words[2]] == "output":
+                continue
+            new_loads[words[3]].append(index)
+        buffers = []
+        for net, indices in sorted(new_loads.items()):
+            if len(indices) <= MAX_NEW_LOADS:
+                continue
+            cell = fresh("fan_cell")
+            fan_net = fresh("fan_net")
+            buffers += [f"net {fan_net}", f"cell {cell} {FAN_BUFFER}", f"connect {cell} A {net}",
+                        f"connect {cell} Y {fan_net}"]
+            new_cells[cell] = FAN_BUFFER
+            for index in indices:
+                words = edits[index].split(" ")
+                edits[index] = " ".join(words[:3] + [fan_net])
+        edits[:0] = buffers
         for _, _, chain in added_chains:
             edits.append(f"chain {chain}")
         return edits, removed, new_cells, added_chains, reused

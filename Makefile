@@ -1598,6 +1598,17 @@ bench-checks-mends: $(MENDS_RTL)
 	@mkdir -p $(MENDS)/bench_checks
 	@DESIGN=designs/kwle_top_mends.json BUILD_DIR=$(MENDS)/bench_checks JOBS=$(BENCH_JOBS) tests/run_bench.sh top \
 		> $(MENDS)/bench_checks/top.txt 2>&1; status=$$?; cat $(MENDS)/bench_checks/top.txt; exit $$status
+# Each mended top after its logic ECO as a picture, with the cells that the ECO added, resized, moved or
+# removed against its start marked
+.PHONY: mends-pictures
+mends-pictures: $(BUILD)/venv/bin/python
+	$(VENV)/bin/python scripts/eco_picture.py --frozen $(TC)/final/kwle_top.def --eco $(TM)/final/kwle_top.def \
+		--lef $(KIT_LEFS) $(EC)/views/kwle_engine.lef -o $(TM)/final/kwle_top_mends.png \
+		--title "kwle_top after the logic ECO of its mends (1.0.3)"
+	$(VENV)/bin/python scripts/eco_picture.py --frozen $(T11C)/final/kwle_top.def --eco $(T11M)/final/kwle_top.def \
+		--lef $(KIT_LEFS) $(E11C)/views/kwle_engine.lef -o $(T11M)/final/kwle_top_mends.png \
+		--title "kwle_top after the logic ECO of its mends (1.1.1)"
+
 # Each mended top's final DEF and GDS against the recorded digests
 layout-digest-1-0-3:
 	@$(PYTHON) scripts/layout_digest.py --expect runs/layout_digests.txt --root $(BUILD) \

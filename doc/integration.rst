@@ -335,9 +335,14 @@ worst in its view sessions is +9.1 ps frozen and +10.4 ps after the ECO.
 Open items
 ~~~~~~~~~~
 
-Release 1.2 is signed off at both levels (run s20), and release 1.0.2 frozen
-and after its ECO (runs s12, st14, se8 and ste8). signoff/pending holds no
-row of release 1.2. Two of its targets stay open, neither a sign-off check:
+Release 1.2 is signed off at both levels (run s20), releases 1.0.3 and
+1.1.1 at both levels (runs s22 and s21), and release 1.0.2 frozen and after
+its ECO (runs s12, st14, se8 and ste8). signoff/pending holds no row of
+release 1.2. Releases 1.0.3 and 1.1.1 miss their coupling bounds (functional
+worst -104.6 ps and -131.9 ps under every coupling doubled, against -83.4 ps
+and -69.8 ps), a listed open item; their sign-off timing and hold are those
+of releases 1.0.2 and 1.1 within 2 ps. Two targets of release 1.2 stay open,
+neither a sign-off check:
 
 * Throughput over whole content classes (specification, "Throughput"): on
   the model, an engine loses up to 0.437 cycles a pixel in three-colour

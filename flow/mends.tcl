@@ -170,7 +170,8 @@ proc release_all {} {
   unset_dont_touch [get_nets *]
 }
 
-# New and resized cells get legal places with the start cells locked; the nets whose pins changed are
+# New cells get legal places with every start cell locked, those whose threshold flavour changed among them
+# (the flavours share each footprint); the nets whose pins changed are
 # routed again, and every net left without wires
 proc legalize_and_route {nets_before label} {
   global start_cells build route_retries mends_mend_markers new_cell_padding
@@ -180,8 +181,7 @@ proc legalize_and_route {nets_before label} {
   }
   set_placement_padding -instances $new_cells -left $new_cell_padding -right $new_cell_padding
   foreach inst [[block] getInsts] {
-    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" \
-          && [lindex [dict get $start_cells [$inst getName]] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $start_cells [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }
   }
@@ -334,7 +334,10 @@ dict for {name row} $final_cells {
   }
   lassign [dict get $start_cells $name] master location orient
   if {[lindex $row 0] ne $master} { incr resized }
-  if {[lindex $row 1] ne $location || [lindex $row 2] ne $orient} { incr moved }
+  if {[lindex $row 1] ne $location || [lindex $row 2] ne $orient} {
+    incr moved
+    puts "moved: $name $master $location $orient -> [lrange $row 0 2]"
+  }
 }
 set handle [open $build/removed.txt w]
 dict for {name row} $start_cells {

@@ -191,3 +191,15 @@ s20,kwle_engine_1_2,signoff,62.7,0.0,12.6,0,0,4247.5,27179,"clean make signoff -
 s20,kwle_top_1_2,signoff,56.5,0.0,14.6,0,0,8199.8,54524,"same run: SIGNOFF PASS (29), goals included; 218.41 mW, clock 6.69 mW; workload 5.121; flat +56.2 / +12.6; input budget 40.2 ps FF; own drop 1.121% / 1.140%; coupling bound 12 of 12 (func -48.0); own steps 14 of 14; 2,922 s; release_1_2_mends.rst"
 ci20,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of c8d0faa with an empty HOME, beside s20: pass in 2,001 s; release_1_2_mends.rst"
 ci21,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of 1cc93f9 with an empty HOME, alone: pass in 1,741 s; release_1_2_mends.rst"
+rb5,"kwle_engine, kwle_top",rebuild,,,,,,,,"make rebuild-1-0-2 and rebuild-1-1 from a fresh build folder at bdeff04: 12 and 8 final DEF and GDS files equal their recorded digests; mends_1_0_3_1_1_1.rst"
+tf2,kwle_top,bench,,,,,,,,"four fault tests, 20 seeds each, on release 1.1's RTL: 80 of 80 fail; on the patched RTL (designs/kwle_top_mends.json): 80 of 80 pass; mends_1_0_3_1_1_1.rst"
+pg1,kwle_top,logic ECO patch,,,,,,,,"simulation alone missed apb_pready and 488 register inputs that the equivalence check found; the generator now checks every patch and replays the witnesses: 1.0.3 proved in 2 rounds, 1.1.1 in 4; mends_1_0_3_1_1_1.rst"
+mr1,kwle_top_1_1_1,mends stage,-630.7,,,,0,,,"new cells at the mean of their neighbours, repair of every cell: 14-gate walk_busy to stat_req path of x1 cells; 2 start cells moved"
+mr2,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-114.1,,,,323,,,"repair of the new logic only, on placement estimates: a start reset net loaded with 238 new loads (slew 1,049 ps) at 1.1.1; 323 route markers at 1.0.3"
+mr3,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,,,,,,,,"a free site beside each new cell: legalizer's padding check failed (padding left on)"
+mr4,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-129.8,,,,0,,,"padding cleared: routed clean; 1.1.1 -129.8 ps, 1.0.3 -101.3 ps on the same reset nets"
+mr5,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-73.2,,,,0,,,"fan-out buffer beyond eight new loads on a start net: 1.1.1 +17.3 ps, 1.0.3 -73.2 ps behind the writer's part-count adder; 1.1.1's dev sign-off failed electrical only (start-net slews, 13 ports without buffer)"
+mr6,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,19.2,0.0,10.2,,0,8204.0,54198,"inputs through port buffers, limits repaired again on routed wires, threshold swaps: 1.0.3 +19.2 / 1.1.1 +42.8 ps (layout tool SS); 1,358 and 1,422 changes; no start cell moved"
+q1,"kwle_top_1_1_1, kwle_top_1_0_3",slack and electrical,58.0,0.0,10.0,,,,,"signoff --only slack,electrical on mr6: 1.1.1 +58.0 / +10.0 ps, 1.0.3 +38.0 / +10.1 ps, electrical 13 of 13 both"
+s21,kwle_top_1_1_1,signoff,58.0,0.0,10.0,0,0,8123.1,53021,"clean make signoff RELEASE=1.1.1 --record of 551821d: engine SIGNOFF PASS (28), top SIGNOFF PASS (30); 221.31 mW; eco_changes 1,422; flat +57.7 / +10.0; own drop 1.083% / 1.199%; own steps 11 of 12, coupling bound 4 of 12 (func -131.9 ps at u_writer.bits_credit[0]); 3,814 s; mends_1_0_3_1_1_1.rst"
+mr7,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-5.1,,,,0,,,"a repair of the new logic under the coupling bound's model after mr6: 1.0.3's setup fell to -5.1 ps (150 buffers, cells sized down), 1.1.1 moved a start cell; dropped"

@@ -18,7 +18,7 @@ kwle_engine_1_1,excepted_endpoints,0
 kwle_engine_1_1,exceptions,2
 kwle_engine_1_1,hold_slack_ns,0.010304
 kwle_engine_1_1,period_ns,0.943
-kwle_engine_1_1,power_mw,31.9473
+kwle_engine_1_1,power_mw,31.9467
 kwle_engine_1_1,setup_slack_ns,0.060058
 kwle_engine_1_1,synth_cells,22001
 kwle_engine_1_1,timed_endpoints,26526
@@ -88,6 +88,24 @@ kwle_top_1_1,setup_slack_ns,0.05962
 kwle_top_1_1,synth_cells,42648
 kwle_top_1_1,timed_endpoints,49423
 kwle_top_1_1,wire_length_um,804750
+kwle_top_1_1_1,bench_cycles,30476
+kwle_top_1_1_1,bench_pixels_per_cycle,4.732
+kwle_top_1_1_1,bench_stream_end_ns,28769.4
+kwle_top_1_1_1,bench_stream_start_ns,79.4
+kwle_top_1_1_1,cell_area_um2,8123.12
+kwle_top_1_1_1,core_area_um2,129339
+kwle_top_1_1_1,die_area_um2,130133
+kwle_top_1_1_1,eco_changes,1422
+kwle_top_1_1_1,excepted_endpoints,7450
+kwle_top_1_1_1,exceptions,12
+kwle_top_1_1_1,hold_slack_ns,0.010027
+kwle_top_1_1_1,max_delays_ns,0.943
+kwle_top_1_1_1,period_ns,0.943
+kwle_top_1_1_1,power_mw,221.313
+kwle_top_1_1_1,setup_slack_ns,0.058016
+kwle_top_1_1_1,synth_cells,43615
+kwle_top_1_1_1,timed_endpoints,49436
+kwle_top_1_1_1,wire_length_um,814519
 kwle_top_1_2,bench_class_noise_6_bits,4.323
 kwle_top_1_2,bench_class_noise_6_pass1,4.006
 kwle_top_1_2,bench_class_noise_6_pass2,4.006

@@ -18,7 +18,7 @@ ends, the spine's cells coloured by unit and the 444 clock buffers as dots,
 the M7 corridors as blue bands; supply layers are not drawn (`make
 picture-1-2`).*
 
-## Status: release 1.2
+## Status: release 1.2, and releases 1.0.3 and 1.1.1
 
 **Release 1.2 changes the engine's front to cut its stalls, mends four faults
 of the top, lays both levels out again and signs both off: SIGNOFF PASS at
@@ -35,8 +35,8 @@ which builds and signs off release 1.2 and runs its own checks (14 steps after t
 Release 1.2 as it stands (runs/release_1_2_mends.rst):
 
 * Release 1.2's writer and register file (rtl/release_1_2) mend four faults
-  of the top that releases 1.0.2 and 1.1 keep (interface description,
-  introduction): the word shared by the header and band 0 behind eight
+  of the top that releases 1.0.2 and 1.1 keep and releases 1.0.3 and 1.1.1
+  mend by ECO (below): the word shared by the header and band 0 behind eight
   outstanding header bursts, `STATUS` and the results after `presetn`
   alone, `ABORT` while the core is in reset, and engine credits after an
   `ABORT` with a slow write port. The top bench has a test of each, which
@@ -88,9 +88,56 @@ in 2,418 s (run ci19), on `c8d0faa`, which holds every source of the
 release, in 2,001 s (run ci20, beside run s20), and on `1cc93f9` alone in
 1,741 s (run ci21); later commits change tools/README.rst, records and this README only.
 
-Releases 1.1's and 1.0.2's figures are in runs/signoff_1_1.rst and
-runs/signoff_1_0_2.rst; their layouts, views and sign-off still build with
-`RELEASE=1.1` and `RELEASE=1.0.2`.
+### Releases 1.0.3 and 1.1.1
+
+**Releases 1.0.3 and 1.1.1 are releases 1.0.2 and 1.1 with the four faults
+of the top's writer and register file mended by a logic ECO on each signed-off
+top. Both levels of each give SIGNOFF PASS; the coupling bound is missed
+(open items).** The figures come from clean `make signoff` runs with
+`SIGNOFF_RECORD=--record`: run s21 of commit `551821d` (`RELEASE=1.1.1`) and
+run s22 of commit `0917fca` (`RELEASE=1.0.3`), whose layouts the final
+commit's flow rebuilds byte for byte (runs/mends_1_0_3_1_1_1.rst):
+
+| configuration | verdict | run |
+|---|---|---|
+| engine, release 1.1 (`kwle_engine_1_1`) | SIGNOFF PASS (28 checks, goals included) | s21 |
+| top, release 1.1.1 (`kwle_top_1_1_1`) | SIGNOFF PASS (30 checks, [frozen] and change goal included) | s21 |
+| engine, release 1.0.2 after its ECO (`kwle_engine_eco`) | SIGNOFF PASS (29 checks) | s22 |
+| top, release 1.0.3 (`kwle_top_1_0_3`) | SIGNOFF PASS (30 checks, [frozen] and change goal included) | s22 |
+
+* The mends are release 1.2's, kept as `eco/top_mends.patch`, which make
+  applies to copies of `rtl/kwle_writer.sv` and `rtl/kwle_regs.sv` in
+  `build/mends/rtl`; the frozen RTL, every earlier stage and release 1.2
+  stay as they are, and releases 1.0.2 and 1.1 still rebuild byte for byte.
+  The mended top's design file, `designs/kwle_top_mends.json`, runs the four
+  tests of the faults, which fail 20 of 20 seeds each on the RTL of releases
+  1.0.2 and 1.1 and pass 20 of 20 on the patched RTL (run tf2).
+* The ECO (`make mends-1-0-3`, `make mends-1-1-1`) synthesizes the patched
+  top, writes edits that copy the changed registers' cones into the start's
+  routed netlist, checks each patch against the new netlist with the
+  equivalence tool until it is proved equal (`scripts/logic_eco.py`), and
+  places, routes and repairs the new cells on a copy of the start database
+  with every start cell where it stands (`flow/mends.tcl`). Three new
+  registers join scan chain 27. Changes: 1,358 at 1.0.3 (775 added, 583
+  taken out, 2.51% of 54,074) and 1,422 at 1.1.1 (878 added, 544 taken out,
+  2.70% of 52,687), against goals of 4%.
+* `make RELEASE=1.0.3 handoff` and `make RELEASE=1.1.1 handoff` build their
+  views; releases 1.0.2 and 1.1 remain buildable as the starts of the ECOs.
+
+| target | 1.0.2 after the ECO | 1.0.3 | 1.1 | 1.1.1 | run |
+|---|---|---|---|---|---|
+| locked limits and goals | PASS | PASS | engine PASS, top FAIL on goals | PASS | s21, s22 |
+| worst setup at SS, top / flat | +39.6 / +27.1 ps | +38.0 / +27.1 | +59.6 / +57.7 | +58.0 / +57.7 | s21, s22 |
+| sign-off hold at FF, top / flat | +10.4 / +9.8 ps | +10.1 / +9.8 | +10.0 / +10.0 | +10.0 / +10.0 | s21, s22 |
+| coupling bound, func, every net | target -83.4 / -2,803.3; -69.8, -1,278.3 | -104.6, -5,493.4 (missed) | target -69.8 / -1,278.3; -27.0, -518.6 | -131.9, -1,398.0 (missed) | s21, s22 |
+| coupling bound, shift | target -47.1; +43.6 | -119.9 (missed) | target 0.0; -19.9 (missed) | -130.8 (missed) | s21, s22 |
+| hold bound at FF, coupling left out | target -14.5; -14.0 | -13.7 | target -14.0; -6.1 | -6.2 | s21, s22 |
+| changes against the start | at most 4% | 1,358 (2.51%) | | 1,422 (2.70%) | s21, s22 |
+| top cells, area, power at TT | 54,074, 8,191.8 um2, 220.64 mW | 54,198, 8,210.1, 220.67 | 52,687, 8,095.7, 221.29 | 53,021, 8,123.1, 221.31 | s21, s22 |
+| own static drop, VDD / VSS | 0.99% / 1.01% | @DROP103@ | 1.08% / 1.20% | 1.08% / 1.20% | s21, s22 |
+
+Releases 1.1's and 1.0.2's own figures are in runs/signoff_1_1.rst and
+runs/signoff_1_0_2.rst.
 
 ## Targets and measured results
 
@@ -137,6 +184,7 @@ release; `make handoff` builds release 1.2's into `build/handoff_1_2`.
 |---|---|
 | doc/ | specification, interface, integration notes (with the hand-off views), design review, the kit update's change report |
 | rtl/ | SystemVerilog, one module per file; release 1.2's changed engine units in rtl/release_1_2, in place of their namesakes in its RTL list |
+| eco/ | the mends of the top's writer and register file as a patch of rtl/, which releases 1.0.3 and 1.1.1 apply to copies |
 | model/ | C++ reference model and the generated distance tables |
 | tb/ | top and engine testbenches, scan and reset benches, macro simulation models |
 | tests/ | test-case and content-class generators, cases with release 1.1's expected outputs (tests/cases) and release 1.2's (tests/cases_1_2), decode test, the class bench's make targets |
@@ -144,7 +192,7 @@ release; `make handoff` builds release 1.2's into `build/handoff_1_2`.
 | flow/ | layout scripts, one for each stage; the kit update's ECO (flow/eco.tcl), the coupling repair (flow/coupling.tcl, with its net lists in flow/coupling_nets) and the hand-off views; releases 1.1's and 1.2's settings, clock plans and coupling net lists in flow/release_1_1 and release_1_2 (1.2's reset bound step among them) |
 | scripts/ | floorplan, target, scan, reset and drop checks, the bump array's feed points, flat timing and the engine input budget, the coupling bound, its diagnosis and model fit, the views' worst hold paths, cell breakdown by class and driver, clock power by group, kit update, ECO change count and report, pictures |
 | tools/ | the synthesis script, the layout tool's repair settings and its own commands as procedures, the list of the tools' own words, and everything else that names the team's tools (tools/README.rst) |
-| signoff/ | sign-off configurations (release 1.2: `*_1_2.toml`, with its design files in designs/ and the top's design.json for earlier releases; release 1.1: `*_1_1.toml`; release 1.0.2 frozen and after the ECO), locked limits and the pending list |
+| signoff/ | sign-off configurations (release 1.2: `*_1_2.toml`, with its design files in designs/ and the top's design.json for earlier releases; releases 1.0.3 and 1.1.1: `kwle_top_1_0_3.toml`, `kwle_top_1_1_1.toml` with designs/kwle_top_mends.json; release 1.1: `*_1_1.toml`; release 1.0.2 frozen and after the ECO), locked limits and the pending list |
 | runs/ | runs table, run records and layout pictures |
 
 ## Building
@@ -169,6 +217,9 @@ make coupling-fit-1-2    # the bound's model in each level's session at several 
 make coupling-bound-1-2 input-budget-1-2 flat-timing-1-2   # 1.2's bound, the engine input budget, flat timing
 make picture-1-2         # the picture of 1.2's top above
 make release-1-1 coupling-bound-1-1 input-budget flat-timing-1-1 picture-1-1   # the same for release 1.1
+make mends-1-0-3 mends-1-1-1   # releases 1.0.3 and 1.1.1: the patched top synthesized, the logic ECO on 1.0.2's and 1.1's top
+make RELEASE=1.1.1 signoff     # (or 1.0.3) that release's engine and mended top signed off, with its own checks (about 64 minutes, run s21)
+make check-mends-1-0-3 mends-pictures   # the committed [frozen] except list against the stage's, and pictures of the changed cells
 make engine top          # release 1.0.2's frozen levels to GDS and the engine's views
 make kit-update eco      # the kit update derived from the installed kit, and the ECO of both levels
 make coupling-nets       # the coupling repair's net lists from the 1.0.1 ECO layouts, compared with the committed ones
@@ -194,8 +245,9 @@ tests/class_sweep.py --model M --schedule 1.2 --size 248x48 --classes noise --co
 ```
 
 `make ci` runs the sign-off of sources, benches and mutants at both levels,
-for release 1.0.2's RTL and for release 1.2's, with coverage on release
-1.2's; rebuilds both releases' expected outputs and decodes every case with a
+for release 1.0.2's RTL (the top's mutants on the mended top of releases
+1.0.3 and 1.1.1, whose sources and bench it also signs off) and for release
+1.2's, with coverage on release 1.2's; rebuilds both releases' expected outputs and decodes every case with a
 standard WebP decoder; takes the engine of release 1.0.2 and that of release
 1.2 through placement with the floorplan check and proves each placed netlist
 equal to its RTL; runs the timing-view check, the feed-point generator, the
@@ -203,7 +255,8 @@ macro power views, the bound's rules, its comparison, the layout digests and
 the portability check on written cases, one of each of which it must fail,
 and the portability check on the checkout and its commit messages (`make
 ci-scripts`); runs both benches of both releases with their bound checkers
-(`make bench-checks`, `make bench-checks-1-2`); and runs the early sign-off of
+(`make bench-checks`, `make bench-checks-1-2`, and the mended top's
+`make bench-checks-mends`); and runs the early sign-off of
 each release's placed engine and synthesized top. Release 1.2's top is
 synthesized against its engine's timing view, so CI lays that engine out to
 its views first. `build/` holds every result and may be a link to a cache
@@ -216,6 +269,22 @@ item. signoff/pending keeps release 1.1's row (`kwle_top_1_1:goals`: hold
 +10.0 ps against +10.4 ps and power 221.29 mW against 220.64 mW), since
 that configuration still judges release 1.1's layout; the worst band's row
 left the list with run bc2, whose class cases are all within budget.
+
+Releases 1.0.3 and 1.1.1 sign off at both levels; signoff/pending lists
+their coupling bounds, the one own check that each misses:
+
+* Release 1.0.3 (run s22): functional worst -104.6 ps and -5,493.4 ps TNS
+  against the frozen design's -83.4 and -2,803.3 ps, shift -119.9 ps
+  against -47.1 ps; hold with coupling left out is met. Release 1.1.1 (run
+  s21): functional -131.9 ps and -1,398.0 ps against release 1.0.2's -69.8
+  and -1,278.3 ps, shift -130.8 ps against 0.0 (release 1.1 read -19.9).
+  The logic ECO rerouted about 2,000 nets of the spine, and its new logic
+  was repaired under the update's rules alone; the worst path of 1.1.1 is
+  the ECO's own (into `u_writer.bits_credit[0]` through its new gate and two
+  small buffers on a long wire), that of 1.0.3 a start path
+  (`u_ingress.skid_valid` into `pix_data_q`). One attempt, a repair of the
+  new logic under the bound's model (run mr7), cost 1.0.3 its setup margin
+  (-5.1 ps) and moved a start cell at 1.1.1, and was dropped.
 
 Release 1.2's targets that are missed and are not sign-off checks, each with
 its best figure and what limits it:
@@ -241,6 +310,16 @@ its best figure and what limits it:
   (runs/top_closure_1_2.rst).
 
 Known weaknesses, not pending rows:
+
+* The logic ECO's generator finds changed registers by simulation and then
+  by the equivalence tool's check of each patch against the netlist of the
+  patched RTL, round by round; it stops only on a proof. It places each new
+  cell at the mean of its neighbours, so that a new cone between distant
+  units is long (the writer's credit path above). The mended top's design
+  file names the patched copies in `build/mends/rtl`, so its sign-off reads
+  them from the build folder `build` only.
+* Sign-off's top bench on the mended design file takes 51 s in sign-off
+  (16 items pass), where the design file asks for 40 s.
 
 * The class bench's lost cycles at the engine's ports are exact against the
   model only for the lost-cycle cases; a class band may end one cycle early

@@ -130,7 +130,7 @@ Sign-off (s21, s22)
 
 Clean ``make signoff`` of each release from a fresh clone, with
 ``SIGNOFF_RECORD=--record``: run s21 of ``551821d`` (``RELEASE=1.1.1``,
-3,814 s) and run s22 of ``0917fca`` (``RELEASE=1.0.3``). A first start of s22
+3,814 s) and run s22 of ``0917fca`` (``RELEASE=1.0.3``, 3,119 s). A first start of s22
 beside s21's top sign-off filled the machine's 47 GB with two tops' timing
 sessions and was stopped; s22 ran again after s21's sign-off.
 
@@ -158,8 +158,9 @@ Own steps of s21: 11 of 12 pass (the [frozen] except list against the
 stage's, targets, scan shift through every chain with the longer chain 27,
 unknown outputs on the patched RTL and netlist, flat timing, own drop 1.083%
 / 1.199%, both benches with their checkers on the mended design file, and
-the layout digests of release 1.1 and of the mended top). Own steps of s22:
-@S22STEPS@
+the layout digests of release 1.1 and of the mended top). Own steps of s22: 12 of 13 pass (the same kinds, flat +27.1 / +9.8 ps, own
+drop 0.992% / 1.015%, and the layout digests of release 1.0.2's twelve
+files, frozen, 1.0.1's ECO and 1.0.2's, and of the mended top).
 
 The coupling bound misses in both (signoff/pending):
 

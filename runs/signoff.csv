@@ -49,7 +49,7 @@ kwle_engine_eco,excepted_endpoints,0
 kwle_engine_eco,exceptions,2
 kwle_engine_eco,hold_slack_ns,0.00984
 kwle_engine_eco,period_ns,0.943
-kwle_engine_eco,power_mw,31.95
+kwle_engine_eco,power_mw,31.9494
 kwle_engine_eco,setup_slack_ns,0.027185
 kwle_engine_eco,synth_cells,22001
 kwle_engine_eco,timed_endpoints,26526
@@ -71,6 +71,24 @@ kwle_top,setup_slack_ns,0.038069
 kwle_top,synth_cells,42713
 kwle_top,timed_endpoints,49423
 kwle_top,wire_length_um,802197
+kwle_top_1_0_3,bench_cycles,30476
+kwle_top_1_0_3,bench_pixels_per_cycle,4.732
+kwle_top_1_0_3,bench_stream_end_ns,28769.4
+kwle_top_1_0_3,bench_stream_start_ns,79.4
+kwle_top_1_0_3,cell_area_um2,8210.09
+kwle_top_1_0_3,core_area_um2,129339
+kwle_top_1_0_3,die_area_um2,130133
+kwle_top_1_0_3,eco_changes,1358
+kwle_top_1_0_3,excepted_endpoints,7448
+kwle_top_1_0_3,exceptions,12
+kwle_top_1_0_3,hold_slack_ns,0.010075
+kwle_top_1_0_3,max_delays_ns,0.943
+kwle_top_1_0_3,period_ns,0.943
+kwle_top_1_0_3,power_mw,220.669
+kwle_top_1_0_3,setup_slack_ns,0.037999
+kwle_top_1_0_3,synth_cells,43778
+kwle_top_1_0_3,timed_endpoints,49435
+kwle_top_1_0_3,wire_length_um,824706
 kwle_top_1_1,bench_cycles,30476
 kwle_top_1_1,bench_pixels_per_cycle,4.732
 kwle_top_1_1,bench_stream_end_ns,28769.4

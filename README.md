@@ -123,6 +123,11 @@ commit's flow rebuilds byte for byte (runs/mends_1_0_3_1_1_1.rst):
   2.70% of 52,687), against goals of 4%.
 * `make RELEASE=1.0.3 handoff` and `make RELEASE=1.1.1 handoff` build their
   views; releases 1.0.2 and 1.1 remain buildable as the starts of the ECOs.
+* Each `make signoff` runs the release's own steps after the two sign-offs:
+  11 of 12 pass in s21 and 12 of 13 in s22 (the [frozen] except list,
+  targets, scan shift through every chain, unknown outputs, flat timing, own
+  drop, benches with their checkers, layout digests); the coupling bound
+  fails in both (open items).
 
 | target | 1.0.2 after the ECO | 1.0.3 | 1.1 | 1.1.1 | run |
 |---|---|---|---|---|---|
@@ -134,7 +139,7 @@ commit's flow rebuilds byte for byte (runs/mends_1_0_3_1_1_1.rst):
 | hold bound at FF, coupling left out | target -14.5; -14.0 | -13.7 | target -14.0; -6.1 | -6.2 | s21, s22 |
 | changes against the start | at most 4% | 1,358 (2.51%) | | 1,422 (2.70%) | s21, s22 |
 | top cells, area, power at TT | 54,074, 8,191.8 um2, 220.64 mW | 54,198, 8,210.1, 220.67 | 52,687, 8,095.7, 221.29 | 53,021, 8,123.1, 221.31 | s21, s22 |
-| own static drop, VDD / VSS | 0.99% / 1.01% | @DROP103@ | 1.08% / 1.20% | 1.08% / 1.20% | s21, s22 |
+| own static drop, VDD / VSS | 0.99% / 1.01% | 0.99% / 1.02% | 1.08% / 1.20% | 1.08% / 1.20% | s21, s22 |
 
 Releases 1.1's and 1.0.2's own figures are in runs/signoff_1_1.rst and
 runs/signoff_1_0_2.rst.

@@ -311,7 +311,19 @@ frozen  FF      315.6         9.1          237.0      -2.1
 1.0.2   SS      16.8          27.1         23.9       27.4
 1.0.2   TT      217.8         17.9         190.9      13.3
 1.0.2   FF      308.3         10.4         229.7      -0.5
+1.0.3   SS      16.8          27.1         19.2       17.9
+1.0.3   TT      217.8         17.9         164.3      9.1
+1.0.3   FF      308.3         10.4         214.2      -0.2
+1.1.1   SS      47.8          29.7         42.7       18.4
+1.1.1   TT      238.1         17.5         179.8      17.7
+1.1.1   FF      323.8         10.4         229.5      10.4
 ======  ======  ============  ===========  =========  ==========
+
+Releases 1.0.3 and 1.1.1 come from hand-offs built on the development build
+whose mended tops carry the digests of runs s22 and s21 (``make
+RELEASE=1.0.3 handoff``, ``make RELEASE=1.1.1 handoff``). 1.0.3's top
+reads -0.2 ps of hold at FF in its model session, as 1.0.2's read -0.5 ps;
+its worst paths were not read one by one.
 
 The model session times every input with an ideal transition, since the
 model leaves out the SDC's driving cell, so an input's edge arrives about

@@ -184,3 +184,13 @@ launch leaf release 1.0.2's ECO left as it was; the ECO rerouted 1,958 nets
 of the spine, so that neighbours' couplings changed. Not tried: the coupling stage's own
 repair (``flow/coupling.tcl``) on net lists written again from the mended
 layouts.
+
+Hand-off (ho1)
+--------------
+
+``make RELEASE=1.1.1 handoff`` and ``make RELEASE=1.0.3 handoff`` on the
+development build, whose mended tops carry the same digests as s21's and
+s22's, wrote 22 files each (``MANIFEST.txt``). Worst slack inside each top
+in its timing models' sessions: 1.1.1 setup +42.7 ps at SS, hold +10.4 ps at
+FF; 1.0.3 +19.2 ps and -0.2 ps (1.0.2's read -0.5 ps; integration notes,
+"Timing of the views").

@@ -194,3 +194,12 @@ s22's, wrote 22 files each (``MANIFEST.txt``). Worst slack inside each top
 in its timing models' sessions: 1.1.1 setup +42.7 ps at SS, hold +10.4 ps at
 FF; 1.0.3 +19.2 ps and -0.2 ps (1.0.2's read -0.5 ps; integration notes,
 "Timing of the views").
+
+CI (ci22)
+---------
+
+``.ci/run`` from a fresh clone of ``d1ae691`` with an empty ``HOME`` passed
+in 2,369 s, beside the two hand-off builds. ``make ci`` now signs off the
+mended top's sources, bench and mutants (release 1.0.2's top keeps its
+sources and bench) and runs ``bench-checks-mends``; ``.ci/run`` installs
+``patch`` where it is missing.

@@ -206,3 +206,4 @@ mr7,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-5.1,,,,0,,,"a repair of the ne
 s22,kwle_top_1_0_3,signoff,38.0,0.0,10.1,0,0,8210.1,54198,"clean make signoff RELEASE=1.0.3 --record of 0917fca: engine (after 1.0.2's ECO) SIGNOFF PASS (29), top SIGNOFF PASS (30); 220.67 mW; eco_changes 1,358; flat +27.1 / +9.8; own drop 0.992% / 1.015%; own steps 12 of 13, coupling bound 4 of 12 (func -104.6 ps); 3,119 s; a first start beside s21's top sign-off filled 47 GB and was stopped; mends_1_0_3_1_1_1.rst"
 rb6,kwle_top,mends stage,,,,,,,,"both mends stages rerun with d1ae691's flow (every start cell locked): DEF and GDS equal to mr6's recorded digests"
 ho1,"kwle_engine, kwle_top",hand-off,,,,,,,,"make RELEASE=1.1.1 handoff and RELEASE=1.0.3 handoff on the development build (mended tops with s21's and s22's digests): 22 files each; top view sessions at FF hold +10.4 ps (1.1.1) and -0.2 ps (1.0.3, 1.0.2 read -0.5)"
+ci22,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of d1ae691 with an empty HOME (make ci with the mended top's sources, bench and mutants and bench-checks-mends): pass in 2,369 s; mends_1_0_3_1_1_1.rst"

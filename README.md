@@ -86,7 +86,10 @@ What release 1.2 changed in the engine and the flow:
 CI (`.ci/run` from a fresh clone with an empty HOME) passed on `fbd5e4e`
 in 2,418 s (run ci19), on `c8d0faa`, which holds every source of the
 release, in 2,001 s (run ci20, beside run s20), and on `1cc93f9` alone in
-1,741 s (run ci21); later commits change tools/README.rst, records and this README only.
+1,741 s (run ci21). With the mended top of releases 1.0.3 and 1.1.1 in
+`make ci`, CI passed from a fresh clone of `d1ae691` in 2,369 s (run ci22,
+beside two hand-off builds); later commits change records and documents
+only.
 
 ### Releases 1.0.3 and 1.1.1
 

@@ -199,11 +199,11 @@ mr2,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-114.1,,,,323,,,"repair of the 
 mr3,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,,,,,,,,"a free site beside each new cell: legalizer's padding check failed (padding left on)"
 mr4,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-129.8,,,,0,,,"padding cleared: routed clean; 1.1.1 -129.8 ps, 1.0.3 -101.3 ps on the same reset nets"
 mr5,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-73.2,,,,0,,,"fan-out buffer beyond eight new loads on a start net: 1.1.1 +17.3 ps, 1.0.3 -73.2 ps behind the writer's part-count adder; 1.1.1's dev sign-off failed electrical only (start-net slews, 13 ports without buffer)"
-mr6,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,19.2,0.0,10.2,,0,8204.0,54198,"inputs through port buffers, limits repaired again on routed wires, threshold swaps: 1.0.3 +19.2 / 1.1.1 +42.8 ps (layout tool SS); 1,358 and 1,422 changes; no start cell moved"
+mr6,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,19.2,0.0,10.2,,0,8210.1,54266,"inputs through port buffers, limits repaired again on routed wires, threshold swaps: 1.0.3 +19.2 / 1.1.1 +42.8 ps (layout tool SS); 1,358 and 1,422 changes; no start cell moved"
 q1,"kwle_top_1_1_1, kwle_top_1_0_3",slack and electrical,58.0,0.0,10.0,,,,,"signoff --only slack,electrical on mr6: 1.1.1 +58.0 / +10.0 ps, 1.0.3 +38.0 / +10.1 ps, electrical 13 of 13 both"
 s21,kwle_top_1_1_1,signoff,58.0,0.0,10.0,0,0,8123.1,53021,"clean make signoff RELEASE=1.1.1 --record of 551821d: engine SIGNOFF PASS (28), top SIGNOFF PASS (30); 221.31 mW; eco_changes 1,422; flat +57.7 / +10.0; own drop 1.083% / 1.199%; own steps 11 of 12, coupling bound 4 of 12 (func -131.9 ps at u_writer.bits_credit[0]); 3,814 s; mends_1_0_3_1_1_1.rst"
 mr7,"kwle_top_1_1_1, kwle_top_1_0_3",mends stage,-5.1,,,,0,,,"a repair of the new logic under the coupling bound's model after mr6: 1.0.3's setup fell to -5.1 ps (150 buffers, cells sized down), 1.1.1 moved a start cell; dropped"
-s22,kwle_top_1_0_3,signoff,38.0,0.0,10.1,0,0,8210.1,54198,"clean make signoff RELEASE=1.0.3 --record of 0917fca: engine (after 1.0.2's ECO) SIGNOFF PASS (29), top SIGNOFF PASS (30); 220.67 mW; eco_changes 1,358; flat +27.1 / +9.8; own drop 0.992% / 1.015%; own steps 12 of 13, coupling bound 4 of 12 (func -104.6 ps); 3,119 s; a first start beside s21's top sign-off filled 47 GB and was stopped; mends_1_0_3_1_1_1.rst"
+s22,kwle_top_1_0_3,signoff,38.0,0.0,10.1,0,0,8210.1,54266,"clean make signoff RELEASE=1.0.3 --record of 0917fca: engine (after 1.0.2's ECO) SIGNOFF PASS (29), top SIGNOFF PASS (30); 220.67 mW; eco_changes 1,358; flat +27.1 / +9.8; own drop 0.992% / 1.015%; own steps 12 of 13, coupling bound 4 of 12 (func -104.6 ps); 3,119 s; a first start beside s21's top sign-off filled 47 GB and was stopped; mends_1_0_3_1_1_1.rst"
 rb6,kwle_top,mends stage,,,,,,,,"both mends stages rerun with d1ae691's flow (every start cell locked): DEF and GDS equal to mr6's recorded digests"
 ho1,"kwle_engine, kwle_top",hand-off,,,,,,,,"make RELEASE=1.1.1 handoff and RELEASE=1.0.3 handoff on the development build (mended tops with s21's and s22's digests): 22 files each; top view sessions at FF hold +10.4 ps (1.1.1) and -0.2 ps (1.0.3, 1.0.2 read -0.5)"
 ci22,"kwle_engine, kwle_top",CI,,,,,,,,".ci/run from a fresh clone of d1ae691 with an empty HOME (make ci with the mended top's sources, bench and mutants and bench-checks-mends): pass in 2,369 s; mends_1_0_3_1_1_1.rst"

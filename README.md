@@ -141,7 +141,7 @@ commit's flow rebuilds byte for byte (runs/mends_1_0_3_1_1_1.rst):
 | coupling bound, shift | target -47.1; +43.6 | -119.9 (missed) | target 0.0; -19.9 (missed) | -130.8 (missed) | s21, s22 |
 | hold bound at FF, coupling left out | target -14.5; -14.0 | -13.7 | target -14.0; -6.1 | -6.2 | s21, s22 |
 | changes against the start | at most 4% | 1,358 (2.51%) | | 1,422 (2.70%) | s21, s22 |
-| top cells, area, power at TT | 54,074, 8,191.8 um2, 220.64 mW | 54,198, 8,210.1, 220.67 | 52,687, 8,095.7, 221.29 | 53,021, 8,123.1, 221.31 | s21, s22 |
+| top cells, area, power at TT | 54,074, 8,191.8 um2, 220.64 mW | 54,266, 8,210.1, 220.67 | 52,687, 8,095.7, 221.29 | 53,021, 8,123.1, 221.31 | s21, s22 |
 | own static drop, VDD / VSS | 0.99% / 1.01% | 0.99% / 1.02% | 1.08% / 1.20% | 1.08% / 1.20% | s21, s22 |
 
 Releases 1.1's and 1.0.2's own figures are in runs/signoff_1_1.rst and
